@@ -16,6 +16,9 @@ $(STAMPS)/%.sha: % FORCE
 
 FORCE:
 
+# copies a file over another only when their contents differ, so that the target keeps its date otherwise
+replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 -include flow/partition.mk
 -include flow/top.mk
 -include flow/checks.mk

@@ -35,11 +35,15 @@ endef
 # synthesis
 qm-synth: $(QM_BUILD)/synth/1_synth.v
 
-$(QM_BUILD)/synth/1_synth.v: $(call stamp,$(QM_RTL) flow/orfs/synthesis.mk flow/orfs/quadrant_matcher.mk constraints/quadrant_matcher.func.sdc)
+# the netlist is replaced only when its content changes, so a change of the settings that leaves it alike reruns no later stage
+$(QM_BUILD)/synth/1_synth.v: $(QM_BUILD)/synth/synth.done ;
+
+$(QM_BUILD)/synth/synth.done: $(call stamp,$(QM_RTL) flow/orfs/synthesis.mk flow/orfs/quadrant_matcher.mk constraints/quadrant_matcher.func.sdc)
 	$(ORFS_QM) synth
 	mkdir -p $(@D)
-	cp $(QM_ORFS_RESULTS)/base/1_2_yosys.v $@
+	$(call replace_if_changed,$(QM_ORFS_RESULTS)/base/1_2_yosys.v,$(@D)/1_synth.v)
 	cp $(QM_ORFS_REPORTS)/base/synth_stat.txt $(@D)/synth_stat.txt
+	touch $@
 
 qm-synth-columns: $(foreach columns,$(QM_COLUMNS),$(QM_BUILD)/synth/columns$(columns)/synth_stat.txt)
 
@@ -50,14 +54,18 @@ $(QM_BUILD)/synth/columns%/synth_stat.txt: $(call stamp,$(QM_RTL) flow/orfs/synt
 
 top-synth: $(TOP_BUILD)/synth/1_synth.v
 
-$(TOP_BUILD)/synth/1_synth.v: $(call stamp,$(wildcard rtl/*.sv) flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk)
+$(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/synth/synth.done ;
+
+$(TOP_BUILD)/synth/synth.done: $(call stamp,$(wildcard rtl/*.sv) flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk)
 	$(ORFS_TOP) $(TOP_ORFS_RESULTS)/base/1_2_yosys.v
 	mkdir -p $(@D)
 	# the slang front end copies the partition's parameters onto its black-box instances, which no netlist reader takes
 	yosys -q -p "read_liberty -lib $(TOP_STD_LIB); read_liberty -lib $(TOP_SRAM_LIB); \
 	  read_verilog $(TOP_ORFS_RESULTS)/base/1_2_yosys.v; \
-	  setparam -unset WINDOW_COLUMNS -unset i t:quadrant_matcher; write_verilog -noattr $@"
+	  setparam -unset WINDOW_COLUMNS -unset i t:quadrant_matcher; write_verilog -noattr $(@D)/1_synth.new.v"
+	$(call replace_if_changed,$(@D)/1_synth.new.v,$(@D)/1_synth.v)
 	cp $(TOP_ORFS_REPORTS)/base/synth_stat.txt $(@D)/synth_stat.txt
+	touch $@
 
 # partition stages
 qm-floorplan: $(QM_BUILD)/2_floorplan.odb
