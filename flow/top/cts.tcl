@@ -72,9 +72,49 @@ proc pad_before {inst_name tag {pin A}} {
   $input connect $output
 }
 
+# balancing reads the placement estimate with two offsets from one global route
+# on the first routed top the clock wires' detours put the top's leaves 0.45 ns and the partitions' clock pins 0.26 ns
+# later than the placement estimate, so a balance on placement left the partitions' flops early. The built tree is
+# routed once, and the mean difference between the two estimates, over the top's leaves and over the partitions' clock
+# pins, is added to every arrival of each kind. Offsets per sink were tried and dropped: on a global route of the
+# unlegalized tree some gated nets read 1.3 ns late, and padding the rest to them put every leaf past 6 ns.
+source $::env(FLOW_DIR)/routing_resources.tcl
+set leaf_offset ""
+set partition_offset ""
+proc clock_estimate {} {
+  estimate_parasitics -placement
+}
+proc mean_difference {pins routed} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get $routed [get_full_name $pin]] - [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc measure_offsets {leaf_pins partition_pins} {
+  global leaf_offset partition_offset
+  clear_clock_rules
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  set routed {}
+  foreach pin [concat $leaf_pins $partition_pins] {
+    dict set routed [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  estimate_parasitics -placement
+  set leaf_offset [mean_difference $leaf_pins $routed]
+  set partition_offset [mean_difference $partition_pins $routed]
+}
+proc sink_arrival {pin} {
+  global leaf_offset partition_offset
+  if {$leaf_offset eq ""} {
+    error "clock arrivals read before the routed offsets were measured"
+  }
+  set offset [expr {[string match u_quadrant*/core_clk [get_full_name $pin]] ? $partition_offset : $leaf_offset}]
+  return [expr {[get_property $pin arrival_max_rise] + $offset}]
+}
+
 proc arrival {pin_name} {
-  set pin [get_pins $pin_name]
-  return [get_property $pin arrival_max_rise]
+  return [sink_arrival [get_pins $pin_name]]
 }
 
 # the partition's insertion delay from its slow view
@@ -152,7 +192,7 @@ foreach name $partitions {
 # pad the short branches to the longest arrival, which is q0's
 proc branch_arrivals {} {
   global partitions
-  estimate_parasitics -placement
+  clock_estimate
   set arrivals {}
   foreach name $partitions {
     dict set arrivals $name [arrival $name/core_clk]
@@ -161,6 +201,14 @@ proc branch_arrivals {} {
 }
 
 # the latest branch sets the target and is never padded, so the rounds cannot chase each other
+set leaf_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![string match u_quadrant* [get_full_name $pin]]} {
+    lappend leaf_pins $pin
+  }
+}
+measure_offsets $leaf_pins [get_pins u_quadrant*/core_clk]
+puts [format "routed offsets: top leaves %.3f ns, partition clock pins %.3f ns" $leaf_offset $partition_offset]
 set arrivals [branch_arrivals]
 set latest_branch [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
 set pad_delay 0.2
@@ -185,7 +233,7 @@ for {set round 0} {$round < 8} {incr round} {
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [sink_arrival $pin]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -195,6 +243,13 @@ proc mean_arrival {pins} {
 # buffer of the root tree that drives flops, is padded until its latest flop meets the latest group
 proc is_flop {inst} {
   return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+}
+# a flop's clock pin on a clock net: repair also uses clock buffers on data nets, which are left alone
+proc is_clock_sink {iterm} {
+  return [expr {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+proc is_clock_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
 }
 proc is_clock_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -209,7 +264,7 @@ proc fanout_flops {net buffers_name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_flop $inst]} {
+    if {[is_clock_sink $iterm]} {
       lappend pins [flop_pin_name $iterm]
     } elseif {[is_clock_buffer $inst]} {
       dict set buffers [$inst getName] 1
@@ -237,13 +292,13 @@ proc clock_groups {} {
   foreach inst [$block getInsts] {
     if {![string match *clkbuf* [[$inst getMaster] getName]] || [dict exists $gated_buffers [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
+    if {![is_clock_net $net]} continue
     set pins {}
     set mixed 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [$iterm getInst]
-      if {[is_flop $load]} {
+      if {[is_clock_sink $iterm]} {
         lappend pins [flop_pin_name $iterm]
       } elseif {![dummy_load $load]} {
         set mixed 1
@@ -276,12 +331,12 @@ set split 0
 foreach inst [$block getInsts] {
   if {![string match *clkbuf* [[$inst getMaster] getName]] || [dict exists $gated_buffers [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
+  if {![is_clock_net $net]} continue
   set flop_pins {}
   set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[is_flop [$iterm getInst]]} {
+    if {[is_clock_sink $iterm]} {
       lappend flop_pins $iterm
     } elseif {![dummy_load [$iterm getInst]]} {
       incr others
@@ -303,13 +358,13 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   dict set core_flops [get_full_name $pin] 1
 }
 for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
+  clock_estimate
   set latest {}
   set groups [clock_groups]
   dict for {name entry} $groups {
     lassign $entry pin sinks
     if {![dict exists $core_flops [lindex $sinks 0]]} continue
-    dict set latest $name [tcl::mathfunc::max {*}[lmap sink [get_pins $sinks] {get_property $sink arrival_max_rise}]]
+    dict set latest $name [tcl::mathfunc::max {*}[lmap sink [get_pins $sinks] {sink_arrival $sink}]]
   }
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   set earliest [tcl::mathfunc::min {*}[dict values $latest]]
@@ -321,13 +376,30 @@ for {set round 0} {$round < 3} {incr round} {
     }
     incr padded $count
   }
+  foreach {name value} [lrange [lsort -real -stride 2 -index 1 -decreasing $latest] 0 4] {
+    puts [format "  group %s latest flop %.3f ns" $name $value]
+  }
   puts [format "group padding round %d: %d groups, latest flop of each from %.3f to %.3f ns, %d pads" \
     $round [dict size $latest] $earliest $target $padded]
   if {$padded == 0} break
 }
 
+# the top's own leaves: every core flop outside the partitions
+proc core_leaf_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_quadrant* $name]} continue
+    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+set leaf_set [core_leaf_pins]
+
 # sram clocks
-# each clock pin gets a driver of its own on the clock net of its capture gate, padded to the capture registers
+# each clock pin gets a driver of its own on the clock net of its capture gate, padded to the mean of the top's leaves,
+# which the leaf balance below sets to the partitions' flops
 set sram_drivers {}
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
@@ -339,14 +411,13 @@ foreach iterm $sram_pins {
   set driver [clock_buffer $pad_master "${wrapper}_clock$port" [um [$pin_box xMin]] [expr {[um [$pin_box yMin]] + $side}] \
     [[$gate findITerm CLK] getNet]]
   $iterm connect $driver
-  dict set sram_drivers "${wrapper}_clock$port" [list "$wrapper/u_sram/clk$port" [get_pins "$wrapper/port${port}_data*/CLK"]]
+  dict set sram_drivers "${wrapper}_clock$port" "$wrapper/u_sram/clk$port"
 }
 for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
+  clock_estimate
   set padded 0
-  dict for {driver entry} $sram_drivers {
-    lassign $entry pin registers
-    set early [expr {[mean_arrival $registers] - [arrival $pin]}]
+  dict for {driver pin} $sram_drivers {
+    set early [expr {[mean_arrival $leaf_set] - [arrival $pin]}]
     if {$early < 0.12} continue
     set count [expr {max(1, int(floor($early / 0.2 + 0.4)))}]
     for {set pad 0} {$pad < $count} {incr pad} {
@@ -359,24 +430,13 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # balance the leaves against the partitions' own flops
-proc core_leaf_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_quadrant* $name]} continue
-    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    lappend pins $pin
-  }
-  return $pins
-}
-set leaf_set [core_leaf_pins]
 foreach iterm [$clock_port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_root"} {
     set leaf_root [[$iterm getInst] getName]
   }
 }
 for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
+  clock_estimate
   set leaves [mean_arrival $leaf_set]
   set flops [expr {[mean_arrival [get_pins u_quadrant*/core_clk]] + $partition_delay}]
   set difference [expr {$leaves - $flops}]
@@ -421,14 +481,15 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 report_clock_skew -scenes slow > $report_dir/6_1_cts_skew.rpt
 report_clock_skew -scenes fast >> $report_dir/6_1_cts_skew.rpt
 
-set leaf_arrivals [lmap pin $leaf_set {get_property $pin arrival_max_rise}]
+# arrivals with the routed offsets
+set leaf_arrivals [lmap pin $leaf_set {sink_arrival $pin}]
 puts [format "top leaves: insertion %.3f to %.3f ns, mean %.3f" [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals] [mean_arrival $leaf_set]]
 foreach pin [get_pins u_quadrant*/core_clk] {
-  puts [format "%s: %.3f ns, with the partition's own %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] \
-    [expr {[get_property $pin arrival_max_rise] + $partition_delay}]]
+  puts [format "%s: %.3f ns, with the partition's own %.3f ns" [get_full_name $pin] [sink_arrival $pin] \
+    [expr {[sink_arrival $pin] + $partition_delay}]]
 }
 foreach pin [get_pins u_map_sram*/u_sram/clk*] {
-  puts [format "%s: %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  puts [format "%s: %.3f ns" [get_full_name $pin] [sink_arrival $pin]]
 }
 set hold_area 0.0
 set hold_count 0

@@ -143,8 +143,60 @@ foreach first $srams {
   }
 }
 
+
+# the corridor between the west edge and the west bank is a channel as well: repair buffers placed there overflowed
+# its global routes at the corner of SRAM 0, where the bus pins end
+set corridor [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round(([lindex $bank_rows 0] - 40.0) * $dbu)}] \
+  [expr {round($bank_west * $dbu)}] [expr {round($core_top * $dbu)}]]
+$corridor setSoft
+
 # rows and taps
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# above each partition's pin edge every other row is blocked for 60 um, between its tap cells
+# the placer piled the registers of the 453 edge pins into the first rows at full density, and detailed routing then
+# stalled at about 100 met1 and met2 shorts there, where each pin's wire climbs through the cells to its register
+set band_bottom [expr {round(($partition_top + $halo) * $dbu)}]
+set band_top [expr {round(($partition_top + $halo + 60.0) * $dbu)}]
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+    lappend band_rows [list [$box yMin] $row]
+  }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set band_strips 0
+for {set index 1} {$index < [llength $band_rows]} {incr index 2} {
+  lassign [lindex $band_rows $index] y0 row
+  set y1 [[$row getBBox] yMax]
+  set row_taps [expr {[dict exists $taps $y0] ? [lsort -integer -index 0 [dict get $taps $y0]] : {}}]
+  foreach x $partition_x {
+    set left [expr {round($x * $dbu)}]
+    set right [expr {round(($x + $partition_width) * $dbu)}]
+    foreach tap [concat $row_taps [list [list $right $right]]] {
+      lassign $tap tap_left tap_right
+      if {$tap_right <= $left} continue
+      set end [expr {min($tap_left, $right)}]
+      if {$end > $left} {
+        odb::dbBlockage_create $block $left $y0 $end $y1
+        incr band_strips
+      }
+      set left [expr {max($left, $tap_right)}]
+      if {$left >= $right} break
+    }
+  }
+}
+puts "rows blocked above the partitions' pin edges: [expr {[llength $band_rows] / 2}] rows, $band_strips blockages"
 
 # pins
 # a pin sits on the die edge on the nearest track of its layer, 0.3 um wide and 1 um deep

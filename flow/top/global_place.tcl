@@ -99,6 +99,34 @@ set_placement_padding -global -left 2 -right 2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.55 -pad_left 2 -pad_right 2 -timing_driven
 
+# the placer sees the notch only as a blockage, and left 81 cells in it, one of which legalization then could not
+# bring back; each cell inside is moved 20 um past the nearer of the notch's two inner edges
+set die [$block getDieArea]
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch $box
+  }
+}
+if {$notch eq ""} {
+  error "no blockage over the notch"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+    if {[$box xMax] - [$notch xMin] < [$box yMax] - [$notch yMin]} {
+      $inst setLocation [expr {[$notch xMin] - round(20.0 * $dbu) - [$box getDX]}] [$box yMin]
+    } else {
+      $inst setLocation [$box xMin] [expr {[$notch yMin] - round(20.0 * $dbu) - [$box getDY]}]
+    }
+    incr moved
+  }
+}
+puts "cells moved out of the notch: $moved"
+
 # the capture registers join legalization with the rest
 dict for {key registers} $capture {
   foreach entry $registers {

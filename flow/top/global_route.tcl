@@ -11,21 +11,8 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
-# routing resources
-# every net between the spine and the SRAM rows crosses a row in the narrow channels beside its SRAMs, so met2 and the
-# upper layers keep nearly all their tracks, and only met1 gives way to the cell pins
-set_global_routing_layer_adjustment met1 0.4
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.0
-set_global_routing_layer_adjustment met5 0.0
-
-# the tree builder's double spacing on its upper nets costs those channels more tracks than it saves in coupling
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+source $::env(FLOW_DIR)/routing_resources.tcl
+clear_clock_rules
 
 set report_dir $::env(TOP_BUILD)/reports
 file mkdir $report_dir

@@ -17,7 +17,9 @@ global_connect
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+# no hold repair on ideal clocks: the partitions' views carry their own insertion delay, so the boundary paths read
+# up to 0.73 ns of hold misses here, and the 1,000 buffers that a repair put in packed the rows above the partitions'
+# pin edges; hold is repaired on the built tree
 
 # legal placement
 set_placement_padding -global -left 0 -right 0
