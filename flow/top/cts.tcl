@@ -376,7 +376,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     incr padded $count
   }
-  foreach {name value} [lrange [lsort -real -stride 2 -index 1 -decreasing $latest] 0 4] {
+  foreach {name value} [lrange [lsort -real -stride 2 -index 1 -decreasing $latest] 0 9] {
     puts [format "  group %s latest flop %.3f ns" $name $value]
   }
   puts [format "group padding round %d: %d groups, latest flop of each from %.3f to %.3f ns, %d pads" \
