@@ -29,7 +29,7 @@ define qm_openroad
 	  openroad -threads $(THREADS) -no_init -no_splash -exit -log $(QM_BUILD)/logs/$(1).log $(3)
 endef
 
-.PHONY: qm-synth qm-synth-columns qm-floorplan qm-pdn qm-scan qm-global-place qm-scan-stitch qm-place qm-cts \
+.PHONY: qm-routed-picture qm-synth qm-synth-columns qm-floorplan qm-pdn qm-scan qm-global-place qm-scan-stitch qm-place qm-cts \
   qm-global-route qm-route qm-antenna qm-eco qm-final qm-gds qm-views qm-pin-check qm-signoff qm-early qm-ci qm-ci-checks top-synth
 
 # synthesis
@@ -184,3 +184,10 @@ qm-ci: $(QM_BUILD)/5_1_global_place.odb
 
 qm-ci-checks:
 	$(call qm_openroad,ci_checks,QM_CHECK_ODB=$(QM_CHECK_ODB),scripts/flow_ci_checks.tcl)
+
+# a small picture of the routed partition
+qm-routed-picture: $(QM_BUILD)/routed.png
+$(QM_BUILD)/routed.png: $(QM_BUILD)/6_final.def $(call stamp,flow/top/picture.py)
+	PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS="$(QM_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(QM_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef" \
+	  $(PYTHON_EXE) flow/top/picture.py > $(QM_BUILD)/logs/routed_picture.log 2>&1 || (cat $(QM_BUILD)/logs/routed_picture.log; exit 1)
