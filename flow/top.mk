@@ -39,7 +39,7 @@ TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-floorplan top-pdn top-scan top-global-place top-chains top-place top-cts top-global-route top-route top-final top-gds top-routed-picture top-early top-ci top-picture
+.PHONY: top-floorplan top-pdn top-scan top-global-place top-chains top-place top-cts top-global-route top-route top-eco top-final top-gds top-routed-picture top-early top-ci top-picture
 
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	mkdir -p $(@D)
@@ -83,7 +83,12 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_F
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(call stamp,$(TOP_FLOW)/detail_route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/6_3_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_3_route.log; exit 1)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
+# repair on the extracted wires, with the parasitics from a session of their own
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+	TOP_EXTRACT_ODB=$< TOP_EXTRACT_SPEF=$(TOP_BUILD)/6_3_route $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_4_extract.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_extract.log; exit 1)
+	$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/6_4_eco.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_eco.log; exit 1)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
@@ -111,6 +116,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_1_cts.odb
 top-global-route: $(TOP_BUILD)/6_2_global_route.odb
 top-route: $(TOP_BUILD)/6_3_route.odb
+top-eco: $(TOP_BUILD)/6_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 

@@ -74,3 +74,63 @@ Violations by iteration: 41,770, 23,728, 22,022, 8,136, 4,714, 2,826, 1,845, 1,3
 at three dense spots of the spine just above the pin edges of q1, q2 and q3. met2 was left at an adjustment of
 0.1 over the whole spine for the channels beside the SRAMs. The relief should be regional, over the channels
 only, so that the spine above the partition pins keeps its met2 capacity.
+
+Runs T7 to T11, placement and tree for detailed routing (commits 5c96d76 and 0c78882)
+-------------------------------------------------------------------------------------
+
+The density of T6's global-routed database, read as cell area over 40 x 10 um bins, was 90 to 128% in the first
+four rows above every partition edge (y 470 to 510 um) and 50 to 80% further up. The placed database had been at
+20 to 100% there: the placement stage's hold repair on ideal clocks had put in 1,000 buffers (worst hold -0.73 ns on
+``u_boundary_merge/held_edge_low[49]``, whose partition view carries the partition's own insertion delay) and the
+tree stage 827 more, most of them on the boundary paths beside the pins. Each partition edge carries 453 met2 pins
+at 0.92 um, every other track, so their wires climb through those packed rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - T7
+     - every other row blocked for 60 um above each partition edge
+     - placement stops, ``[ERROR DPL-0033] detailed placement checks failed`` on 640 tap cells inside the
+       blocked rows; the blockages now end at each tap
+   * - T8
+     - tree balance on a global route of the built tree, routed again incrementally after each round
+     - stopped: the first incremental route after four pads ran over four minutes on one thread
+   * - T9
+     - each clock sink's routed offset (global-route estimate minus placement estimate, 0.34 to 1.16 ns) added to
+       the placement estimate in every round
+     - global route fails with 172 overflow (``GRT-0116``), all at the corner of SRAM 0 and the west edge, where
+       repair buffers filled the corridor between the edge and the west bank; the tree's split step had also
+       taken a data net driven by a repair ``clkbuf_4`` for a clock net. A global route of the same database with
+       100 congestion iterations still ended at 159. Fixes: a soft blockage over the west corridor, and only
+       flop clock pins on clock nets count as sinks
+   * - T10
+     - as T9 with the fixes
+     - placement stops, ``[ERROR DPL-0036] Detailed placement failed`` on ``u_map_sram5/wdata0[5]``: the global
+       placer had left 81 cells inside the notch. They are now moved 20 um past the nearer inner edge of the notch
+   * - T11
+     - as T10
+     - dropped at the tree: the write registers of SRAM 6 read routed offsets of 1.32 ns on the global route of the
+       unlegalized tree, the padding target went to 5.83 ns, and the top's leaves to 5.53 to 6.35 ns
+
+Run T12 (commit 0c78882) keeps two offsets only: the mean over the top's leaves (0.573 ns) and over the partitions'
+clock pins (0.391 ns). Arrivals at the tree stage with these offsets: top leaves 5.286 to 5.965 ns, mean 5.668;
+partition pins 3.864 to 4.018 ns, so their flops at about 5.66 to 5.81 ns with the view's 1.793 ns; SRAM clock pins
+5.550 to 5.795 ns. The tree stage put in 890 hold buffers (3.39% of the top's cell area), against 1,827 in the
+placement and tree stages of T5. Global route: 0 overflow, setup +0.75 ns at ss, hold -0.02 ns at ff (TNS
+-0.02 ns), 90 nets and 97 pins failing the antenna rule after the repair rounds, against 164 in T5.
+
+The density above the partition edges at global route: 30 to 60% in the 60 um band (every other row free), and 80
+to 114% in the four rows just above it (y 530 to 550 um), where the cells pushed out of the band went.
+
+Run T12, detailed route (commit 0c78882)
+----------------------------------------
+
+Violations by pass: 37,888, 19,467, 18,346, 4,155, 1,118, 452, 221, 171, 50, 4, 2, 2 and 0, in 26 minutes on eight
+threads. The 104 shorts of T6 above the partition edges did not come back. ``check_antennas`` then found 446 nets
+over the ratio; the stage's antenna round put in 1,491 diodes with the cells free, and the router started over on
+the whole top: 38,127, 15,840, 13,470, 6,198, 3,836, 2,152, 1,779, 1,278, 1,005, 821 and 262 after 40 more minutes.
+The antenna rounds move to the ECO stage, where every other cell is locked while the diodes are legalized and only
+their nets are routed again (run T13).

@@ -3,21 +3,12 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(TOP_BUILD)/6_2_global_route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
-
 set report_dir $::env(TOP_BUILD)/reports
-set route_arguments [list -output_drc $report_dir/6_3_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_arguments
-
-# antennas left after routing get diodes, and the touched nets are routed again
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas -ratio_margin 10]} break
-  detailed_route {*}$route_arguments
-}
+# antennas are repaired in the ECO stage with every other cell locked: a repair here, with the cells free, moved
+# enough of them that the router started over on the whole top (38,127 violations at its first pass)
+detailed_route -output_drc $report_dir/6_3_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $report_dir/6_3_antennas.rpt
-
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 write_db $::env(TOP_BUILD)/6_3_route.odb
-report_design_area

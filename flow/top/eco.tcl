@@ -1,0 +1,127 @@
+# repair on the extracted wires of the routed top: slew, capacitance, setup and hold at both corners
+# only new and resized cells move, and only the nets whose pins changed are routed again
+set read_database 1
+source $::env(FLOW_DIR)/libraries.tcl
+set build_dir $::env(TOP_BUILD)
+read_db $build_dir/6_3_route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set block [ord::get_db_block]
+
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/6_3_route_$scene.spef
+}
+set report_dir $build_dir/reports
+puts "before the repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# cells that keep their master and place are locked while the new ones are legalized, and only the nets whose pins
+# changed or moved are routed again
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc changed_instances {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+proc reroute {changed label} {
+  global route_arguments
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco $label: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  if {[dict size $nets]} {
+    detailed_route {*}$route_arguments
+  }
+}
+set route_arguments [list -output_drc $report_dir/6_4_route_drc.rpt -save_guide_updates -verbose 1]
+source $::env(FLOW_DIR)/routing_resources.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# antenna repair on the routed wires: diodes go beside the failing gates with every other cell locked
+# a repair with the cells free, followed by a detailed route, moved enough cells that the router started over on the
+# whole top, and so does each detailed route of this database however small the change, so the diodes and the timing
+# repair share one route
+set before [instance_state]
+set antennas [check_antennas -report_file $report_dir/6_4_antennas_before.rpt]
+puts "antenna nets before the repair: $antennas"
+global_route -start_incremental
+set locked [lock_placed]
+repair_antennas -iterations 1 -ratio_margin 10
+unlock $locked
+
+# timing and electrical repair
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.03
+set changed [dict create]
+foreach inst [changed_instances $before] {
+  dict set changed [$inst getName] 1
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+unlock $locked
+check_placement -verbose
+reroute [changed_instances $before] repair
+
+set antennas [check_antennas -report_file $report_dir/6_4_antennas.rpt]
+puts "antenna nets after the repair: $antennas"
+global_connect
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+write_db $build_dir/6_4_eco.odb
