@@ -88,8 +88,13 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/ex
 	TOP_EXTRACT_ODB=$< TOP_EXTRACT_SPEF=$(TOP_BUILD)/6_3_route $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_4_extract.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_extract.log; exit 1)
 	$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/6_4_eco.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_eco.log; exit 1)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
-	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1)
+# the final stage reads the ECO stage's database with TOP_ECO = 1; the ECO stage's route still stops with DRT-1231 (a pin
+# without access point beside the new cells), so by default the final stage reads the routed database
+TOP_ECO ?= 0
+TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_4_eco,6_3_route)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
+	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 

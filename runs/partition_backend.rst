@@ -132,3 +132,12 @@ The ECO took 276 s, its detailed route 164 s. The worst slew at ss is 0.1 ns und
 Insertion delay is 1.878 to 2.219 ns at ss and skew 0.341 ns over the 1,740 registers. Hold buffers are 333 cells
 of 3,333 um2, 3.21% of the cell area, nearly all of them the delay cells at the inputs. Detailed routing took 35
 minutes of the 47-minute build.
+
+Run P7, sign-off again (commit a9a84a5)
+---------------------------------------
+
+The synthesis settings of both levels moved into one shared file, so the partition was rebuilt from synthesis with
+the netlist replaced only when its content changes. The netlist came out unchanged, the ECO stage ran again and
+wrote the same final database (SHA-256 5cc04bb1...), and views and LEF are byte for byte those of P6. ``signoff run
+signoff/quadrant_matcher.toml`` on it, with the bench of this commit, gives SIGNOFF PASS in 284 s on six jobs: 28
+checks passed, the same figures as P6 (setup +1.656 ns at ss, hold +0.057 ns at ff, 7.117 mW, IR 0.007%).

@@ -217,3 +217,80 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - skew 0.910 ns over 0.8; hold buffers 2.64%
      - project_scripts
+   * - P7
+     - a9a84a5
+     - partition
+     - sign-off again after the rebuild, PASS
+     - +1.656
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 104,931 um2; final database byte for byte that of P6
+     - partition_backend
+   * - T7
+     - 5c96d76
+     - top
+     - placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DPL-0033: taps inside the blocked rows
+     - top_backend
+   * - T8
+     - 5c96d76
+     - top
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - incremental global route per round too slow
+     - top_backend
+   * - T9
+     - 5c96d76
+     - top
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 172
+     - n/a
+     - west corridor; a data net split as a clock
+     - top_backend
+   * - T10
+     - 5c96d76
+     - top
+     - placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DPL-0036: 81 cells left in the notch
+     - top_backend
+   * - T11
+     - 5c96d76
+     - top
+     - clock tree, dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - per-sink offsets: leaves 5.53 to 6.35 ns
+     - top_backend
+   * - T12
+     - 0c78882
+     - top
+     - global and detailed route
+     - +0.75 (global route)
+     - 0
+     - -0.02 (global route)
+     - 0
+     - 0, then 381 antenna nets
+     - antenna round restarted the router: stopped
+     - top_backend

@@ -129,8 +129,8 @@ Run T12, detailed route (commit 0c78882)
 ----------------------------------------
 
 Violations by pass: 37,888, 19,467, 18,346, 4,155, 1,118, 452, 221, 171, 50, 4, 2, 2 and 0, in 26 minutes on eight
-threads. The 104 shorts of T6 above the partition edges did not come back. ``check_antennas`` then found 446 nets
-over the ratio; the stage's antenna round put in 1,491 diodes with the cells free, and the router started over on
+threads. The 104 shorts of T6 above the partition edges did not come back. ``check_antennas`` then found 381 nets
+over the ratio (446 violations with the repair's 10% margin); the stage's antenna round put in 1,491 diodes with the cells free, and the router started over on
 the whole top: 38,127, 15,840, 13,470, 6,198, 3,836, 2,152, 1,779, 1,278, 1,005, 821 and 262 after 40 more minutes.
-The antenna rounds move to the ECO stage, where every other cell is locked while the diodes are legalized and only
-their nets are routed again (run T13).
+The antenna repair moves to the ECO stage, where every other cell is locked while the diodes are legalized, and
+shares one detailed route with the timing repair (run T13).

@@ -1,6 +1,6 @@
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(TOP_BUILD)/6_4_eco.odb
+read_db $::env(TOP_BUILD)/$::env(TOP_FINAL_INPUT).odb
 set build_dir $::env(TOP_BUILD)
 
 # filler cells
