@@ -70,6 +70,12 @@ output_ns = [0.0, 9.0]
 name = ["u_map_sram*/u_sram/addr0*", "u_map_sram*/u_sram/addr1*", "u_map_sram*/u_sram/wmask0*"]
 reason = "the SRAM view sets 0.04 ns on its address and mask pins, the last point of its tables, which no kit cell can drive; they are held to the design's 1.0 ns limit of the SDC"
 
+# AHB-Lite inputs that the interface ignores (Interface, AHB-Lite port)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave ignores burst, protection and lock as the interface states, and starts a transfer on HTRANS[1] alone, so SEQ is taken as NONSEQ and BUSY as IDLE"
+
 # crossings between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
