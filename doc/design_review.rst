@@ -108,7 +108,7 @@ No row is marked covered until its test or run has passed.
      - minor
      - A 15 um halo and a routed channel on every face with pins.
      - global route of the top (no overflow at the SRAM channels)
-     - covered at global route, the top routes globally with no overflow at the SRAM channels (run T5); detailed routing still has 104 violations in the spine
+     - covered, the top routes globally with no overflow at the SRAM channels and in detail with no violation, and sign-off's drc and lvs pass on its GDS (run T13)
    * - R13
      - With 40 um halos the utilization formula gives 51.6% on the planned outline, not 45%.
      - minor
@@ -121,7 +121,7 @@ No row is marked covered until its test or run has passed.
      - minor
      - Every branch is padded to q0's arrival.
      - flat insertion delay and skew per placement
-     - open, branches are padded to q0 (partition pins at 2.84 to 2.99 ns), but flat skew at ss is 0.910 ns against 0.8 because the SRAM clocks arrive late (run C1)
+     - open, branches are padded to q0 and the four placements' flops arrive within 5.83 to 6.31 ns flat at ss, but the top's own leaves spread from 5.30 to 6.54 ns, so flat skew is 1.236 ns against 0.8 and insertion 6.535 ns against 6.0 (run C2)
    * - R15
      - met5 runs horizontally over macros that block met1 to met4 below it, so signals cannot drop
        from it, and 453 pins at two-track spacing need 833 um of met4 against a 560 um edge.
@@ -166,9 +166,8 @@ Three further cases came from a second reading of the corrected plan.
      - The top's IR analysis has no load for the four partitions, so it reports the top's drop
        without their current.
      - serious
-     - Not built yet. The specification, section Power, requires each partition's supply pins to
-       carry its own workload power, and the two levels' drops together to stay within 3% per
-       rail.
+     - The specification, section Power, requires each partition's supply pins to carry its own
+       workload power, and the two levels' drops together to stay within 3% per rail.
      - first IR run of the top
-     - open, the IR budget script checks the two levels' sum and that the top's run loaded each partition with its own
-       power, but the top has no IR run yet
+     - covered, the top's sign-off run loads each partition with its own run's 7.117 mW; drops are 0.252% (top) and
+       0.007% (partition), 0.260% per rail together against 3%, and the IR budget script passes (runs T13 and C2)

@@ -76,3 +76,117 @@ placement have margin (setup into a partition at least 6.6 ns, hold out of one a
 Each script was seen to fail on a bad input (``make check-scripts-fail``): a boundary net into u_quadrant1 with
 1,000 times its capacitance, a clock route to u_quadrant0 1,000 times slower, 3,000 added hold cells, a chain cut at
 flop 100, the input of the ``ahb_hresp`` driver left open, and a missing sign-off report.
+
+Project scripts on the routed design (run C2)
+=============================================
+
+``make check-hold-buffers check-scan-shift check-reset-sim check-flat-timing check-clock-tree check-ir-budget`` at
+commit e7b8fe8 on the final databases of both levels: the top of run T13 (``6_final.odb``, netlist ``6_final.v``,
+sign-off's extracted SPEF per corner) and the partition of runs P6 and P7 (its views' netlist and SPEF, read for
+each of the four instances). Every figure here is from extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - limit
+     - verdict
+   * - hold-buffer share, both levels (partition four times)
+     - 1.80%, top 1,317 hold buffers of 13,208 um2; 3.62% with the partition's 333 input delay cells
+     - under 8%
+     - pass
+   * - flat setup at ss, func and shift
+     - WNS -0.575 ns, TNS -0.575 ns, ``u_ahb_bridge/request_address[5]`` to ``u_ahb_bridge/core_held_data[0]``
+     - 0
+     - fail
+   * - flat hold at ff, func and shift
+     - WNS -0.022 ns, TNS -0.022 ns, ``trig_fire[7]`` to the scan pin of ``u_frame_input/gen_feed[0].data_held[95]``
+     - 0
+     - fail
+   * - flat hold at ss and setup at ff
+     - +0.060 ns and +2.598 ns
+     - 0
+     - pass
+   * - flat core clock insertion delay at ss
+     - 6.535 ns (``u_map_sram3/port0_data[0]``)
+     - 6.0 ns
+     - fail
+   * - flat core clock skew at ss
+     - 1.236 ns, ``u_map_sram4/wdata0[24]`` to ``u_map_sram3/port0_data[0]``
+     - 0.8 ns
+     - fail
+   * - flat core clock insertion delay and skew at ff
+     - 2.324 ns, skew 0.426 ns
+     - 6.0 and 0.8 ns
+     - pass
+   * - IR budget per rail, both levels
+     - VDD 0.260%, VSS 0.258% (top 0.252% of its 2% share, partition 0.007% of its 1%)
+     - 3%
+     - pass
+   * - scan shift, partition alone and assembled top
+     - 4 chains of 435 (4,136 bits) and 25 chains of 96 to 554 (34,163 bits), 0 mismatches, 0 unknown
+     - 0
+     - pass
+   * - four-state reset simulation on the final top netlist
+     - core, fabric and both resets (108, 103 and 545 output samples), 0 unknown
+     - 0
+     - pass
+
+The flat timer reports 1,874 drivers without parasitics in each session, which it times as ideal wires; they
+were not traced here.
+
+Worst paths across the partition boundary at ss (func), slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup into
+     - hold into
+     - setup out of
+     - hold out of
+   * - u_quadrant0
+     - 6.041
+     - 1.339
+     - 5.096
+     - 0.370
+   * - u_quadrant1
+     - 7.467
+     - 1.238
+     - 6.791
+     - 0.382
+   * - u_quadrant2
+     - 6.405
+     - 1.353
+     - 7.066
+     - 0.408
+   * - u_quadrant3
+     - 5.958
+     - 1.374
+     - 6.703
+     - 0.328
+
+At ff the worst boundary hold is +0.085 ns (out of u_quadrant3) and the worst boundary setup +9.863 ns.
+
+Insertion delay at ss by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - insertion (ns)
+     - skew within (ns)
+   * - top's own flops, 4,431
+     - 5.299 to 6.535
+     - 1.236
+   * - SRAM clock pins, 16
+     - 5.744 to 6.343
+     - 0.010 to 0.449 per SRAM
+   * - u_quadrant0, u_quadrant1, u_quadrant2, u_quadrant3, 1,740 each
+     - 5.864 to 6.224, 5.941 to 6.302, 5.954 to 6.314, 5.828 to 6.188
+     - 0.360 each
+
+Against C1 the partitions moved from the earliest sinks to the middle, as the tree stage meant, but the top's own
+leaves spread twice as wide once routed and extracted: the tree stage balances on a placement estimate plus one
+mean routed offset, and the routed delay of individual leaf nets differs from it by 0.3 to 1.3 ns (run T11).

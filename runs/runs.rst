@@ -294,3 +294,25 @@ area after the stage, utilization as the specification defines it.
      - 0, then 381 antenna nets
      - antenna round restarted the router: stopped
      - top_backend
+   * - T13
+     - e7b8fe8
+     - top
+     - detailed route, final, GDS, sign-off FAIL (ECO stopped, DRT-1231)
+     - -0.575
+     - -0.575
+     - -0.022
+     - 0
+     - 0 (drc and lvs pass)
+     - 312,969 um2, 55.6% by sign-off; 381 antenna nets, 4,748 slew pins
+     - top_backend
+   * - C2
+     - e7b8fe8
+     - both
+     - project scripts on T13 and P7, extracted
+     - -0.575 (flat)
+     - -0.575
+     - -0.022 (flat, ff)
+     - 0
+     - 0
+     - insertion 6.535 ns, skew 1.236 ns; hold buffers 1.80%; IR 0.260% per rail
+     - project_scripts

@@ -134,3 +134,49 @@ over the ratio (446 violations with the repair's 10% margin); the stage's antenn
 the whole top: 38,127, 15,840, 13,470, 6,198, 3,836, 2,152, 1,779, 1,278, 1,005, 821 and 262 after 40 more minutes.
 The antenna repair moves to the ECO stage, where every other cell is locked while the diodes are legalized, and
 shares one detailed route with the timing repair (run T13).
+
+Run T13, ECO attempt, final stage, GDS and sign-off (commits bca99d1 and e7b8fe8)
+--------------------------------------------------------------------------------
+
+The detailed route without antenna rounds ran again on six threads and gave the same passes as T12, ending at 0
+violations, with 381 antenna nets (416 pins). The ECO stage then read its extracted wires: setup -0.57 ns at ss on one
+endpoint, hold -0.02 ns at ff, 550 slew pins over the limit with a 10% margin. It put in 1,491 diodes with every
+other cell locked, resized 412 cells and added 121 buffers and 5 hold buffers, and rerouted 1,415 nets; the router
+started over on the whole top (43,303 violations at its first pass) and stopped in its third pass with
+``[ERROR DRT-1231] Pin u_trigger7/rate[9]$_DFFE_PN0P_/RESET_B does not have access point``, on a net the ECO had not
+touched. Two further attempts that destroy every wire before the route were started on copies: the first, which
+destroys them inside the incremental global route, spent over 25 minutes rerouting all 25,948 nets globally on one
+thread and was stopped; the second destroys them after it and was still routing when this record was written.
+
+The final stage therefore reads the routed database (``TOP_ECO=0``): fill, DEF, netlist, SPEF per corner and GDS in
+about three minutes. ``signoff run signoff/tracklet_trigger.toml`` (patience 4, nine jobs, 11 minutes) gives SIGNOFF
+FAIL, 25 checks passed; drc (615 s), lvs (385 s), routing, ir, grid, placement, crossings, equiv, rtl, bench,
+coverage, mutants and gatesim among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing check
+     - what fails
+   * - antenna
+     - 381 nets, worst ``core_clk`` on met3 at ``delaybuf_37_core_clk/A``, ratio 457 against 400
+   * - slack
+     - setup -0.575 ns at ss, 1 of 10,919 endpoints (``u_ahb_bridge/request_address[5]`` to
+       ``u_ahb_bridge/core_held_data[0]``); hold -0.022 ns at ff and -0.016 ns at tt, 1 and 2 of 10,259 endpoints
+   * - electrical
+     - 4,748 pins over the 1 ns slew limit at ss (395 at tt, 124 at ff), worst 4.213 ns on
+       ``u_map_sram0/address1[3]`` and its diode; 29 pins over capacitance at ss, worst 416 fF
+   * - clocks
+     - clock slew at tt up to 826 ps against 150 ps on 308 of 4,527 pins (``u_frame_input/data_in[73]``)
+   * - structure
+     - 9 unread AHB-Lite inputs not listed; they are now listed under ``[[allow]]`` with the interface's reason, and
+       ``--only structure`` passes (commit 51fb554)
+
+The global route's antenna repair put in about 13,270 diodes in five rounds after its electrical repair, which is
+where most of the slew misses come from; the ECO stage's repair is meant to take them.
+
+Figures: die 2,250 x 2,160 um bounding box (sign-off reads 4,860,000 um2 and a core of 2,229.62 x 2,137.92 um,
+4,766,749 um2, both as rectangles); the L itself has a die area of 4,082,400 um2 with the 900 x 864 um notch, and a
+core area of about 3,989,000 um2 (the core rectangle less the 900 x 864 um notch). 38,214 placed cells, 312,969 um2 of standard cells, 63,191 cells over both levels, 127.8
+mW (93.3 mW in the macros), IR drop 0.252% (4.5 mV), sign-off clock latency 5.73 ns and skew 1.18 ns at ss on the
+top's own sinks.
