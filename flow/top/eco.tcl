@@ -59,15 +59,16 @@ proc changed_instances {before} {
   }
   return $changed
 }
+# the router starts over on the whole top whatever changed, and with the old wires kept it stopped with DRT-1231 on a
+# pin beside the new cells, so every signal and clock wire is destroyed once the global route has taken the changes,
+# and the route starts from the guides
 proc reroute {changed label} {
   global route_arguments
+  global_route -end_incremental
   set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
     }
   }
   foreach net [dict values $nets] {
@@ -77,7 +78,6 @@ proc reroute {changed label} {
     }
   }
   puts "eco $label: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
-  global_route -end_incremental
   if {[dict size $nets]} {
     detailed_route {*}$route_arguments
   }
