@@ -146,7 +146,10 @@ started over on the whole top (43,303 violations at its first pass) and stopped 
 ``[ERROR DRT-1231] Pin u_trigger7/rate[9]$_DFFE_PN0P_/RESET_B does not have access point``, on a net the ECO had not
 touched. Two further attempts that destroy every wire before the route were started on copies: the first, which
 destroys them inside the incremental global route, spent over 25 minutes rerouting all 25,948 nets globally on one
-thread and was stopped; the second destroys them after it and was still routing when this record was written.
+thread and was stopped; the second destroys them after it (the stage as committed at 0ac62da) and routed from the guides: 46,899, 26,514,
+25,518, 11,772, 7,037, 5,429, 4,512, 4,220, 3,057, 2,644 and 1,202 violations after 11 passes in 90 minutes on six
+threads, against 0 after 13 passes and 26 minutes for the same top without the 1,491 diodes and 121 buffers. It was
+stopped there for lack of time; where the violations sit was not read.
 
 The final stage therefore reads the routed database (``TOP_ECO=0``): fill, DEF, netlist, SPEF per corner and GDS in
 about three minutes. ``signoff run signoff/tracklet_trigger.toml`` (patience 4, nine jobs, 11 minutes) gives SIGNOFF

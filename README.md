@@ -73,8 +73,10 @@ pins at 5.744 to 6.343 ns.
 - The top's ECO stage (antenna diodes with every other cell locked, repair of slew, capacitance, setup and hold on
   the extracted wires, one detailed route) stops in its route with DRT-1231 on a pin beside the new cells, so the
   final stage reads the routed database (`TOP_ECO=0`). That leaves 381 antenna nets, 4,748 slew pins and 29
-  capacitance pins over at ss, setup -0.575 ns on one bridge path and hold -0.022 ns on one scan path. The next
-  attempt destroys every wire after the incremental global route and routes once from the guides.
+  capacitance pins over at ss, setup -0.575 ns on one bridge path and hold -0.022 ns on one scan path. The stage
+  as committed now destroys every wire after the incremental global route and routes once from the guides; that
+  route converged slowly (1,202 violations after 11 passes and 90 minutes) and was stopped unfinished (run T13).
+  Fewer diodes (the global route's repair already added about 13,270) are the next thing to try.
 - Clock slew at tt reaches 826 ps against 150 ps on 308 top clock pins.
 - Flat clock insertion delay (6.535 ns) and skew (1.236 ns) miss at ss. Three balance methods were tried (runs T5,
   T11, T12); the limit is the top's leaf nets, whose routed delay the placement estimate misses by 0.3 to 1.3 ns.
