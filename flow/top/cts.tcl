@@ -5,10 +5,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_wire_rc -clock -layer met4
 
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+read_flow_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -454,9 +451,7 @@ for {set round 0} {$round < 12} {incr round} {
 
 # timing repair with the built tree
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
+read_flow_constraints
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
@@ -472,12 +467,7 @@ write_db $::env(TOP_BUILD)/6_1_cts.odb
 # reports
 estimate_parasitics -placement
 set report_dir $::env(TOP_BUILD)/reports
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/6_1_cts_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $report_dir/6_1_cts_hold_fast.rpt
+report_stage 6_1_cts
 report_clock_skew -scenes slow > $report_dir/6_1_cts_skew.rpt
 report_clock_skew -scenes fast >> $report_dir/6_1_cts_skew.rpt
 

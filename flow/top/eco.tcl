@@ -8,10 +8,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+read_flow_constraints
 set block [ord::get_db_block]
 
 foreach scene {slow fast} {

@@ -4,13 +4,7 @@ read_db $::env(TOP_BUILD)/4_scan.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-read_sdc $::env(FUNC_SDC)
-
-# scan_en and test_mode stay free in the flow, so the shift paths share the hold repair; sign-off fixes them per mode
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+read_flow_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -6,10 +6,7 @@ set_wire_rc -clock -layer met4
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+read_flow_constraints
 
 source $::env(FLOW_DIR)/routing_resources.tcl
 clear_clock_rules
@@ -40,10 +37,5 @@ write_db $::env(TOP_BUILD)/6_2_global_route.odb
 
 # reports
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/6_2_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $report_dir/6_2_hold_fast.rpt
+report_stage 6_2
 report_design_area

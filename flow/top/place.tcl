@@ -4,13 +4,7 @@ read_db $::env(TOP_BUILD)/5_2_scan_chains.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-read_sdc $::env(FUNC_SDC)
-
-# scan_en and test_mode stay free in the flow, so the shift paths share the hold repair; sign-off fixes them per mode
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+read_flow_constraints
 global_connect
 
 # electrical repair and timing repair at both corners
@@ -33,11 +27,7 @@ write_db $::env(TOP_BUILD)/5_place.odb
 estimate_parasitics -placement
 set report_dir $::env(TOP_BUILD)/reports
 file mkdir $report_dir
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/5_place_setup_slow.rpt
+report_stage 5_place
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $report_dir/5_place_setup_slow_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/5_place_hold_fast.rpt
 report_checks -path_delay max -scenes slow -through [get_pins u_map_sram*/u_sram/dout*] -group_path_count 4 -fields {slew cap fanout} > $report_dir/5_place_sram_read_slow.rpt
 report_design_area
