@@ -183,3 +183,8 @@ Figures: die 2,250 x 2,160 um bounding box (sign-off reads 4,860,000 um2 and a c
 core area of about 3,989,000 um2 (the core rectangle less the 900 x 864 um notch). 38,214 placed cells, 312,969 um2 of standard cells, 63,191 cells over both levels, 127.8
 mW (93.3 mW in the macros), IR drop 0.252% (4.5 mV), sign-off clock latency 5.73 ns and skew 1.18 ns at ss on the
 top's own sinks.
+
+The stage scripts' shared constraint and report lines moved into two procedures of the libraries script at commit
+2a96ba2. Placement, tree and global route were run again from the databases of T13 with the new scripts (three
+threads each): the same slack at every stage (placement +2.00 and -0.72 ns, tree +0.94 and +0.05 ns, global route
++0.75 and -0.02 ns, 0 overflow), and the ECO stage reads the same -0.57 and -0.02 ns and 381 antenna nets.
