@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.375]
+
+# outline fixed at RTL freeze: 443.44 x 443.36 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 196604

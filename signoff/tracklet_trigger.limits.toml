@@ -76,3 +76,8 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20.0
+
+# outline fixed at RTL freeze: the L's bounding box, 2,250 x 2,160 um, at 45% utilization after SRAMs and halos
+[[goal]]
+figure = "die_area_um2"
+max = 4860000
