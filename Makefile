@@ -23,6 +23,7 @@ replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/views.mk
 
 # continuous integration
 ci: lock model-test bench-top bench-partition qm-ci ci-top
