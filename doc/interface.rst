@@ -90,6 +90,15 @@ Port               Dir  Width  Meaning
 
 The halo phi values are taken modulo 256. The partition matches whichever group ``map_group``
 names, and each of the eight groups arrives exactly once in the eight cycles that match a sample.
+Those are the eight cycles after the cycle of ``frame_last``. A cycle among them with ``map_valid``
+low contributes no match. ``result_valid`` rises 11 cycles after the edge that takes ``frame_last``
+into the boundary register (edges 2 and 13 of the specification, section Pipeline and latency).
+
+``frame_last`` comes at least eight cycles after the previous one, which the top's framing
+guarantees. A ``frame_last`` that comes sooner restarts the eight groups, and the sample before it
+gives no result. ``rst_n`` is taken into the boundary register like every other input, so the
+partition is cleared at the edge after the one that samples ``rst_n`` low, and ``result_valid`` is 0
+from then until the first result after the release.
 
 AHB-Lite slave
 ==============
@@ -105,8 +114,9 @@ handles one transfer at a time, in bus order.
 Every sampled transfer is carried to the core domain and answered when the core has performed or
 refused it. ``ahb_hreadyout`` is low until then. An OKAY ends with ``ahb_hreadyout`` high and
 ``ahb_hresp`` low. An ERROR takes two cycles, first ``ahb_hreadyout`` low with ``ahb_hresp`` high,
-then both high. A transfer answered with ERROR has no effect. ``ahb_hrdata`` is valid only in the
-last cycle of an OKAY read.
+then both high. A transfer answered with ERROR has no effect, except a map write cut by a core reset,
+which may have been performed (section Requests that meet). ``ahb_hrdata`` is valid only in the last
+cycle of an OKAY read.
 
 Wait states
 -----------
@@ -185,7 +195,7 @@ through a fabric reset. A write changes all bits of a register in one core cycle
    * - 0x0018
      - INFO
      - RO
-     - 8
+     - 10
      - [3:0] ``WINDOW_COLUMNS`` as built
    * - 0x0100 + 0x20t
      - TRIG_CONFIG_t
@@ -228,13 +238,16 @@ Side effects
      - Writing run = 1 in PAUSED starts triggering, run = 0 pauses it. The state changes at the
        core edge after the write, following the specification, section Run control.
    * - MAP_SET
-     - Takes effect from the next accepted sample, for the whole sample.
+     - Takes effect from the next accepted sample, for the whole sample. A read returns the value
+       written last, not the set in use.
    * - FRAME_ERRORS, SAMPLE_COUNT
      - A write clears the counter whatever the data.
    * - RATE_CLEAR
      - A write with bit t set clears TRIG_RATE_t. Bits written 0 leave their counters alone.
    * - TRIG_CONFIG_t, TRIG_PRESCALE_t
      - A write also clears the prescaler counter of trigger t.
+   * - TRIG_LOW_t, TRIG_HIGH_t
+     - A write leaves the prescaler counter of trigger t as it is.
    * - STATUS, INFO, TRIG_RATE_t
      - A write is ignored and answered with OKAY.
 
@@ -270,6 +283,14 @@ An effect is guaranteed for every core event that follows the end of the transfe
      - They never share port 0. The access is judged by the state before the core edge that
        performs it. In PAUSED it is performed, otherwise it gets ERROR and the SRAMs and decisions
        are unchanged.
+   * - map write and the rotation's reads on port 1 of the same SRAM
+     - Never at one edge. Port 1 reads only outside PAUSED and port 0 writes only in PAUSED. Both
+       pass the same input register stage, so a write performed in the last PAUSED cycle reaches the
+       SRAM one edge before the first rotation read.
+   * - map write, then a map read of the same word
+     - The read returns the written bytes and the old contents of the other bytes, because transfers
+       are performed one at a time in bus order and a write reaches the SRAM before its response
+       ends.
    * - register access while STARTING, RUNNING or PAUSING
      - Performed normally.
    * - MAP_SET write and a running sample
@@ -280,14 +301,15 @@ An effect is guaranteed for every core event that follows the end of the transfe
      - The beat is accepted when the state is RUNNING in the cycle in which it is held in the frame
        input register.
    * - run set again during PAUSING
-     - PAUSING finishes, PAUSED lasts one cycle and STARTING follows.
+     - PAUSING finishes, PAUSED lasts one cycle and STARTING follows. A map access performed in that
+       cycle is served like any other in PAUSED.
    * - TRIG_CONFIG_t, TRIG_LOW_t or TRIG_HIGH_t write and a decision
      - The compare uses the values present before edge 17. Either old or new values are used, never
        a mix of two writes' bits.
    * - TRIG_CONFIG_t or TRIG_PRESCALE_t write and a candidate at the prescaler
-     - The candidate is judged with the old TRIG_PRESCALE_t and counter, and a fire counts in
-       TRIG_RATE_t.
-       The counter is 0 after the edge, whether the candidate fired or not.
+     - The candidate is judged with the old TRIG_PRESCALE_t and counter, whatever the new enable and
+       mask, and a fire counts in TRIG_RATE_t. The counter is 0 after the edge, whether the candidate
+       fired or not.
    * - RATE_CLEAR bit t and a fire of trigger t at one edge
      - TRIG_RATE_t is 1 (clear first, then count).
    * - FRAME_ERRORS or SAMPLE_COUNT write and an increment at one edge
@@ -295,8 +317,8 @@ An effect is guaranteed for every core event that follows the end of the transfe
    * - read of a counter and its increment at one edge
      - The read returns the value before the increment.
    * - transfer cut by a reset
-     - ERROR for a core reset. Abandoned for a fabric reset. What is performed is given in the
-       specification, section Resets.
+     - ERROR for a core reset, and a map write answered so may have been performed whole. Abandoned
+       for a fabric reset. What is performed is given in the specification, section Resets.
    * - transfer soon after a reset
      - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served. A transfer sampled
        10 or more ``hclk`` cycles after ``core_rst_n`` rises is served, and earlier ones may get

@@ -115,8 +115,8 @@ Window
 The candidate window of inner chip (p, e) is W = ``WINDOW_COLUMNS`` outer phi columns in all four
 eta rings. Window column c (0 to W-1) is outer phi 2p - R + c, modulo 256, with
 R = floor((W - 2) / 2). W is a parameter of ``quadrant_matcher`` with a legal range of 6 to 10.
-The plan started from 8. Trial synthesis gave 9,681 cells at 6 columns and 11,999 at 10, so the
-default and built value is 10, the size nearest the planned 16,000 cells. The top reads the built value from a local parameter that must equal the
+The plan started from 8. Trial synthesis gave 9,681 cells at 6 columns and 11,999 at 10 (run S1), so
+the default and built value is 10, the size nearest the planned 16,000 cells. The top reads the built value from a local parameter that must equal the
 partition's default, and reports it in register INFO.
 
 .. list-table::
@@ -328,7 +328,8 @@ Edge      Stage
 18        prescaler and output register, ``trig_valid`` launched
 ========  ======================================================================
 
-The latency is 18 cycles against the limit of 20, a margin of two cycles. The map input register
+The latency is 18 cycles against the limit of 20, a margin of two cycles, and the workload run of the
+testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T13). The map input register
 loads at edges 3 to 10 feed the matches accumulated at edges 4 to 11. The read buffer does not
 change during edges 4 to 11, and the next sample can load it at edge 11 at the earliest, which is
 exactly the back to back case. One sample is therefore accepted every eight cycles with no gap,
@@ -611,9 +612,9 @@ shift    1                1                                                both 
 ===========================  ==========  ==========  ==================  =========================
 Chains                       Clock       Count       Pins                Flops per chain
 ===========================  ==========  ==========  ==================  =========================
-partition q                  core_clk    4           ``[4q+3:4q]``       about 430
-top core domain              core_clk    8           ``[23:16]``         about 575
-top fabric domain            hclk        1           ``[24]``            about 100
+partition q                  core_clk    4           ``[4q+3:4q]``       435 (C2)
+top core domain              core_clk    8           ``[23:16]``         554, 553 on ``[23]`` (C2)
+top fabric domain            hclk        1           ``[24]``            96 (C2)
 ===========================  ==========  ==========  ==================  =========================
 
 Pins are ``scan_in[24:0]`` and ``scan_out[24:0]``. The partition's chains run straight through
@@ -622,8 +623,9 @@ the top to their pins. The RTL ties every ``scan_out`` to 0 until the flow stitc
 Flop counts
 -----------
 
-The counts below follow from the register stages of this specification and are checked against
-the first synthesis.
+The counts below follow from the register stages of this specification. The built partition has
+1,740 flops (P7), and the built top has 4,431 in the core domain and 96 in the fabric domain, 4,527 in
+all (T13).
 
 ==========================================================  ======
 Partition                                                   Flops
@@ -656,7 +658,9 @@ total                                                       about 4,580
 The group and valid tags are shared by the words that travel together, one set beside the SRAM
 input registers and the macros and one set per partition in each later stage. With a tag on every
 one of the sixteen words the top's core domain would need about 4,830 flops, more than eight chains
-of 600 can hold. At about 4,580 flops the eight chains hold about 575 each, a margin of 4%.
+of 600 can hold. The planned 4,580 flops give about 575 a chain, a margin of 4%. The built 4,431
+give 553 to 554 a chain, a margin of 7.7% (C2), and each partition chain holds 435 of its 1,740 flops,
+a margin of 27.5% (C2).
 
 Floorplan
 =========
@@ -666,9 +670,9 @@ Outline and placement
 
 The top outline is an L with a notch at the northeast corner, 40% of the width by 40% of the
 height, which holds the link receiver. The plan started from 2,450 x 2,350 um with a notch of
-980 x 940 um and a 560 um partition. Trial placement gave a partition of 443.44 x 443.36 um and
-218,000 um² of top standard cells, so the outline is 2,250 x 2,160 um with a notch of 900 x 864 um,
-sized for 45% utilization. Both outlines are fixed at RTL freeze.
+980 x 940 um and a 560 um partition. Trial placement gave a partition of 443.44 x 443.36 um (run P2)
+and 228,000 um² of top standard cells (run T1), so the outline is 2,250 x 2,160 um with a notch of
+900 x 864 um, sized for 45% utilization. Both outlines are fixed at RTL freeze.
 
 The four partitions form one row along the south edge, q0 to q3 from west to east, all in
 orientation R0, with plain channels of at most 30 um between them. The channel is the widest value
@@ -697,12 +701,12 @@ map stages, result collection, boundary merge, multiplicity and triggers.
      - side by side under the notch, reaching west past its inner corner
      - q3
 
-Six SRAMs form a bank of two columns by three rows west of the notch, above the spine. Two SRAMs
-of 479.78 um with their halos need 1,020 um and do not fit in the 980 um under the notch, so the
-pair 6 and 7 reaches west past the notch's inner corner. A logic strip runs along both notch edges
-and meets at the inner corner. It holds the frame input registers and the top of the clock trunk,
-and it reaches the spine through the corridor between the west bank and SRAM 6. The bridge sits
-at the west end of the spine.
+Six SRAMs form a bank of two columns by three rows west of the notch, above the spine. Two SRAMs of
+479.78 um with their halos need 1,020 um and do not fit in the 900 um under the notch (980 um as
+planned), so the pair 6 and 7 reaches west past the notch's inner corner. A logic strip runs along
+both notch edges and meets at the inner corner. It holds the frame input registers and the top of
+the clock trunk, and it reaches the spine through the corridor between the west bank and SRAM 6. The
+bridge sits at the west end of the spine.
 
 Port 0 of an SRAM has its data, mask and clock pins on the south face and most of its address and
 control on the west edge. Port 1 has its data and clock on the north face and its address and
@@ -710,6 +714,33 @@ control on the east edge and part of the south face. Every SRAM therefore has a 
 routed channel on every face with pins, with the capture registers beside those channels. The
 capture register sits beside the SRAM because a read data pin drives at most 27.6 fF. All SRAMs
 keep orientation R0, so all sixteen port paths meet the same pin faces.
+
+The macros are placed by script at the following origins, their lower left corners in the final
+database of run T13. The partition row is centred in the core in steps of 473.34 um.
+
+================  ==========================  =========
+Macro             Origin (um)                 Serves
+================  ==========================  =========
+``u_quadrant0``   (193.20, 10.88) (T13)       q0
+``u_quadrant1``   (666.54, 10.88) (T13)       q1
+``u_quadrant2``   (1,139.88, 10.88) (T13)     q2
+``u_quadrant3``   (1,613.22, 10.88) (T13)     q3
+SRAM 0            (60.26, 783.20) (T13)       q0
+SRAM 1            (60.26, 1,245.50) (T13)     q0
+SRAM 2            (599.84, 783.20) (T13)      q1
+SRAM 3            (599.84, 1,245.50) (T13)    q1
+SRAM 4            (60.26, 1,707.80) (T13)     q2
+SRAM 5            (599.84, 1,707.80) (T13)    q2
+SRAM 6            (1,200.60, 824.60) (T13)    q3
+SRAM 7            (1,740.18, 824.60) (T13)    q3
+================  ==========================  =========
+
+The SRAM is 479.78 x 397.5 um. The row pitch of the bank, 462.3 um, is the SRAM height plus a 60 um
+channel rounded up to the 6.9 um grid on which the SRAMs' met4 pins route, and the columns are 60 um
+apart (59.8 um on the met2 grid). The spine between the partitions' north edge (y 454.24) and the
+lowest bank row (y 783.20) is 329 um high, 314 um below the SRAM halo. The corridor between the east
+column and SRAM 6 is 120.98 um wide, 90.98 um free of halos, and the strip between SRAMs 6 and 7 and
+the notch's core edge is 63.9 um high (T13).
 
 Pins
 ----
@@ -726,10 +757,12 @@ west                   AHB-Lite, ``hclk``, ``hresetn``, ``core_rst_n``,         
                        ``test_mode``, ``scan_en``, ``scan_in``/``scan_out[24:16]``
 =====================  ============================================================  =====
 
-The top has 357 signal pins. The partition has 453 ports (336 inputs and 117 outputs). Its signal
-pins are on met2 along its north edge, its clock pin at the middle of that edge. At two met2 tracks
-(0.92 um) per pin they take 417 um of the 443 um edge. On met4 they would need 833 um, and met5
-cannot reach them through the partitions and SRAMs below it, so met5 carries power only.
+Pins on the south edge and the notch's south edge are on met2, pins on the west edge and the notch's
+west edge on met3. Their positions are listed in the Tracklet trigger integration notes, section
+Pins. The top has 357 signal pins. The partition has 453 ports (336 inputs and 117 outputs). Its
+signal pins are on met2 along its north edge, its clock pin at the middle of that edge. At two met2
+tracks (0.92 um) per pin they take 417 um of the 443 um edge. On met4 they would need 833 um, and
+met5 cannot reach them through the partitions and SRAMs below it, so met5 carries power only.
 
 Routing layers
 --------------
@@ -757,7 +790,9 @@ the halos are 15 um. The planned partition, 16,000 cells at 50% in 560 x 560 um,
 
 On the built outline the core L covers 3,990,940 um². Less the SRAMs with halos it leaves
 2,247,490 um². The four partitions take 4 x 443.44 x 443.36 = 786,400 um², and with 218,070 um² of
-placed top cells the utilization is 44.7%.
+placed top cells the utilization is 44.7% (run T2). Routed, the top holds 312,969 um² of standard
+cells, 48.9% by the same formula (T13). The partition holds 98,837 um² placed, 53% of its
+187,004 um² core (P2), and 104,931 um² routed, 56.1% (P7).
 
 Clock tree
 ==========
@@ -781,6 +816,17 @@ hold buffers                                                    under 8% of stan
 Hold is fixed by balancing first and buffers second. The paths that decide hold at ff are the map
 bits, the frame feed and the results crossing between the top's registers and the partitions'.
 
+Measured flat on the extracted databases of both levels, the top's own flops arrive at 5.299 to
+6.535 ns at ss, the flops of the four placements at 5.828 to 6.314 ns and the SRAM clock pins at
+5.744 to 6.343 ns (C2). The insertion delay is therefore 6.535 ns and the skew 1.236 ns at ss, over
+the limits by 0.535 and 0.436 ns, and 2.324 and 0.426 ns at ff (C2). The earliest flops of the four
+placements lie within 0.126 ns of each other (C2), so the trunk balance holds. The spread is in the
+top's leaves, whose routed delays differ from the placement estimate that the tree stage balances on
+by 0.3 to 1.3 ns (runs T11 and C2). Three balance methods were tried (runs T5, T11 and T12). The
+arrivals per placement and per SRAM are listed in the Tracklet trigger integration notes, section
+Clocks. Hold buffers take 1.80% of the standard-cell area of both levels (C2), and the worst hold
+across a partition boundary at ff is +0.085 ns (C2).
+
 Power
 =====
 
@@ -793,6 +839,11 @@ because the drops of the two levels add (16 mV and 32 mV at 1.60 V). The top's I
 partition's supply pins with that partition's own power on the workload activity. A partition
 without that load would show no drop at the top. The sum of the top's drop at a partition's supply
 pins and the partition's own drop must stay within 3% on each rail.
+
+The top drops 0.252% on VDD and 0.251% on VSS, worst at SRAM 2 (T13), with each partition loaded with
+the 7.117 mW of its own workload run (P7). The partition drops 0.0071% on each rail (P7), so the two
+levels together drop 0.260% on VDD and 0.258% on VSS (C2), a margin of 2.74% on the 3% limit. Both
+drops rest on the SRAM power assumed above and are estimates.
 
 Constraints
 ===========
@@ -825,7 +876,9 @@ Read data appears after the falling edge, so it has half a cycle to the capture 
 6.25 ns, the setup uncertainty leaves 5.875 ns for the SRAM's delay after the falling edge (0.34 to
 0.48 ns in the typical view), the wire to the capture register and its setup. The SRAM has a
 typical view only, so its delays are derated by 10% instead of 5%, and every SRAM-path figure is
-an estimate.
+an estimate. With the capture registers placed beside the data pins the worst read had +5.02 ns at ss
+on placement parasitics (run T3), and no read path is among the failing endpoints of the routed top
+(T13).
 
 Partition port budgets
 ----------------------
@@ -837,14 +890,23 @@ constraints use the following values, against the partition's mean clock arrival
 =================================  =======  ==========  ==========  =========================
 Ports                              Mode     Max         Min         Inside the partition
 =================================  =======  ==========  ==========  =========================
-frame, map, ``rst_n`` inputs       func     6.25 ns     -0.3 ns     5.875 ns pin to register
-result outputs                     func     6.25 ns     -0.3 ns     5.875 ns register to pin
+frame, map, ``rst_n`` inputs       func     6.25 ns     0.0 ns      5.875 ns pin to register
+result outputs                     func     6.25 ns     0.0 ns      5.875 ns register to pin
 ``scan_in``, ``scan_out``          func     6.25 ns     0.0 ns
 ``scan_in``, ``scan_out``          shift    20.0 ns     0.0 ns      29.625 ns
-functional ports                   shift    25.0 ns     -0.3 ns
+functional ports                   shift    25.0 ns     0.0 ns
 =================================  =======  ==========  ==========  =========================
 
 Outside, the spine register's clock-to-output, up to 0.6 mm of wire to the north edge and the
-0.8 ns skew allowance take about 2.3 ns at ss. Inside, up to 1.1 mm from the pin to its register
-takes about 1.7 ns. The minimum of -0.3 ns lets the top's registers lead the partition's mean clock
-arrival by 0.3 ns. The scan ports run straight to the top's pins and keep the top's shift budget.
+0.8 ns skew allowance take about 2.3 ns at ss, a margin of about 3.95 ns on the 6.25 ns budget.
+Inside, up to 1.1 mm from the pin to its register takes about 1.7 ns, a margin of about 4.2 ns on
+5.875 ns. The minimum is 0 ns. The plan had -0.3 ns, so that the top's registers could lead the
+partition's mean clock arrival by 0.3 ns, but with it every one of the 443 functional ports of the
+placed partition missed hold by up to 0.25 ns and repair added 443 buffers (run P2). Hold across the
+boundary is therefore the top tree's task, which builds its leaves against the partition's insertion
+delay. The scan ports run straight to the top's pins and keep the top's shift budget.
+
+Measured flat, the worst slack across any partition boundary is +5.096 ns of setup at ss (out of
+``u_quadrant0``) and +0.085 ns of hold at ff (out of ``u_quadrant3``) (C2). The partition alone meets
+its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff (P7). The figures of each
+placement are in the Tracklet trigger integration notes, section Partition budgets.
