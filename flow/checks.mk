@@ -3,7 +3,7 @@
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECK_NAMES := flat-timing clock-tree hold-buffers scan-shift reset-sim ir-budget
+CHECK_NAMES := flat-timing clock-tree placements hold-buffers scan-shift reset-sim ir-budget
 
 CHECK_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CHECK_SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -49,6 +49,10 @@ CHECK_TOP_SPEF_ss = $(EARLY)/tracklet_trigger.spef
 CHECK_TOP_SPEF_ff = $(EARLY)/tracklet_trigger.spef
 CHECK_PROPAGATED = $(if $(filter cts,$(CHECK_STAGE)),1,0)
 endif
+
+TOP_FINAL_GDS ?= build/tracklet_trigger/6_final.gds
+PARTITION_LIB_ss ?= build/quadrant_matcher/views/quadrant_matcher_ss.lib
+PARTITION_LIB_ff ?= build/quadrant_matcher/views/quadrant_matcher_ff.lib
 
 PARTITION_CHAINS ?= build/quadrant_matcher/chains.txt
 TOP_CHAINS ?= build/tracklet_trigger/chains.txt
@@ -156,6 +160,27 @@ $(CHECKS_BUILD)/clock_tree.pass: $(call check_inputs,$(FLAT_INPUTS)) \
 	@if grep -qv '^0$$' $(CHECKS_BUILD)/clock/status_*; then echo "clock tree: FAIL, see $(CHECKS_BUILD)/clock"; exit 1; fi
 	@echo "clock tree: PASS" && touch $@
 
+# the partition placed four times from one cell and one master, unturned, and the core clock at each placement
+PLACEMENT_INPUTS = $(TOP_FINAL_GDS) $(CHECK_TOP_ODB) $(CHECK_TOP_SPEF_ss) $(CHECK_TOP_SPEF_ff) $(PARTITION_LIB_ss) $(PARTITION_LIB_ff)
+
+define placement_clock
+	@set -o pipefail; PLACEMENT_CORNER=$(1) TOP_DATABASE=$(CHECK_TOP_ODB) TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) PARTITION_LIB=$(PARTITION_LIB_$(1)) \
+	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/check_placements.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/placements/placements_$(1).log | grep -E '^placements:|^\[ERROR|^Error'
+	@grep -q '^placements: $(1) complete' $(CHECKS_BUILD)/placements/placements_$(1).log
+
+endef
+
+check-placements: $(CHECKS_BUILD)/placements.pass
+$(CHECKS_BUILD)/placements.pass: $(call check_inputs,$(PLACEMENT_INPUTS)) \
+  $(call stamp,scripts/check_placements_gds.py scripts/check_placements.tcl constraints/tracklet_trigger.func.sdc)
+	@rm -f $@
+	@mkdir -p $(CHECKS_BUILD)/placements
+	@echo "placements: $(CHECK_STAGE) databases"
+	$(PYTHON_EXE) scripts/check_placements_gds.py $(TOP_FINAL_GDS)
+	$(foreach corner,ss ff,$(call placement_clock,$(corner)))
+	@touch $@
+
 # hold-buffer share of both levels
 check-hold-buffers: $(CHECKS_BUILD)/hold_buffers.pass
 $(CHECKS_BUILD)/hold_buffers.pass: $(call check_inputs,$(CHECK_TOP_ODB) $(CHECK_PARTITION_ODB)) $(call stamp,scripts/hold_buffer_share.tcl)
@@ -222,6 +247,12 @@ bad-flat-timing: $(call check_inputs,$(FLAT_INPUTS))
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
 	  TOP_SPEF=$(BAD)/slow_boundary.spef PARTITION_SPEF=$(CHECK_PARTITION_SPEF_ss) \
 	  sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl,setup fails)
+# the same boundary net left out of the top's parasitics, which leaves its driver partly annotated
+	$(BAD_GENERATOR) spef --pin u_quadrant1:frame_valid --remove $(CHECK_TOP_SPEF_ss) $(BAD)/missing_net.spef
+	$(call expect_failure,flat-annotation,FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORTS=$(BAD)/flat FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	  TOP_SPEF=$(BAD)/missing_net.spef PARTITION_SPEF=$(CHECK_PARTITION_SPEF_ss) \
+	  sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl,annotation fails at )
 
 # the clock route to u_quadrant0 a thousand times slower, which delays that placement alone
 bad-clock-tree: $(call check_inputs,$(FLAT_INPUTS))
@@ -232,6 +263,23 @@ bad-clock-tree: $(call check_inputs,$(FLAT_INPUTS))
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
 	  TOP_SPEF=$(BAD)/long_clock_route.spef PARTITION_SPEF=$(CHECK_PARTITION_SPEF_ss) \
 	  sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/clock_tree_report.tcl,ss insertion delay .* over 6.0 ns at u_quadrant0/)
+# a net of a window decoder left out of the partition's parasitics, which leaves its driver in each placement without them
+	$(BAD_GENERATOR) spef --pin 'decode[2].u_window_decode/_107_:Y' --remove $(CHECK_PARTITION_SPEF_ss) $(BAD)/missing_partition_net.spef
+	$(call expect_failure,clock-annotation,CLOCK_CORNER=ss CLOCK_REPORTS=$(BAD)/clock \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	  TOP_SPEF=$(CHECK_TOP_SPEF_ss) PARTITION_SPEF=$(BAD)/missing_partition_net.spef \
+	  sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/clock_tree_report.tcl,annotation fails at )
+
+# the third placement from the west turned by 90 degrees in a copy of the layout, and the same one mirrored in a copy
+# of the database
+bad-placements: $(call check_inputs,$(TOP_FINAL_GDS) $(CHECK_TOP_ODB) $(CHECK_TOP_SPEF_ss) $(PARTITION_LIB_ss))
+	@mkdir -p $(BAD)
+	$(BAD_GENERATOR) turn-placement --cell quadrant_matcher --index 2 --rotation 90 $(TOP_FINAL_GDS) $(BAD)/turned_placement.gds
+	$(call expect_failure,placements-layout,$(PYTHON_EXE) scripts/check_placements_gds.py $(BAD)/turned_placement.gds,placed at r90)
+	$(BAD_GENERATOR) turn-instance --instance u_quadrant2 --orient MX $(CHECK_TOP_ODB) $(BAD)/turned_placement.odb
+	$(call expect_failure,placements-database,PLACEMENT_CORNER=ss TOP_DATABASE=$(BAD)/turned_placement.odb \
+	  TOP_SPEF=$(CHECK_TOP_SPEF_ss) PARTITION_LIB=$(PARTITION_LIB_ss) \
+	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/check_placements.tcl,u_quadrant2 is placed at MX)
 
 # three thousand extra hold buffers in the partition
 bad-hold-buffers: $(call check_inputs,$(CHECK_TOP_ODB) $(CHECK_PARTITION_ODB))

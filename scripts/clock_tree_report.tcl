@@ -5,6 +5,7 @@ set insertion_limit 6.0
 set skew_limit 0.8
 
 set label "clock tree"
+set session $corner
 source scripts/flat_design.tcl
 
 # functional clocks, propagated whatever the stage

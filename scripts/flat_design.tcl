@@ -29,3 +29,59 @@ read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
+
+# annotation of every driver
+# a driver that reaches no load (a spare Q_N, a clock tree load cell, an unused input) has no wire to
+# extract, so only those may stay without parasitics
+set annotation_report $reports/annotation_$corner.rpt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set channel [open $annotation_report]
+set annotation [read $channel]
+close $channel
+if {![regexp {^Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
+        $annotation -> unannotated listing partial partial_listing]} {
+  puts "$label: $session no annotation summary in $annotation_report"
+  exit 1
+}
+set listed [lsearch -all -inline -not [split [string trim $listing] \n] {}]
+if {[llength $listed] != $unannotated} {
+  puts "$label: $session $annotation_report lists [llength $listed] of $unannotated unannotated drivers"
+  exit 1
+}
+
+set unloaded 0
+set without {}
+foreach name $listed {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [[sta::top_instance] find_pin $name]
+  }
+  if {[llength $pin] != 1 || $pin eq "NULL"} {
+    puts "$label: $session unannotated driver $name is not one pin of the design"
+    exit 1
+  }
+  set wires 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr wires
+      }
+    }
+    $edges finish
+  }
+  if {$wires} {
+    lappend without $name
+  } else {
+    incr unloaded
+  }
+}
+
+# the partial list gives each driver on one line and its loads indented below it
+set partly [regexp -all -inline -line {^ \S+$} $partial_listing]
+puts "$label: $session drivers without parasitics [llength $without], partially annotated $partial, reaching no load $unloaded"
+if {[llength $without] || $partial} {
+  puts "$label: $session annotation fails at [string trim [lindex [concat $without $partly] 0]], see $annotation_report"
+  exit 1
+}

@@ -6,27 +6,12 @@ set partitions {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3}
 set sdc constraints/tracklet_trigger.$mode.sdc
 
 set label "flat timing"
+set session "$mode $corner"
 source scripts/flat_design.tcl
 
 # before the tree is built the clocks stay ideal
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc $sdc
-
-report_parasitic_annotation > $reports/annotation.rpt
-set channel [open $reports/annotation.rpt]
-set annotation [read $channel]
-close $channel
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
-  puts "flat timing: no annotation summary in $reports/annotation.rpt"
-  exit 1
-}
-
-# unannotated drivers are the unloaded ones (spare Q_N, unused inputs), a partial one is a broken SPEF
-puts "flat timing: $mode $corner $unannotated unannotated drivers, $partial partially annotated"
-if {$partial > 0} {
-  puts "flat timing: $mode $corner has partially annotated drivers, see $reports/annotation.rpt"
-  exit 1
-}
 
 # whole design
 set failed 0
