@@ -74,19 +74,19 @@ $(TOP_BUILD)/chains.txt: $(TOP_BUILD)/5_2_scan_chains.odb
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_2_scan_chains.odb $(call stamp,$(TOP_FLOW)/place.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/5_place.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/5_place.log; exit 1)
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/6_1_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_1_cts.log; exit 1)
 
-$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/6_2_global_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_2_global_route.log; exit 1)
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(call stamp,$(TOP_FLOW)/detail_route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/6_3_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_3_route.log; exit 1)
 
 # repair on the extracted wires, with the parasitics from a session of their own
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	TOP_EXTRACT_ODB=$< TOP_EXTRACT_SPEF=$(TOP_BUILD)/6_3_route $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_4_extract.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_extract.log; exit 1)
-	$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/6_4_eco.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_eco.log; exit 1)
+	ECO_LOG=$(TOP_BUILD)/logs/6_4_eco.log $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/6_4_eco.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_eco.log; exit 1)
 
 # the final stage reads the ECO stage's database with TOP_ECO = 1; the ECO stage does not finish yet (its route stopped with
 # DRT-1231, and from the guides it converged too slowly), so by default the final stage reads the routed database

@@ -155,10 +155,15 @@ foreach iterm [$clock_port_net getITerms] {
 set partitions [lsort $partitions]
 
 # leaf trees of both clocks
+# repeaters 600 um apart put the builder's latest flop 0.28 ns earlier than its default spacing
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -distance_between_buffers 600
 set_propagated_clock [all_clocks]
+
+# the builder leaves leaf nets of up to 600 um along rows of flops, whose clock pins then missed the slew limit
+source $::env(FLOW_DIR)/clock_slew.tcl
+repair_clock_slew builder -placement 0.120
 
 # trunk geometry
 # west along the strip under the notch, down the corridor between the west bank and SRAM 6, then along the spine
@@ -318,6 +323,7 @@ proc dummy_load {inst} {
 }
 
 # flops that share a root-tree net with clock gates get a buffer of their own, so they can be padded apart
+# the buffer sits at the middle of its flops, since a flop of such a net lay 1.2 mm from the net's driver
 set gated_buffers {}
 foreach inst [$block getInsts] {
   if {[string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -340,8 +346,14 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $flop_pins] == 0 || $others == 0} continue
-  lassign [$inst getLocation] x y
-  set own [clock_buffer $pad_master "[$inst getName]_flops" [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}] $net]
+  set x 0.0
+  set y 0.0
+  foreach iterm $flop_pins {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / double($dbu) / [llength $flop_pins]}]
+    set y [expr {$y + $flop_y / double($dbu) / [llength $flop_pins]}]
+  }
+  set own [clock_buffer $pad_master "[$inst getName]_flops" $x $y $net]
   foreach iterm $flop_pins {
     $iterm disconnect
     $iterm connect $own
@@ -378,6 +390,51 @@ for {set round 0} {$round < 3} {incr round} {
   }
   puts [format "group padding round %d: %d groups, latest flop of each from %.3f to %.3f ns, %d pads" \
     $round [dict size $latest] $earliest $target $padded]
+  if {$padded == 0} break
+}
+
+# leaf padding
+# a gated branch spreads its flops by up to 0.9 ns, so every leaf driver is padded as well, until its latest flop
+# meets the latest leaf
+proc leaf_drivers {} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![is_clock_net $net]} continue
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[is_clock_sink $iterm]} {
+        lappend pins [flop_pin_name $iterm]
+      }
+    }
+    if {$driver ne "" && [llength $pins] && [is_clock_buffer $driver]} {
+      dict set leaves [$driver getName] $pins
+    }
+  }
+  return $leaves
+}
+# a pad is rounded down, since each round's overshoot set a later target for the next
+for {set round 0} {$round < 3} {incr round} {
+  clock_estimate
+  set latest {}
+  dict for {name sinks} [leaf_drivers] {
+    if {![dict exists $core_flops [lindex $sinks 0]]} continue
+    dict set latest $name [tcl::mathfunc::max {*}[lmap sink [get_pins $sinks] {sink_arrival $sink}]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set padded 0
+  dict for {name value} $latest {
+    set count [expr {int(floor(($target - $value) / 0.2))}]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      pad_before $name leaf$round.$pad
+    }
+    incr padded $count
+  }
+  puts [format "leaf padding round %d: %d leaf drivers, latest flop of each from %.3f to %.3f ns, %d pads" \
+    $round [dict size $latest] [tcl::mathfunc::min {*}[dict values $latest]] $target $padded]
   if {$padded == 0} break
 }
 
@@ -448,6 +505,9 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
 }
+
+# drivers that the padding left over the slew limit, sized up without new levels
+repair_clock_slew padded -placement 0.120 0
 
 # timing repair with the built tree
 set ::clock_tree_built 1

@@ -56,28 +56,85 @@ proc changed_instances {before} {
   }
   return $changed
 }
-# the router starts over on the whole top whatever changed, and with the old wires kept it stopped with DRT-1231 on a
-# pin beside the new cells, so every signal and clock wire is destroyed once the global route has taken the changes,
-# and the route starts from the guides
-proc reroute {changed label} {
-  global route_arguments
-  global_route -end_incremental
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-  foreach net [dict values $nets] {
+# only the nets whose pins changed or moved lose their wires
+# the router can stop with DRT-1231 on a pin beside the new cells that it can no longer reach: the nets of that
+# pin's cell and of its neighbours then lose their wires too, and the route runs again
+proc destroy_wires {nets} {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco $label: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
-  if {[dict size $nets]} {
-    detailed_route {*}$route_arguments
+}
+proc instance_nets {instances} {
+  set nets [dict create]
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
+  return [dict values $nets]
+}
+proc neighbours {inst reach} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach && \
+        [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+proc inaccessible_pins {} {
+  set file [open $::env(ECO_LOG)]
+  set text [read $file]
+  close $file
+  return [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+}
+proc reroute {changed label} {
+  global route_arguments
+  set nets [instance_nets $changed]
+  destroy_wires $nets
+  global_route -end_incremental
+  puts "eco $label: [llength $changed] new, resized or moved cells, [llength $nets] nets routed again"
+  set reach [expr {round(5.0 * [[ord::get_db_block] getDefUnits])}]
+  set seen [dict create]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route {*}$route_arguments} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set cells {}
+    foreach {line pin} [inaccessible_pins] {
+      if {[dict exists $seen $pin]} continue
+      dict set seen $pin 1
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        regsub -all {([][])} [file dirname $pin] {\\\1} escaped
+        set inst [[ord::get_db_block] findInst $escaped]
+      }
+      if {$inst eq "NULL"} {
+        error "no cell for the unreachable pin $pin"
+      }
+      lappend cells {*}[neighbours $inst $reach]
+    }
+    if {[llength $cells] == 0} {
+      error "DRT-1231 again on a pin whose nets were already routed again"
+    }
+    set more [instance_nets $cells]
+    destroy_wires $more
+    puts "eco $label: route attempt $attempt stopped with DRT-1231, [llength $more] nets around the unreachable pins routed again"
+  }
+  error "eco $label: the route did not finish in four attempts"
 }
 set route_arguments [list -output_drc $report_dir/6_4_route_drc.rpt -save_guide_updates -verbose 1]
 source $::env(FLOW_DIR)/routing_resources.tcl
@@ -96,9 +153,12 @@ repair_antennas -iterations 1 -ratio_margin 10
 unlock $locked
 
 # timing and electrical repair
+# clock drivers are sized against the extracted clock wires: 220 ps at the slow corner is about 140 ps at the typical
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03
+source $::env(FLOW_DIR)/clock_slew.tcl
+repair_clock_slew extracted "" 0.220 0
 set changed [dict create]
 foreach inst [changed_instances $before] {
   dict set changed [$inst getName] 1

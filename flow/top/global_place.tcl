@@ -88,6 +88,56 @@ if {$placed_capture != 512} {
   error "expected 512 capture registers, found $placed_capture"
 }
 
+# sram input registers
+# each register that drives an input pin starts beside that pin, outside the capture rows on the south and north
+# faces, so its wire to the macro is short and carries no antenna or slew miss; the placer then only refines it
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set core [$block getCoreArea]
+set input_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+  set sram_box [$inst getBBox]
+  set order 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match sky130_fd_sc_hd__sdf* [[[$other getInst] getMaster] getName]]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$driver getMaster] getWidth]
+    set step [expr {($order % 2) * $row_height}]
+    if {[$box yMin] == [$sram_box yMin]} {
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {[$sram_box yMin] - $halo - 4 * $row_height - $step}]
+    } elseif {[$box yMax] == [$sram_box yMax]} {
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {[$sram_box yMax] + $halo + 3 * $row_height + $step}]
+    } elseif {[$box xMin] == [$sram_box xMin]} {
+      set x [expr {[$sram_box xMin] - $halo - $width - ($order % 2) * $width}]
+      set y $pin_y
+    } else {
+      set x [expr {[$sram_box xMax] + $halo + ($order % 2) * $width}]
+      set y $pin_y
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus FIRM
+    dict set input_registers [$driver getName] $driver
+    incr order
+  }
+}
+puts "sram input registers placed beside their pins: [dict size $input_registers]"
+if {[dict size $input_registers] != 8 * 55} {
+  error "expected [expr {8 * 55}] sram input registers, found [dict size $input_registers]"
+}
+
 # global placement
 set_placement_padding -global -left 2 -right 2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -121,11 +171,14 @@ foreach inst [$block getInsts] {
 }
 puts "cells moved out of the notch: $moved"
 
-# the capture registers join legalization with the rest
+# the capture and input registers join legalization with the rest
 dict for {key registers} $capture {
   foreach entry $registers {
     [lindex $entry 1] setPlacementStatus PLACED
   }
+}
+foreach inst [dict values $input_registers] {
+  $inst setPlacementStatus PLACED
 }
 
 write_db $::env(TOP_BUILD)/5_1_global_place.odb

@@ -17,10 +17,17 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/6_2_congestion.rpt -verbose
 
 # timing repair on the routed estimate
+# the antenna diodes below load their nets after this repair, and with a margin of 20 they broke the slew limit on
+# 4,748 pins of the first routed top, so the margins leave room for them
+# clock drivers are sized against the routed clock wires, with no new levels, so the balance holds
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source $::env(FLOW_DIR)/clock_slew.tcl
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
+repair_clock_slew routed -global_routing 0.200 0
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -31,6 +38,13 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.rpt
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    incr diodes
+  }
+}
+puts "antenna diodes after the global route: $diodes"
 
 write_guides $::env(TOP_BUILD)/6_2_route.guide
 write_db $::env(TOP_BUILD)/6_2_global_route.odb
@@ -38,4 +52,5 @@ write_db $::env(TOP_BUILD)/6_2_global_route.odb
 # reports
 estimate_parasitics -global_routing
 report_stage 6_2
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/6_2_electrical.rpt
 report_design_area
