@@ -16,7 +16,7 @@ module ahb_checker #(
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata,
-  output logic [10:0] covered,
+  output logic [12:0] covered,
   output int          wait_max,
   output int          failures
 );
@@ -132,6 +132,8 @@ module ahb_checker #(
   cp_first_cycle_transfer: cover property (@(posedge hclk) hresetn && reset_low > 0 && transfer);
   cp_core_reset_in_transfer: cover property (@(posedge hclk) disable iff (!hresetn) data_phase && !core_rst_n && core_low == 0);
   cp_core_reset_release_in_transfer: cover property (@(posedge hclk) disable iff (!hresetn) data_phase && core_rst_n && core_low > 0);
+  cp_seq: cover property (@(posedge hclk) disable iff (!hresetn) transfer && htrans == 2'b11);
+  cp_pipelined: cover property (@(posedge hclk) disable iff (!hresetn) transfer && data_phase && data_selected);
 
   // cover properties count only in a coverage build, so the same cases are tallied here too
   always @(posedge hclk) begin
@@ -146,6 +148,8 @@ module ahb_checker #(
       if (reset_low > 0 && transfer) covered[8] <= 1'b1;
       if (data_phase && !core_rst_n && core_low == 0) covered[9] <= 1'b1;
       if (data_phase && core_rst_n && core_low > 0) covered[10] <= 1'b1;
+      if (transfer && htrans == 2'b11) covered[11] <= 1'b1;
+      if (transfer && data_phase && data_selected) covered[12] <= 1'b1;
     end else if (data_phase) begin
       covered[7] <= 1'b1;
     end

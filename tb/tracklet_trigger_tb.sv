@@ -1,10 +1,13 @@
 module tracklet_trigger_tb;
 
   localparam int LATENCY_LIMIT = 20;
+  localparam int LATENCY = 18;
   localparam int WAIT_LIMIT = 7;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int RECOVERY_HCLK = 10;
+  localparam int START_CYCLES = 16;
+  localparam int REQUEST_STAGES = 3;
 
   localparam logic [15:0] CONTROL = 16'h0000;
   localparam logic [15:0] MAP_SET = 16'h0004;
@@ -26,11 +29,9 @@ module tracklet_trigger_tb;
   localparam int RUNNING = 2;
   localparam int PAUSING = 3;
 
-  // acceptance of a sample, by the time its frame_start is sampled
+  // acceptance of a sample, by the edge that samples its frame_start
   localparam int MUST = 0;
   localparam int NEVER = 1;
-  localparam int MAY_PAUSE = 2;
-  localparam int MAY_RESUME = 3;
 
   // transfer tags
   localparam int TAG_NONE = 0;
@@ -39,6 +40,8 @@ module tracklet_trigger_tb;
   localparam int TAG_SET = 3;
 
   // clocks
+  localparam real HCLK_PERIOD = 20.0;
+
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
   real  core_period = 12.5;
@@ -51,7 +54,7 @@ module tracklet_trigger_tb;
   // the fabric clock starts off the core grid so that the two stay asynchronous
   initial begin
     #3.1;
-    forever #10.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   // block ports
@@ -137,7 +140,7 @@ module tracklet_trigger_tb;
   logic       breaks_allowed = 1'b0;
   logic       decision_expected = 1'b0;
   logic [9:0] frame_covered;
-  logic [10:0] ahb_covered;
+  logic [12:0] ahb_covered;
   int         frame_checker_failures;
   int         ahb_checker_failures;
   int         ahb_wait_max;
@@ -180,7 +183,10 @@ module tracklet_trigger_tb;
   longint core_cycle = 0;
   longint hclk_cycle = 0;
 
+  real    last_core_rise = 0.0;
+
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge core_clk) last_core_rise = $realtime;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   // run bookkeeping
@@ -351,8 +357,7 @@ module tracklet_trigger_tb;
   } policy_event_t;
 
   typedef struct {
-    longint address_edge;
-    longint response_edge;
+    longint edge_index;
     int     value;
     bit     done;
     bit     performed;
@@ -360,13 +365,11 @@ module tracklet_trigger_tb;
 
   policy_event_t policy_events [$];
   set_event_t    set_events [$];
-  bit            epoch_dropped [int];
-  bit            epoch_decided [int];
   bit            acceptance_uncertain = 1'b0;
 
   initial begin
     policy_events.push_back('{0, NEVER});
-    set_events.push_back('{0, 0, 0, 1'b1, 1'b1});
+    set_events.push_back('{0, 0, 1'b1, 1'b1});
   end
 
   function automatic int policy_index(input longint start_edge);
@@ -380,22 +383,22 @@ module tracklet_trigger_tb;
     policy_events.push_back('{edge_index, kind});
   endfunction
 
-  function automatic int policy_now();
-    return policy_events[policy_events.size() - 1].kind;
+  function automatic int policy_at(input longint start_edge);
+    return policy_events[policy_index(start_edge)].kind;
   endfunction
 
-  // the set a sample uses: the old one, or either where a write overlaps its frame_start
-  function automatic void sets_of(input longint start_edge, output int primary, output int alternate);
-    primary = 0;
-    alternate = -1;
+  // the set a sample uses, and the set of a sample on the other side of a switch within a sample length
+  function automatic void sets_of(input longint start_edge, output int used, output int other);
+    used = 0;
+    other = -1;
     foreach (set_events[i]) begin
       if (set_events[i].done && !set_events[i].performed)
         continue;
-      if (set_events[i].done && set_events[i].response_edge < start_edge) begin
-        primary = set_events[i].value;
-        alternate = -1;
-      end else if (set_events[i].address_edge - 2 <= start_edge) begin
-        alternate = set_events[i].value;
+      if (set_events[i].edge_index <= start_edge) begin
+        other = start_edge - set_events[i].edge_index < 8 && set_events[i].value != used ? used : -1;
+        used = set_events[i].value;
+      end else if (set_events[i].edge_index - start_edge <= 8 && set_events[i].value != used && other < 0) begin
+        other = set_events[i].value;
       end
     end
   endfunction
@@ -417,6 +420,8 @@ module tracklet_trigger_tb;
   } decision_t;
 
   decision_t decision_log [$];
+  longint    launch_of_start [longint];
+  longint    start_edges [$];
 
   function automatic logic [7:0] candidates_of(input logic [127:0] record);
     logic [7:0] result;
@@ -449,68 +454,46 @@ module tracklet_trigger_tb;
   endfunction
 
   task automatic decide(input sample_t sample, input longint launch);
-    int          epoch;
     int          latency;
-    int          primary;
-    int          alternate;
+    int          used;
+    int          other;
     logic [127:0] record;
     logic [7:0]  candidates;
     logic [7:0]  fire;
-    logic [7:0]  other_candidates;
-    logic [7:0]  other_fire;
-    bit          matched;
 
-    epoch = policy_index(sample.start_edge);
-    case (policy_events[epoch].kind)
-      NEVER: fail($sformatf("decision at edge %0d for sample %0d, whose frame_start (edge %0d) cannot be accepted",
-                            launch, sample.index, sample.start_edge));
-      MAY_PAUSE: begin
-        if (epoch_dropped.exists(epoch))
-          fail($sformatf("sample %0d decided after an earlier sample of the same pause was dropped", sample.index));
-      end
-      MAY_RESUME: epoch_decided[epoch] = 1'b1;
-      default: ;
-    endcase
+    if (policy_at(sample.start_edge) == NEVER)
+      fail($sformatf("decision at edge %0d for sample %0d, whose frame_start (edge %0d) cannot be accepted",
+                     launch, sample.index, sample.start_edge));
 
     latency = int'(launch - sample.last_edge);
-    check(latency >= 1 && latency <= LATENCY_LIMIT,
-          $sformatf("sample %0d latency %0d cycles, limit %0d", sample.index, latency, LATENCY_LIMIT));
+    check(latency == LATENCY, $sformatf("sample %0d latency %0d cycles, %0d specified, limit %0d", sample.index, latency, LATENCY, LATENCY_LIMIT));
     if (latency > latency_max)
       latency_max = latency;
 
-    sets_of(sample.start_edge, primary, alternate);
-    record = expected[primary][sample.index];
+    // the compare at edge 17 reads the values before it, the prescaler at edge 18 likewise
+    sets_of(sample.start_edge, used, other);
+    record = expected[used][sample.index];
+    apply_writes(launch - 2);
     candidates = candidates_of(record);
+    apply_writes(launch - 1);
     fire = fires_of(candidates);
-    matched = trig_fire == fire;
     if (config_from_file)
       check(candidates == record[127:120], $sformatf("model candidates %02h differ from thresholds applied to its mult (%02h), sample %0d",
                                                      record[127:120], candidates, sample.index));
-    if (alternate >= 0 && alternate != primary) begin
-      other_candidates = candidates_of(expected[alternate][sample.index]);
-      other_fire = fires_of(other_candidates);
-      if (other_candidates != candidates)
-        decisions_distinct++;
-      if (!matched && trig_fire == other_fire) begin
-        matched = 1'b1;
-        candidates = other_candidates;
-        fire = other_fire;
-      end
-    end
-    checks++;
-    if (!matched)
-      fail($sformatf("sample %0d (set %0d%s) decided at edge %0d: trig_fire %02h, expected %02h%s",
-                     sample.index, primary, alternate >= 0 && alternate != primary ? $sformatf(" or %0d", alternate) : "",
-                     launch, trig_fire, fire,
-                     alternate >= 0 && alternate != primary ? $sformatf(" or %02h", fires_of(candidates_of(expected[alternate][sample.index]))) : ""));
-    if (file_fire_valid && alternate < 0)
+    if (other >= 0 && candidates_of(expected[other][sample.index]) != candidates)
+      decisions_distinct++;
+    check(trig_fire == fire, $sformatf("sample %0d (set %0d, frame_start at edge %0d) decided at edge %0d: trig_fire %02h, expected %02h",
+                                       sample.index, used, sample.start_edge, launch, trig_fire, fire));
+    if (file_fire_valid)
       check(fire == record[119:112], $sformatf("bench prescaler gives %02h, model file %02h, sample %0d", fire, record[119:112], sample.index));
     if (trace_decisions)
       $display("decision %0.1f ns: sample %0d set %0d, candidates %02h, fire %02h, counts %0d %0d %0d %0d %0d %0d %0d %0d",
-               $realtime, sample.index, primary, candidates, trig_fire, prescale_count[0], prescale_count[1], prescale_count[2],
+               $realtime, sample.index, used, candidates, trig_fire, prescale_count[0], prescale_count[1], prescale_count[2],
                prescale_count[3], prescale_count[4], prescale_count[5], prescale_count[6], prescale_count[7]);
     commit_decision(candidates, fire);
+    apply_writes(launch, launch, fire);
     decision_log.push_back('{launch, trig_fire});
+    launch_of_start[sample.start_edge] = launch;
 
     decisions++;
     if (first_decision_edge < 0)
@@ -519,20 +502,11 @@ module tracklet_trigger_tb;
   endtask
 
   task automatic resolve_dropped(input sample_t sample);
-    int epoch;
-    epoch = policy_index(sample.start_edge);
     dropped++;
     file_fire_valid = 1'b0;
-    case (policy_events[epoch].kind)
-      MUST: fail($sformatf("sample %0d (frame_start edge %0d, last beat edge %0d) got no decision",
-                           sample.index, sample.start_edge, sample.last_edge));
-      MAY_PAUSE: epoch_dropped[epoch] = 1'b1;
-      MAY_RESUME: begin
-        if (epoch_decided.exists(epoch))
-          fail($sformatf("sample %0d dropped after an earlier sample of the same resume was decided", sample.index));
-      end
-      default: ;
-    endcase
+    if (policy_at(sample.start_edge) == MUST)
+      fail($sformatf("sample %0d (frame_start edge %0d, last beat edge %0d) got no decision",
+                     sample.index, sample.start_edge, sample.last_edge));
   endtask
 
   // decision monitor, at the falling edge so that the rising edge's launch is settled
@@ -570,7 +544,8 @@ module tracklet_trigger_tb;
       frame_data = frames[index * 8 + beat];
       if (beat == 0) begin
         last_frame_start_edge = core_cycle + 1;
-        decision_expected = policy_now() == MUST && !acceptance_uncertain && core_rst_n;
+        start_edges.push_back(core_cycle + 1);
+        decision_expected = policy_at(core_cycle + 1) == MUST && !acceptance_uncertain && core_rst_n;
       end
     end
   endtask
@@ -603,11 +578,101 @@ module tracklet_trigger_tb;
 
   // AHB-Lite master, driving at the falling edge of hclk
   bit          drive_now = 1'b0;
-  longint      address_edge = 0;
-  longint      response_edge = 0;
-  longint      address_hclk = 0;
-  int          last_waits = 0;
+  longint      perform_edge = 0;
   int          tag_event = -1;
+
+  // run state as the bench knows it, in core edges
+  bit          state_paused = 1'b1;
+  longint      starting_edge = -1;
+  longint      pause_edge = -1;
+  event        starting_known;
+
+  // trigger and rate clear writes, applied to the shadows in edge order with the decisions
+  typedef struct {
+    longint      edge_index;
+    logic [15:0] address;
+    logic [31:0] data;
+  } write_event_t;
+
+  write_event_t pending_writes [$];
+
+  function automatic bit timed_write(input logic [15:0] address);
+    return address >= 16'h0100 && address < 16'h0200 || address == RATE_CLEAR;
+  endfunction
+
+  // a clear performed at a fire's edge leaves that fire counted
+  function automatic void apply_writes(input longint through_edge, input longint fire_edge = -1, input logic [7:0] fire = '0);
+    while (pending_writes.size() > 0 && pending_writes[0].edge_index <= through_edge) begin
+      note_write(pending_writes[0].address, pending_writes[0].data);
+      if (pending_writes[0].address == RATE_CLEAR && pending_writes[0].edge_index == fire_edge)
+        for (int t = 0; t < 8; t++)
+          if (pending_writes[0].data[t] && fire[t])
+            rate_expected[t] = 1;
+      void'(pending_writes.pop_front());
+    end
+  endfunction
+
+  // the core end takes the request toggle through its stages and performs the access at the next edge
+  task automatic note_request(input bit write, input logic [15:0] address, input int tag, input logic [31:0] data);
+    perform_edge = core_cycle + REQUEST_STAGES + 1;
+    if (write && timed_write(address))
+      pending_writes.push_back('{perform_edge, address, data});
+    case (tag)
+      TAG_PAUSE: begin
+        push_policy(perform_edge + 1, NEVER);
+        pause_edge = perform_edge;
+      end
+      TAG_RESUME: begin
+        if (state_paused) begin
+          push_policy(perform_edge + 1 + START_CYCLES, MUST);
+          starting_edge = perform_edge + 1;
+          state_paused = 1'b0;
+          -> starting_known;
+        end
+      end
+      TAG_SET: begin
+        set_events.push_back('{perform_edge, int'(data[3:0]), 1'b0, 1'b0});
+        tag_event = set_events.size() - 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // the edge that performs a write driven at this falling hclk edge
+  function automatic longint predicted_perform();
+    return core_cycle + longint'($floor(($realtime + 1.5 * HCLK_PERIOD - last_core_rise) / core_period)) + REQUEST_STAGES + 1;
+  endfunction
+
+  // wait until a write would be performed the given number of edges after the prescaler edge of a
+  // sample already sent
+  task automatic aim_write(input int offset);
+    bit found;
+    int tries;
+    tries = 0;
+    do begin
+      @(negedge hclk);
+      found = 1'b0;
+      foreach (outstanding[i])
+        found |= predicted_perform() - outstanding[i].last_edge - LATENCY == offset;
+      tries++;
+    end while (!found && tries < 64);
+    drive_now = 1'b1;
+  endtask
+
+  // wait until a write would be performed at the given cycle of the running sample grid
+  task automatic aim_grid(input int position);
+    int tries;
+    tries = 0;
+    do begin
+      @(negedge hclk);
+      tries++;
+    end while (int'(((predicted_perform() - last_frame_start_edge) % 8 + 8) % 8) != position && tries < 64);
+    drive_now = 1'b1;
+  endtask
+
+  function automatic logic [31:0] lanes_of(input logic [2:0] size, input logic [31:0] data);
+    return size == 3'd0 ? {4{data[7:0]}} : size == 3'd1 ? {2{data[15:0]}} : data;
+  endfunction
 
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
                               input logic [31:0] data, input int tag,
@@ -636,22 +701,15 @@ module tracklet_trigger_tb;
         return;
       end
     end while (!ahb_hready);
-    address_edge = core_cycle;
-    address_hclk = hclk_cycle;
-    case (tag)
-      TAG_PAUSE: push_policy(core_cycle, MAY_PAUSE);
-      TAG_RESUME: push_policy(core_cycle, MAY_RESUME);
-      TAG_SET: begin
-        set_events.push_back('{core_cycle, 0, int'(data[3:0]), 1'b0, 1'b0});
-        tag_event = set_events.size() - 1;
-      end
-      default: ;
-    endcase
+
+    // a read changes the request toggle at once, a write after taking its data
+    if (!write)
+      note_request(write, address, tag, data);
 
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_hwdata = size == 3'd0 ? {4{data[7:0]}} : size == 3'd1 ? {2{data[15:0]}} : data;
+    ahb_hwdata = lanes_of(size, data);
     waits = 0;
     forever begin
       @(posedge hclk);
@@ -659,6 +717,8 @@ module tracklet_trigger_tb;
         aborted = 1'b1;
         break;
       end
+      if (write && waits == 0 && !ahb_hresp)
+        note_request(write, address, tag, data);
       if (ahb_hreadyout) begin
         read_data = ahb_hrdata;
         error = ahb_hresp;
@@ -671,16 +731,81 @@ module tracklet_trigger_tb;
         break;
       end
     end
-    response_edge = core_cycle;
-    last_waits = waits;
     transfers++;
+
+    // an answered write was performed at least three edges ago, so decisions up to the next one see it
+    if (write && timed_write(address) && pending_writes.size() > 0 && pending_writes[$].edge_index == perform_edge) begin
+      if (error || aborted)
+        void'(pending_writes.pop_back());
+      else
+        apply_writes(core_cycle - 2);
+      check(pending_writes.size() == 0, $sformatf("write to %04h answered before the edge that performs it", address));
+    end
     if (tag == TAG_SET) begin
       set_events[tag_event].done = 1'b1;
-      set_events[tag_event].response_edge = core_cycle;
       set_events[tag_event].performed = !error && !aborted;
       if (aborted)
         set_events[tag_event].performed = 1'b1;
     end
+  endtask
+
+  // a burst, or a run of single transfers back to back: every address phase after the first
+  // overlaps the data phase before it, BUSY cycles can stand before beats, and the beats after an
+  // ERROR go on
+  logic [31:0] burst_data [$];
+  bit          burst_error [$];
+
+  task automatic ahb_burst(input bit writes [$], input logic [15:0] addresses [$], input logic [2:0] size,
+                           input logic [31:0] data [$], input logic [2:0] burst, input int busy_every);
+    int issued;
+    int current;
+    int guard;
+    bit in_data;
+    burst_data.delete();
+    burst_error.delete();
+    issued = 0;
+    current = 0;
+    guard = 0;
+    in_data = 1'b0;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addresses[0];
+    ahb_hwrite = writes[0];
+    ahb_hsize = size;
+    ahb_hburst = burst;
+    while (burst_data.size() < addresses.size() && guard < 4 * WAIT_LIMIT * addresses.size()) begin
+      @(posedge hclk);
+      guard++;
+      if (!ahb_hready)
+        continue;
+      if (in_data) begin
+        burst_data.push_back(ahb_hrdata);
+        burst_error.push_back(ahb_hresp);
+        transfers++;
+        transfers_checked++;
+        in_data = 1'b0;
+      end
+      if (ahb_hsel && ahb_htrans[1]) begin
+        current = issued;
+        issued++;
+        in_data = 1'b1;
+      end
+      @(negedge hclk);
+      if (in_data)
+        ahb_hwdata = lanes_of(size, data[current]);
+      if (issued < addresses.size()) begin
+        ahb_htrans = busy_every > 0 && issued % busy_every == 0 && ahb_htrans != 2'b01 ? 2'b01 :
+                     burst == 3'd0 ? 2'b10 : 2'b11;
+        ahb_haddr = addresses[issued];
+        ahb_hwrite = writes[issued];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hburst = 3'd0;
+      end
+    end
+    check(burst_data.size() == addresses.size(), $sformatf("burst from %04h ended after %0d of %0d beats", addresses[0], burst_data.size(), addresses.size()));
   endtask
 
   function automatic void note_write(input logic [15:0] address, input logic [31:0] data);
@@ -725,7 +850,7 @@ module tracklet_trigger_tb;
     ahb_transfer(1'b1, address, 3'd2, data, tag, unused, error, aborted);
     check(!error && !aborted, $sformatf("write %08h to %04h: %s", data, address, aborted ? "abandoned" : "ERROR response"));
     transfers_checked++;
-    if (!error && !aborted)
+    if (!error && !aborted && !timed_write(address))
       note_write(address, data);
   endtask
 
@@ -765,24 +890,59 @@ module tracklet_trigger_tb;
   int set_positions [8];
 
   function automatic int grid_position();
-    return int'((address_edge - last_frame_start_edge) % 8 + 8) % 8;
+    return int'((perform_edge - last_frame_start_edge) % 8 + 8) % 8;
   endfunction
 
+  // a read returns the state after the edge before the one that performs it
+  function automatic int starting_state(input longint after_edge);
+    if (after_edge < starting_edge)
+      return PAUSED;
+    return after_edge < starting_edge + START_CYCLES ? STARTING : RUNNING;
+  endfunction
 
   task automatic start_running();
     int state;
     int polls;
     reg_write(CONTROL, 32'h1, TAG_RESUME);
+    check(!state_paused && starting_edge >= 0, "run set with no known start from PAUSED");
     resume_positions[grid_position()]++;
     polls = 0;
     do begin
       read_status(state);
       status_seen[state] = 1'b1;
-      check(state == STARTING || state == RUNNING, $sformatf("STATUS %0d after run was set", state));
+      check(state == starting_state(perform_edge - 1),
+            $sformatf("STATUS %0d after edge %0d, %0d edges into the start, expected %0d",
+                      state, perform_edge - 1, perform_edge - 1 - starting_edge, starting_state(perform_edge - 1)));
       polls++;
     end while (state != RUNNING && polls < 40);
     check(state == RUNNING, "STATUS never reached RUNNING");
-    push_policy(response_edge + 1, MUST);
+  endtask
+
+  // PAUSING lasts one cycle with no accepted sample in flight, else it ends after the last
+  // accepted sample's decision and no later than that sample's edge 20
+  task automatic check_pausing(input int state, input longint after_edge);
+    longint last_start;
+    longint bound;
+    bit     undecided;
+    last_start = -1;
+    for (int i = start_edges.size() - 1; i >= 0 && last_start < 0; i--)
+      if (start_edges[i] <= pause_edge && policy_at(start_edges[i]) == MUST)
+        last_start = start_edges[i];
+    bound = pause_edge + 2;
+    undecided = 1'b0;
+    if (last_start >= 0) begin
+      if (last_start + 7 + LATENCY_LIMIT > bound)
+        bound = last_start + 7 + LATENCY_LIMIT;
+      undecided = !launch_of_start.exists(last_start) || launch_of_start[last_start] > after_edge;
+    end
+    if (after_edge <= pause_edge)
+      check(state == RUNNING, $sformatf("STATUS %0d after edge %0d, before the pause at edge %0d", state, after_edge, pause_edge));
+    else if (after_edge >= bound)
+      check(state == PAUSED, $sformatf("STATUS %0d after edge %0d, pause at edge %0d, PAUSED due by edge %0d", state, after_edge, pause_edge, bound));
+    else
+      check(state == PAUSING || state == PAUSED && !undecided,
+            $sformatf("STATUS %0d after edge %0d, pause at edge %0d, last accepted frame_start at edge %0d%s",
+                      state, after_edge, pause_edge, last_start, undecided ? " not yet decided" : ""));
   endtask
 
   task automatic stop_running();
@@ -792,15 +952,15 @@ module tracklet_trigger_tb;
     repeat (2) @(negedge hclk);
     reg_write(CONTROL, 32'h0, TAG_PAUSE);
     pause_positions[grid_position()]++;
-    push_policy(response_edge + 1, NEVER);
     polls = 0;
     do begin
       read_status(state);
       status_seen[state] = 1'b1;
-      check(state == PAUSING || state == PAUSED, $sformatf("STATUS %0d after run was cleared", state));
+      check_pausing(state, perform_edge - 1);
       polls++;
     end while (state != PAUSED && polls < 40);
     check(state == PAUSED, "STATUS never reached PAUSED");
+    state_paused = 1'b1;
     acceptance_uncertain = 1'b0;
   endtask
 
@@ -856,7 +1016,9 @@ module tracklet_trigger_tb;
     config_from_file = 1'b0;
     file_fire_valid = 1'b0;
     push_policy(core_cycle, NEVER);
-    set_events.push_back('{core_cycle, core_cycle, 0, 1'b1, 1'b1});
+    pending_writes.delete();
+    set_events.push_back('{core_cycle, 0, 1'b1, 1'b1});
+    state_paused = 1'b1;
   endfunction
 
   task automatic core_reset_pulse(input real low_ns);
@@ -1018,6 +1180,84 @@ module tracklet_trigger_tb;
             $sformatf("pause or resume never requested at cycle %0d of a sample (%0d, %0d)", p, pause_positions[p], resume_positions[p]));
     check(dropped > 0, "no sample was refused during a pause");
     check_counters();
+
+    // frame_start at the last STARTING edge and at the first RUNNING edge, from each hclk phase
+    for (int k = 0; k < 10; k++) begin
+      stop_running();
+      repeat (k % 5) @(negedge hclk);
+      start_with_sample(START_CYCLES - 1 + k % 2, k);
+    end
+    check(starting_refused == 5 && starting_accepted == 5,
+          $sformatf("%0d samples at the last STARTING edge and %0d at the first RUNNING edge, 5 of each wanted",
+                    starting_refused, starting_accepted));
+
+    // run cleared while STARTING: PAUSED at the next edge, so the first RUNNING edge accepts nothing
+    for (int k = 0; k < 5; k++) begin
+      stop_running();
+      repeat (k) @(negedge hclk);
+      abort_start(k);
+      start_running();
+    end
+    check_counters();
+  endtask
+
+  task automatic abort_start(input int index);
+    int decided_before;
+    int state;
+    decided_before = decisions;
+    fork
+      begin
+        reg_write(CONTROL, 32'h1, TAG_RESUME);
+        reg_write(CONTROL, 32'h0, TAG_PAUSE);
+        check(pause_edge < starting_edge + START_CYCLES,
+              $sformatf("run cleared at edge %0d, after STARTING ended at edge %0d", pause_edge, starting_edge + START_CYCLES - 1));
+        read_status(state);
+        status_seen[state] = 1'b1;
+        check(state == PAUSED, $sformatf("STATUS %0d after edge %0d, run cleared in STARTING at edge %0d", state, perform_edge - 1, pause_edge));
+        state_paused = 1'b1;
+      end
+      begin
+        @(starting_known);
+        @(negedge core_clk);
+        while (core_cycle < starting_edge + START_CYCLES - 2)
+          @(negedge core_clk);
+        send_sample(index);
+        idle_beats(1);
+      end
+    join
+    wait_resolved();
+    check(decisions == decided_before, "a sample was accepted after run was cleared in STARTING");
+  endtask
+
+  // a sample whose frame_start is sampled a given number of edges after the state leaves PAUSED
+  int starting_refused = 0;
+  int starting_accepted = 0;
+
+  task automatic start_with_sample(input int offset, input int index);
+    int     decided_before;
+    longint start;
+    decided_before = decisions;
+    fork
+      start_running();
+      begin
+        @(starting_known);
+        start = starting_edge + offset;
+        @(negedge core_clk);
+        while (core_cycle < start - 2)
+          @(negedge core_clk);
+        send_sample(index);
+        idle_beats(1);
+        check(last_frame_start_edge == start, $sformatf("frame_start at edge %0d, %0d wanted", last_frame_start_edge, start));
+      end
+    join
+    wait_resolved();
+    if (offset < START_CYCLES) begin
+      starting_refused++;
+      check(decisions == decided_before, $sformatf("sample with frame_start %0d edges into STARTING was decided", offset + 1));
+    end else begin
+      starting_accepted++;
+      check(decisions == decided_before + 1, "sample with frame_start at the first RUNNING edge was not decided");
+    end
   endtask
 
   // set changes written in each cycle of a running sample
@@ -1039,7 +1279,8 @@ module tracklet_trigger_tb;
       stream_until_stopped(7, 0);
       begin
         for (int i = 0; i < 64; i++) begin
-          repeat (12 + i % 5) @(negedge hclk);
+          repeat (8) @(negedge hclk);
+          aim_grid(i % 8);
           reg_write(MAP_SET, i % 2 == 0 ? second : first, TAG_SET);
           set_positions[grid_position()]++;
           complete = 1'b1;
@@ -1184,6 +1425,138 @@ module tracklet_trigger_tb;
     repeat (2) @(negedge hclk);
   endtask
 
+  // SEQ beats, bursts of every kind and pipelined single transfers, all while paused
+  task automatic bursts();
+    bit          writes [$];
+    logic [15:0] addresses [$];
+    logic [31:0] data [$];
+    logic [31:0] word;
+    int          lane;
+
+    // trigger registers by INCR4 writes, then INCR8 reads that run into the unmapped words
+    for (int t = 0; t < 8; t++) begin
+      writes = '{1, 1, 1, 1};
+      addresses = '{trig_address(t, TRIG_CONFIG), trig_address(t, TRIG_LOW), trig_address(t, TRIG_HIGH), trig_address(t, TRIG_PRESCALE)};
+      data = '{32'h8000_0005 ^ 32'(t), 32'h100 + 32'(3 * t), 32'h2F0 - 32'(t), 32'h40 + 32'(t)};
+      ahb_burst(writes, addresses, 3'd2, data, 3'b011, t % 3);
+      foreach (addresses[i]) begin
+        check(!burst_error[i], $sformatf("INCR4 write beat %0d to %04h answered with ERROR", i, addresses[i]));
+        note_write(addresses[i], data[i]);
+      end
+    end
+    for (int t = 0; t < 8; t++) begin
+      writes = '{0, 0, 0, 0, 0, 0, 0, 0};
+      addresses.delete();
+      data.delete();
+      for (int i = 0; i < 8; i++) begin
+        addresses.push_back(trig_address(t, 4 * i));
+        data.push_back(32'h0);
+      end
+      ahb_burst(writes, addresses, 3'd2, data, 3'b101, t % 4);
+      for (int i = 0; i < 8; i++) begin
+        check(burst_error[i] == (i >= 5), $sformatf("INCR8 read beat %0d of %04h: %s", i, addresses[i], burst_error[i] ? "ERROR" : "OKAY"));
+        if (i < 5)
+          check(burst_data[i] == shadow_of(addresses[i]), $sformatf("INCR8 read beat %0d of %04h gave %08h, expected %08h",
+                                                                    i, addresses[i], burst_data[i], shadow_of(addresses[i])));
+      end
+    end
+    check_trigger_registers();
+
+    // map words by INCR16 writes, read back by an undefined-length INCR with BUSY cycles
+    writes.delete();
+    addresses.delete();
+    data.delete();
+    for (int phi = 0; phi < 16; phi++) begin
+      writes.push_back(1'b1);
+      addresses.push_back(map_address(6, phi));
+      data.push_back({8'(phi), 8'hC3, 8'(phi) ^ 8'h3C, 8'(17 * phi)});
+    end
+    ahb_burst(writes, addresses, 3'd2, data, 3'b111, 0);
+    foreach (addresses[i]) begin
+      check(!burst_error[i], $sformatf("INCR16 map write beat %0d answered with ERROR", i));
+      for (int eta = 0; eta < 4; eta++)
+        map_memory[6 * 512 + 4 * i + eta] = data[i][8 * eta +: 8];
+    end
+    foreach (writes[i])
+      writes[i] = 1'b0;
+    ahb_burst(writes, addresses, 3'd2, data, 3'b001, 3);
+    foreach (addresses[i]) begin
+      check(!burst_error[i], $sformatf("INCR map read beat %0d answered with ERROR", i));
+      check(burst_data[i] == data[i], $sformatf("INCR map read beat %0d of %04h gave %08h, expected %08h", i, addresses[i], burst_data[i], data[i]));
+    end
+
+    // bytes by INCR8, halfwords by WRAP4 from the middle of their 8-byte block
+    writes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    addresses.delete();
+    data.delete();
+    for (int i = 0; i < 8; i++) begin
+      addresses.push_back(map_address(6, 20) + 16'(i));
+      data.push_back(32'hA0 + 32'(i * 9));
+    end
+    ahb_burst(writes, addresses, 3'd0, data, 3'b101, 0);
+    foreach (addresses[i]) begin
+      check(!burst_error[i], $sformatf("INCR8 byte write beat %0d answered with ERROR", i));
+      map_memory[6 * 512 + 80 + i] = data[i][7:0];
+    end
+    writes = '{0, 0, 0, 0};
+    addresses = '{map_address(6, 21) + 16'd2, map_address(6, 20), map_address(6, 20) + 16'd2, map_address(6, 21)};
+    data = '{0, 0, 0, 0};
+    ahb_burst(writes, addresses, 3'd1, data, 3'b010, 2);
+    foreach (addresses[i]) begin
+      lane = int'(addresses[i] - MAP_BASE);
+      word = {16'h0, map_memory[lane + 1], map_memory[lane]};
+      check(!burst_error[i] && burst_data[i][16 * int'(addresses[i][1]) +: 16] == word[15:0],
+            $sformatf("WRAP4 halfword read beat %0d of %04h gave %08h, expected %04h in its lanes", i, addresses[i], burst_data[i], word[15:0]));
+    end
+
+    // words by WRAP8 from the middle of their 32-byte block
+    writes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    addresses.delete();
+    data.delete();
+    for (int i = 0; i < 8; i++) begin
+      addresses.push_back(map_address(6, 32 + (4 + i) % 8));
+      data.push_back(32'h5A00_0000 | 32'(i * 257));
+    end
+    ahb_burst(writes, addresses, 3'd2, data, 3'b100, 0);
+    foreach (addresses[i]) begin
+      check(!burst_error[i], $sformatf("WRAP8 map write beat %0d answered with ERROR", i));
+      for (int eta = 0; eta < 4; eta++)
+        map_memory[6 * 512 + 4 * (32 + (4 + i) % 8) + eta] = data[i][8 * eta +: 8];
+    end
+    for (int phi = 20; phi < 40; phi++)
+      if (phi < 22 || phi >= 32)
+        map_read_expect(6, phi);
+
+    // single transfers back to back, each read in the data phase of the write to its address
+    writes.delete();
+    addresses.delete();
+    data.delete();
+    for (int i = 0; i < 6; i++) begin
+      word = i < 3 ? trig_address(i, TRIG_HIGH) : map_address(6, 40 + i);
+      writes.push_back(1'b1);
+      addresses.push_back(word[15:0]);
+      data.push_back(32'h0000_0155 * (i + 1));
+      writes.push_back(1'b0);
+      addresses.push_back(word[15:0]);
+      data.push_back(32'h0);
+    end
+    ahb_burst(writes, addresses, 3'd2, data, 3'b000, 0);
+    for (int i = 0; i < 12; i += 2) begin
+      check(!burst_error[i] && !burst_error[i + 1], $sformatf("back to back write and read of %04h answered with ERROR", addresses[i]));
+      if (addresses[i] < MAP_BASE) begin
+        note_write(addresses[i], data[i]);
+        check(burst_data[i + 1] == shadow_of(addresses[i]), $sformatf("read after the write of %04h gave %08h, expected %08h",
+                                                                      addresses[i], burst_data[i + 1], shadow_of(addresses[i])));
+      end else begin
+        for (int eta = 0; eta < 4; eta++)
+          map_memory[int'(addresses[i] - MAP_BASE) + eta] = data[i][8 * eta +: 8];
+        check(burst_data[i + 1] == data[i], $sformatf("read after the write of %04h gave %08h, expected %08h",
+                                                      addresses[i], burst_data[i + 1], data[i]));
+      end
+    end
+    check_trigger_registers();
+  endtask
+
   task automatic run_map_access();
     logic [31:0] data;
     logic [31:0] old_word;
@@ -1268,6 +1641,8 @@ module tracklet_trigger_tb;
                           {16'h0, map_memory[9 * 512 + 4 * phi + 2 * half + 1], map_memory[9 * 512 + 4 * phi + 2 * half]});
     end
 
+    bursts();
+
     // a whole set of the case and a set of distinct words, read back to show no aliasing
     for (int t = 0; t < 8; t++)
       program_trigger(t, 32'h0, 0, 0, 0);
@@ -1301,7 +1676,6 @@ module tracklet_trigger_tb;
     acceptance_uncertain = 1'b1;
     repeat (2) @(negedge hclk);
     reg_write(CONTROL, 32'h0, TAG_PAUSE);
-    push_policy(response_edge + 1, NEVER);
     old_word = {map_memory[15 * 512 + 4 * 40 + 3], map_memory[15 * 512 + 4 * 40 + 2], map_memory[15 * 512 + 4 * 40 + 1], map_memory[15 * 512 + 4 * 40]};
     ahb_transfer(1'b1, map_address(15, 40), 3'd2, ~old_word, TAG_NONE, data, error, aborted);
     transfers_checked++;
@@ -1310,7 +1684,9 @@ module tracklet_trigger_tb;
         map_memory[15 * 512 + 4 * 40 + eta] = ~old_word[8 * eta +: 8];
     do begin
       read_status(state);
+      check_pausing(state, perform_edge - 1);
     end while (state != PAUSED && transfers < 2000);
+    state_paused = 1'b1;
     acceptance_uncertain = 1'b0;
     wait_resolved();
     for (int phi = 0; phi < 6; phi++) begin
@@ -1424,6 +1800,26 @@ module tracklet_trigger_tb;
       reg_expect(trig_address(1, TRIG_HIGH), 32'h200 + k);
       reg_expect(CONTROL, 32'h0);
       reg_expect(INFO, window_columns);
+    end
+
+    // writes sampled just after core_rst_n falls, before and as the fabric end sees the reset
+    for (int k = 0; k < 16; k++) begin
+      fork
+        begin
+          core_rst_n = 1'b0;
+          note_core_reset();
+          wait_core_reset_length();
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(0.7 + 4.3 * k);
+          ahb_transfer(1'b1, trig_address(0, TRIG_LOW), 3'd2, 32'h300 + k, TAG_NONE, data, error, aborted);
+          transfers_checked++;
+          check(error && !aborted, $sformatf("write started %0.1f ns into a core reset: %s", 0.7 + 4.3 * k, aborted ? "abandoned" : "OKAY"));
+        end
+      join
+      repeat (RECOVERY_HCLK) @(negedge hclk);
+      reg_expect(trig_address(0, TRIG_LOW), 32'h0);
     end
 
     // a read whose data phase spans the release of core reset
@@ -1646,7 +2042,59 @@ module tracklet_trigger_tb;
     check_counters();
     reg_write(FRAME_ERRORS, 32'h0000_1234);
     reg_expect(FRAME_ERRORS, 32'h0);
+
+    // saturation, with every frame_start beat breaking the sample that the one before opened
+    start_beats(16'hFFFE);
+    reg_expect(FRAME_ERRORS, 32'hFFFE);
+    start_beats(1);
+    reg_expect(FRAME_ERRORS, 32'hFFFF);
+    start_beats(3);
+    reg_expect(FRAME_ERRORS, 32'hFFFF);
+
+    // clears while a sample breaks at every edge: each clear meets an increment, which counts
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] data;
+      longint      clear_edge;
+      stream_stop = 1'b0;
+      fork
+        begin
+          while (!stream_stop) begin
+            @(negedge core_clk);
+            frame_valid = 1'b1;
+            frame_start = 1'b1;
+          end
+          idle_beats(1);
+        end
+        begin
+          repeat (3 + k) @(negedge hclk);
+          reg_write(FRAME_ERRORS, 32'h0);
+          clear_edge = perform_edge;
+          reg_read(FRAME_ERRORS, data);
+          check(data == perform_edge - clear_edge, $sformatf("FRAME_ERRORS %0d, cleared at edge %0d and read at edge %0d, expected %0d",
+                                                             data, clear_edge, perform_edge, perform_edge - clear_edge));
+          repeat (2) @(negedge hclk);
+          stream_stop = 1'b1;
+        end
+      join
+    end
+    reg_write(FRAME_ERRORS, 32'h0);
+    send_sample(index++ % sample_total);
+    send_sample(index++ % sample_total);
+    idle_beats(1);
+    wait_resolved();
+    check_counters();
     breaks_allowed = 1'b0;
+  endtask
+
+  // frame_start beats in consecutive cycles; the last sample opened is broken by the idle beat after
+  task automatic start_beats(input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      frame_valid = 1'b1;
+      frame_start = 1'b1;
+    end
+    idle_beats(1);
+    frame_errors_expected = frame_errors_expected + count > 16'hFFFF ? 16'hFFFF : frame_errors_expected + count;
   endtask
 
   // thresholds, prescalers and rate counters
@@ -1693,6 +2141,20 @@ module tracklet_trigger_tb;
       high = ordered[ordered.size() - 1];
   endfunction
 
+  int long_prescales [8] = '{255, 256, 511, 65535, 32768, 127, 128, 300};
+  longint write_edges [$];
+  int     meetings [3] = '{0, 0, 0};
+
+  // enable toggled, window closed and opened, prescale changed
+  function automatic logic [31:0] meeting_value(input int field, input int k);
+    case (field)
+      0: return {k % 3 != 2, 27'h0, 4'hF};
+      1: return k % 2 == 0 ? 32'd0 : 32'd1023;
+      2: return k % 2 == 0 ? 32'd1023 : 32'd60;
+      default: return 32'(k % 4);
+    endcase
+  endfunction
+
   task automatic run_triggers();
     int full;
     logic [3:0] masks [8];
@@ -1701,10 +2163,8 @@ module tracklet_trigger_tb;
     int         lows [8];
     int         highs [8];
     int         set;
-    longint     clear_address;
-    longint     clear_response;
-    longint     lower;
-    longint     upper;
+    longint     clear_edge;
+    longint     counted;
     logic [31:0] data;
 
     load_case(case_for("codes"));
@@ -1835,7 +2295,49 @@ module tracklet_trigger_tb;
     end
     check_counters();
 
-    // rate clear against increment: triggers 0 and 1 fire on every decision, only 0 is cleared
+    // prescales that carry the counter past its low byte, every decision a candidate
+    for (int t = 0; t < 8; t++)
+      program_trigger(t, 32'h8000_000F, 0, 1023, long_prescales[t]);
+    reg_write(RATE_CLEAR, 32'hFF);
+    for (int round = 0; round < 6; round++)
+      for (int i = 0; i < sample_total; i++)
+        send_sample(i);
+    idle_beats(1);
+    wait_resolved();
+    check(rate_expected[0] == 2 && rate_expected[1] == 2 && rate_expected[2] == 1 && rate_expected[3] == 0,
+          $sformatf("prescales 255, 256, 511 and 65535 over %0d candidates gave %0d, %0d, %0d and %0d fires",
+                    6 * sample_total, rate_expected[0], rate_expected[1], rate_expected[2], rate_expected[3]));
+    check_counters();
+
+    // configuration writes performed at the edges of running decisions
+    for (int t = 0; t < 8; t++)
+      program_trigger(t, 32'h8000_000F, 0, 1023, 1 + t % 3);
+    write_edges.delete();
+    stream_stop = 1'b0;
+    fork
+      stream_until_stopped(4, 0);
+      begin
+        for (int k = 0; k < 64; k++) begin
+          repeat (2) @(negedge hclk);
+          aim_write(k % 4 == 3 ? 1 : -(k % 4));
+          reg_write(trig_address(k % 8, 4 * ((k / 8) % 4)), meeting_value((k / 8) % 4, k));
+          write_edges.push_back(perform_edge);
+        end
+        stream_stop = 1'b1;
+      end
+    join
+    wait_resolved();
+    foreach (write_edges[i])
+      foreach (decision_log[j])
+        if (decision_log[j].launch_edge - write_edges[i] <= 2 && decision_log[j].launch_edge >= write_edges[i])
+          meetings[decision_log[j].launch_edge - write_edges[i]]++;
+    check(meetings[0] >= 8 && meetings[1] >= 8 && meetings[2] >= 8,
+          $sformatf("writes performed at the prescaler edge %0d times, one before %0d times and at the compare edge %0d times, 8 of each needed",
+                    meetings[0], meetings[1], meetings[2]));
+    check_counters();
+
+    // rate clear against increment: triggers 0 and 1 fire on every decision, only 0 is cleared,
+    // and a clear performed at a fire's edge leaves that fire counted
     stop_running();
     program_trigger(0, 32'h8000_000F, 0, 1023, 0);
     program_trigger(1, 32'h8000_000F, 0, 1023, 0);
@@ -1845,31 +2347,30 @@ module tracklet_trigger_tb;
     stream_stop = 1'b0;
     decision_log.delete();
     fork
-      stream_until_stopped(0, 0);
+      stream_until_stopped(3, 0);
       begin
-        for (int k = 0; k < 24; k++) begin
+        for (int k = 0; k < 40; k++) begin
           repeat (3 + k % 5) @(negedge hclk);
+          if (k % 2 == 0)
+            aim_write(0);
           reg_write(RATE_CLEAR, 32'h1);
-          clear_address = address_edge;
-          clear_response = response_edge;
+          clear_edge = perform_edge;
           reg_read(trig_address(0, TRIG_RATE), data);
-          lower = 0;
-          upper = 0;
+          counted = 0;
           foreach (decision_log[i]) begin
-            if (decision_log[i].launch_edge > clear_response + 1 && decision_log[i].launch_edge < address_edge)
-              lower++;
-            if (decision_log[i].launch_edge >= clear_address - 1 && decision_log[i].launch_edge <= response_edge + 1)
-              upper++;
-            if (decision_log[i].launch_edge >= clear_address && decision_log[i].launch_edge <= clear_response)
+            if (decision_log[i].fire[0] && decision_log[i].launch_edge >= clear_edge && decision_log[i].launch_edge < perform_edge)
+              counted++;
+            if (decision_log[i].fire[0] && decision_log[i].launch_edge == clear_edge)
               clear_near_fire++;
           end
-          check(data >= lower && data <= upper, $sformatf("TRIG_RATE_0 %0d after a clear, expected %0d to %0d", data, lower, upper));
+          check(data == counted, $sformatf("TRIG_RATE_0 %0d, cleared at edge %0d and read at edge %0d, expected %0d",
+                                           data, clear_edge, perform_edge, counted));
         end
         stream_stop = 1'b1;
       end
     join
     wait_resolved();
-    check(clear_near_fire > 0, "no rate clear was written while a fire was due");
+    check(clear_near_fire >= 12, $sformatf("a rate clear met a fire at its edge %0d times, at least 12 needed", clear_near_fire));
     reg_write(RATE_CLEAR, 32'h1);
     rate_exact[0] = 1'b1;
     check_counters();
@@ -1982,7 +2483,7 @@ module tracklet_trigger_tb;
 
   // end of run
   task automatic finish_run(input int minimum_decisions, input int minimum_transfers,
-                            input logic [9:0] frame_needed = '0, input logic [10:0] bus_needed = '0);
+                            input logic [9:0] frame_needed = '0, input logic [12:0] bus_needed = '0);
     wait_resolved();
     check((frame_covered & frame_needed) == frame_needed, $sformatf("frame covers %b of %b needed not reached", ~frame_covered & frame_needed, frame_needed));
     check((ahb_covered & bus_needed) == bus_needed, $sformatf("bus covers %b of %b needed not reached", ~ahb_covered & bus_needed, bus_needed));
@@ -2010,7 +2511,7 @@ module tracklet_trigger_tb;
     case (test_name)
       "workload": begin
         run_workload();
-        finish_run(256, 100, 10'b0010100011, 11'b00000000001);
+        finish_run(256, 100, 10'b0010100011, 13'b0000000000001);
       end
       "codes": begin
         run_codes();
@@ -2026,19 +2527,19 @@ module tracklet_trigger_tb;
       end
       "map_access": begin
         run_map_access();
-        finish_run(8, 600, 10'b0, 11'b00001110111);
+        finish_run(8, 600, 10'b0, 13'b1100001110111);
       end
       "core_reset": begin
         run_core_reset();
-        finish_run(24, 300, 10'b1100000000, 11'b11000001100);
+        finish_run(24, 300, 10'b1100000000, 13'b0011000001100);
       end
       "fabric_reset": begin
         run_fabric_reset();
-        finish_run(40, 150, 10'b0, 11'b00110000000);
+        finish_run(40, 150, 10'b0, 13'b0000110000000);
       end
       "resets": begin
         run_resets();
-        finish_run(60, 300, 10'b1100000000, 11'b01110001100);
+        finish_run(60, 300, 10'b1100000000, 13'b0001110001100);
       end
       "framing": begin
         run_framing();
@@ -2050,7 +2551,7 @@ module tracklet_trigger_tb;
       end
       "probe": begin
         run_probe();
-        finish_run(192, 1500, 10'b0010000011);
+        finish_run(384, 1500, 10'b0010000011);
       end
       "test_mode": begin
         run_test_mode();

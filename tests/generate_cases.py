@@ -263,6 +263,46 @@ def probe_sample(columns, residue, shift):
     return inner, outer, probes
 
 
+# Decoy samples hit every inner chip of the probed phis, but only the chips of two rings get a
+# partner, which lies in one of the other two rings. Every other outer chip of an unselected
+# column is hit as well. The partnered rings then have no matched outer chip and the others no
+# matched inner chip, so each multiplicity is 0 and one extra mark anywhere raises it.
+DECOY_SPLITS = [((0, 1), (2, 3)), ((2, 3), (0, 1)), ((0, 2), (1, 3)), ((1, 3), (0, 2))]
+
+
+def decoy_sample(columns, codes, residue, split):
+    partnered, bare = split
+    reach = model.window_reach(WINDOW_COLUMNS)
+    inner = 0
+    outer = 0
+    selected = set()
+    for index, phi in enumerate(range(residue, model.INNER_PHI, PROBE_SPACING)):
+        for eta in range(model.RINGS):
+            chip = model.RINGS * phi + eta
+            inner |= 1 << chip
+            selected.update(selected_chips(chip, codes[chip]))
+        for number, eta in enumerate(partnered):
+            outer_phi = (2 * phi - reach + columns[eta]) % model.OUTER_PHI
+            outer |= 1 << (model.RINGS * outer_phi + bare[(index + number) % 2])
+    for outer_chip in range(OUTER_CHIPS):
+        if outer_chip not in selected:
+            outer |= 1 << outer_chip
+    return inner, outer
+
+
+def check_decoy(inner, outer, codes, split):
+    partnered, _ = split
+    beats = model.chips_to_beats(inner, outer)
+    _, inner_counts, outer_counts, mult = model.evaluate_sample(beats, codes, WINDOW_COLUMNS)
+    per_class = INNER_CHIPS // PROBE_SPACING // model.CLASSES
+    for c in range(model.CLASSES):
+        wanted = (per_class, 0) if c in partnered else (0, per_class)
+        if (inner_counts[c], outer_counts[c]) != wanted:
+            raise RuntimeError(f"decoy class {c} has {inner_counts[c]} inner and {outer_counts[c]} outer matches")
+    if any(mult):
+        raise RuntimeError("a decoy sample has a multiplicity above 0")
+
+
 def check_probe(inner, outer, codes):
     # every outer hit lies in exactly one selected window, so each is marked by one source
     sources = Counter()
@@ -479,30 +519,44 @@ def probe_case(directory):
                 check_probe(inner, outer, map_sets[map_set])
                 samples.append((inner, outer))
                 probed.update(probes)
+        for residue in range(PROBE_SPACING):
+            for split in DECOY_SPLITS:
+                inner, outer = decoy_sample(columns, map_sets[map_set], residue, split)
+                check_decoy(inner, outer, map_sets[map_set], split)
+                samples.append((inner, outer))
     if len(probed) != INNER_CHIPS * WINDOW_COLUMNS * model.RINGS:
         raise RuntimeError("the probes miss a column or ring of some inner chip")
 
     per_class = INNER_CHIPS // PROBE_SPACING // model.CLASSES
     triggers = [model.TriggerRegisters(ENABLE | (1 << c), per_class, per_class, 0) for c in range(model.CLASSES)]
-    for mask in (0x3, 0xC, 0x7, 0xF):
-        total = per_class * bin(mask).count("1")
-        triggers.append(model.TriggerRegisters(ENABLE | mask, total, total, 0))
+    triggers += [model.TriggerRegisters(ENABLE | (1 << c), 0, 0, 0) for c in range(model.CLASSES)]
 
-    block = PROBE_SPACING * model.RINGS
+    probes_per_set = PROBE_SPACING * model.RINGS
+    block = probes_per_set + PROBE_SPACING * len(DECOY_SPLITS)
     used_sets = list(range(len(PROBE_COLUMNS)))
     description = (
-        "Mark source probes. Every hit outer chip lies in the selected window of exactly one hit "
-        "inner chip, and each phi hits every ring once, so every class has as many matched inner "
-        f"chips as matched outer chips ({per_class}) and a mark lost anywhere lowers a "
-        "multiplicity. Set k gives each inner chip of ring e the single column k of its own "
-        "column table in all four rings, and its samples sweep the four ring offsets on inner "
-        "phis four apart. Over the sets every inner chip is probed in each of its window "
-        "columns and rings, edge, halo and the wrap from quadrant 3 to quadrant 0 included."
+        "Mark source probes and decoys. In a probe sample every hit outer chip lies in the "
+        "selected window of exactly one hit inner chip, and each phi hits every ring once, so "
+        f"every class has as many matched inner chips as matched outer chips ({per_class}) and a "
+        "mark lost anywhere lowers a multiplicity. Set k gives each inner chip of ring e the "
+        "single column k of its own column table in all four rings, and its samples sweep the "
+        "four ring offsets on inner phis four apart. Over the sets every inner chip is probed in "
+        "each of its window columns and rings, edge, halo and the wrap from quadrant 3 to "
+        "quadrant 0 included. A decoy sample hits the same inner chips, gives a partner only to "
+        "the chips of two rings, always in one of the other two rings, and hits every outer chip "
+        "of the columns that no hit inner chip selects. Two classes then have matched inner "
+        f"chips only ({per_class}) and two matched outer chips only, so every multiplicity is 0 "
+        "and an extra mark of an inner chip in the second pair or of an outer chip in the first "
+        "raises one. Over the four splits every class is of each kind twice."
     )
-    notes = [f"samples {block * k} to {block * k + block - 1}: set {k}, columns per inner ring "
-             f"{' '.join(str(c) for c in columns)}"
+    notes = [f"samples {block * k} to {block * k + probes_per_set - 1}: probes, and "
+             f"{block * k + probes_per_set} to {block * k + block - 1}: decoys, set {k}, "
+             f"columns per inner ring {' '.join(str(c) for c in columns)}"
              for k, columns in enumerate(PROBE_COLUMNS)]
-    notes.append("triggers 0 to 3 take one class each, with low = high = the count per class")
+    notes.append("decoy splits, partnered rings and partner rings per residue: "
+                 + ", ".join(f"{a[0]}{a[1]} to {b[0]}{b[1]}" for a, b in DECOY_SPLITS))
+    notes.append(f"triggers 0 to 3 take one class each with low = high = {per_class}, "
+                 "triggers 4 to 7 one class each with low = high = 0")
     write_case(directory, "probe", description, map_sets, samples, used_sets, triggers, "none", notes)
 
 

@@ -418,14 +418,22 @@ def test_probe_sample_has_one_source_per_outer_hit():
 
 
 def test_probe_case_fires_every_trigger_under_its_own_set():
+    # each set's block holds its probe samples, which fire the four class triggers, then its decoys, which fire the
+    # four triggers set to a multiplicity of 0
     folder = CASES / "probe"
     block = len((folder / "frames.hex").read_text().split()) // 8 // len(generate_cases.PROBE_COLUMNS)
+    probes = generate_cases.PROBE_SPACING * model.RINGS
+    assert block == probes + generate_cases.PROBE_SPACING * len(generate_cases.DECOY_SPLITS)
     for map_set in range(len(generate_cases.PROBE_COLUMNS)):
         lines = (folder / f"expected_set{map_set}.hex").read_text().split()
-        for line in lines[block * map_set:block * (map_set + 1)]:
+        for index, line in enumerate(lines[block * map_set:block * (map_set + 1)]):
             unpacked = model.unpack_expected(int(line, 16))
-            assert unpacked["mult"] == (32, 32, 32, 32)
-            assert unpacked["fire"] == 0xFF
+            if index < probes:
+                assert unpacked["mult"] == (32, 32, 32, 32)
+                assert unpacked["fire"] == 0x0F
+            else:
+                assert unpacked["mult"] == (0, 0, 0, 0)
+                assert unpacked["fire"] == 0xF0
 
 
 def test_case_files_replay_through_the_model():
