@@ -3,7 +3,7 @@ CI_BUILD ?= build/ci
 CI_PARTITION_VIEWS = $(CI_BUILD)/partition_views
 CI_TOP = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(CI_BUILD)/tracklet_trigger \
   TOP_NETLIST=$(TOP_BUILD)/synth/1_synth.v PARTITION_VIEWS=$(CI_PARTITION_VIEWS) \
-  PARTITION_DATABASE=$(QM_BUILD)/5_place.odb
+  PARTITION_DATABASE=$(QM_BUILD)/5_place.odb PARTITION_ANTENNA_DATABASE=$(QM_BUILD)/5_place.odb
 
 .PHONY: ci-top
 

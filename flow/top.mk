@@ -19,10 +19,12 @@ SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
 # the SRAM view limits slew on its address and mask pins to 0.04 ns, which no cell meets; the flow reads a copy without it
 SRAM_LIB := $(TOP_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 
-# neither the SRAM abstract nor the partition's has antenna values, so the flow and sign-off read copies that give
-# every input pin a gate area and let the router protect the nets into them
+# neither the SRAM abstract nor the partition's has antenna values, so the flow and sign-off read copies: the SRAM's
+# gives every input pin a gate area, and the partition's the gate and diffusion areas of the cells behind each pin in
+# its database, twice the SRAM's figure on most inputs, which halves the diodes that its nets need
 SRAM_LEF := $(TOP_BUILD)/views/$(SRAM_NAME).lef
 PARTITION_RUN_LEF := $(TOP_BUILD)/views/quadrant_matcher.lef
+PARTITION_ANTENNA_DATABASE ?= build/quadrant_matcher/6_final.odb
 PARTITION_GDS ?= build/quadrant_matcher/6_final.gds
 
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
@@ -49,9 +51,13 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-$(PARTITION_RUN_LEF): $(PARTITION_LEF)
-	mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+$(PARTITION_RUN_LEF): $(PARTITION_LEF) $(PARTITION_ANTENNA_DATABASE) $(call stamp,flow/views/abstract.tcl)
+	mkdir -p $(@D) $(TOP_BUILD)/logs
+	VIEWS_DATABASE=$(PARTITION_ANTENNA_DATABASE) VIEWS_ABSTRACT=$(PARTITION_LEF) \
+	  VIEWS_ANTENNA_LEFS=$(TOP_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef VIEWS_LEF=$@ \
+	  VIEWS_POWER_NETLIST=$(TOP_BUILD)/views/quadrant_matcher.pwr.v \
+	  openroad -no_init -no_splash -exit flow/views/abstract.tcl > $(TOP_BUILD)/logs/partition_abstract.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/partition_abstract.log; exit 1)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(SRAM_LEF) $(PARTITION_RUN_LEF) $(SRAM_LIB) $(call stamp,$(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl)
 	mkdir -p $(TOP_BUILD)/logs

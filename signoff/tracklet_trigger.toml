@@ -8,7 +8,8 @@ synth = "build/tracklet_trigger/synth/1_synth.v"
 odb = "build/tracklet_trigger/6_final.odb"
 gds = "build/tracklet_trigger/6_final.gds"
 
-# both abstracts are read as the flow's run-time copies, which give every input pin a gate area for the antenna rules
+# both abstracts are read as the flow's run-time copies, which carry the antenna areas: a gate area on every SRAM input,
+# and the areas of the cells behind each pin of the partition
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/tracklet_trigger/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
