@@ -188,3 +188,71 @@ The stage scripts' shared constraint and report lines moved into two procedures 
 2a96ba2. Placement, tree and global route were run again from the databases of T13 with the new scripts (three
 threads each): the same slack at every stage (placement +2.00 and -0.72 ns, tree +0.94 and +0.05 ns, global route
 +0.75 and -0.02 ns, 0 overflow), and the ECO stage reads the same -0.57 and -0.02 ns and 381 antenna nets.
+
+Runs T14 to T19, electrical repair ahead of the diodes, tree slew and leaf padding (commits 19d3a3d to 0cfd9ba)
+-------------------------------------------------------------------------------------------------------------
+
+Run T13's misses were read from its sign-off reports and a timer session on its final database at tt. The 321
+clock pins over 150 ps sat on four kinds of net: a flop buffer split from a root-tree net that was left beside its
+parent while its one flop lay 1.2 mm away (826 ps), leaf nets of the builder 400 to 1,200 um long along rows of
+flops (boundary-merge results, the map-sequencer spine, the SRAM write registers, up to 643 ps), and the pads in
+front of the SRAM capture gates, which also drive the SRAM clock driver 220 um away (156 to 199 ps). The routed
+typical slew of these nets came out at 0.64 to 2.1 times their slow placement estimate. The 4.2 ns data slew was
+on ``port1_address[3]``, a net that a tie cell drives through one buffer to the address flops of all eight SRAMs:
+repair skips a net that never switches, so it stayed 2 mm long. The setup miss crossed a buffer of 416 fF (2 ns).
+
+Changes, each judged at the tree or the global route:
+
+* SRAM input registers (440) start beside their pins before global placement, outside the capture rows.
+* Ports get buffers (241 inputs, 68 outputs), and the placement repair breaks nets at 800 um (599 buffers).
+* The buffer behind the tie cell goes, and every load gets its own tie (17 cells).
+* The tree stage sizes each clock driver whose worst sink is over 120 ps at ss on placement, and splits a net
+  whose driver is already a clkbuf_16; the split flop buffers sit at the middle of their flops; every leaf driver
+  is padded until its latest flop meets the latest leaf; the builder spaces repeaters 600 um apart.
+* The global route repairs with slew and capacitance margins of 50%, sizes clock drivers over 200 ps at ss on its
+  estimate, and, once the diodes are in, routes again and repairs slew, capacitance, setup and hold once more.
+* The top reads the partition's abstract with the gate and diffusion areas of the cells behind each pin
+  (0.126 um2 on 333 of its inputs) in place of 0.06 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - tree estimate at ss (top leaves, partition flops)
+     - global route
+   * - T13
+     - as landed
+     - 5.286 to 5.965 ns, 5.676 to 5.831 ns
+     - 13,274 diodes
+   * - T14
+     - registers, port buffers, wire length, tree slew repair
+     - 4.790 to 5.708 ns, 5.272 to 5.421 ns
+     - stopped with EST-0104 on the estimate after the antenna repair; 13,283 diodes
+   * - T15
+     - leaf padding
+     - 5.661 to 6.234 ns, 5.853 to 6.003 ns (each round's rounding raised the next target)
+     - not run
+   * - T16
+     - pads rounded down, repeaters 600 um apart, 50% margins
+     - 5.431 to 5.861 ns, 5.435 to 5.578 ns
+     - 0 overflow, 11,327 diodes, 2,059 slew pins; detailed route stalled at 202 violations after 16 passes, among
+       the diodes above u_quadrant2's pins, and was stopped
+   * - T17
+     - tie cells
+     - 5.407 to 5.821 ns, 5.437 to 5.587 ns
+     - 11,140 diodes, 2,473 slew pins, on the partition input nets, up to 26 diodes each
+   * - T18
+     - the partition's antenna areas
+     - as T17
+     - 7,100 diodes (1,535 on partition inputs), 150 slew pins (worst 1.24 ns), setup +0.27 ns, hold -0.18 ns
+
+The clock figures include the mean routed offsets that the tree stage measures (0.58 to 0.64 ns for the top's
+leaves). The estimated skew fell from 0.92 ns (T14) to 0.41 ns (T17), but the latest leaf stays at 5.82 ns, over
+the 5.6 ns aimed at for this stage: the gated branches and the builder's levels set it, and the routed offset is
+most of the margin.
+
+The ECO stage was tried on T13's routed database with the new form (only the nets of changed cells lose their
+wires). It put in 121 buffers and 5 hold buffers, resized 412 cells and 20 clock drivers, and rerouted 1,448 nets,
+but the router again started over on the whole top (31,774 violations at its first pass). It was stopped, and the
+repair after the diodes moved into the global route (run T19).

@@ -36,6 +36,18 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 # antennas
 # the SRAM and partition pins carry gate area in the run-time LEF copies, so nets into them are repaired too
 repair_antennas -iterations 5 -ratio_margin 30
+
+# repair again once the diodes are in
+# the estimate refused the routes that the antenna repair left (EST-0104), so the top is routed again first; the
+# ECO stage would take these misses on extracted wires, but its route redoes the whole top, about an hour
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/6_2_congestion_antenna.rpt
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.rpt
 set diodes 0
