@@ -26,21 +26,47 @@
     "sync": true
   },
   "bench": {
-    "top": "quadrant_matcher_tb",
+    "top": "tracklet_trigger_tb",
     "files": [
-      "tb/quadrant_matcher_tb.sv"
+      "rtl/frame_input.sv",
+      "rtl/map_sram.sv",
+      "rtl/map_sequencer.sv",
+      "rtl/boundary_merge.sv",
+      "rtl/multiplicity.sv",
+      "rtl/trigger_unit.sv",
+      "rtl/control_registers.sv",
+      "rtl/ahb_bridge.sv",
+      "rtl/tracklet_trigger.sv",
+      "tb/frame_checker.sv",
+      "tb/ahb_checker.sv",
+      "tb/tracklet_trigger_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=random",
-      "+test=reset"
-    ]
+      "+test=workload",
+      "+test=codes",
+      "+test=pause",
+      "+test=set_change",
+      "+test=map_access",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets",
+      "+test=framing",
+      "+test=triggers",
+      "+test=probe",
+      "+test=test_mode"
+    ],
+    "instance": "dut.u_quadrant0"
   },
   "spec": "doc/specification.rst",
   "model": "model/tracklet_model.py",
-  "macros": [],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/orfs/quadrant_matcher.mk",

@@ -6,6 +6,9 @@ synth = "build/quadrant_matcher/synth/1_synth.v"
 odb = "build/quadrant_matcher/6_final.odb"
 gds = "build/quadrant_matcher/6_final.gds"
 
+# the bench stands at the top, whose map SRAMs need their kit model
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[mode]]
 name = "func"
@@ -169,3 +172,9 @@ sources.VSS = [
   ["met4", 19.09, 394.4], ["met4", 46.23, 394.4], ["met4", 73.37, 394.4], ["met4", 100.51, 394.4], ["met4", 127.65, 394.4], ["met4", 154.79, 394.4], ["met4", 181.93, 394.4], ["met4", 209.07, 394.4], ["met4", 236.21, 394.4], ["met4", 263.35, 394.4], ["met4", 290.49, 394.4], ["met4", 317.63, 394.4], ["met4", 344.77, 394.4], ["met4", 371.91, 394.4], ["met4", 399.05, 394.4], ["met4", 426.19, 394.4],
   ["met4", 19.09, 421.6], ["met4", 46.23, 421.6], ["met4", 73.37, 421.6], ["met4", 100.51, 421.6], ["met4", 127.65, 421.6], ["met4", 154.79, 421.6], ["met4", 181.93, 421.6], ["met4", 209.07, 421.6], ["met4", 236.21, 421.6], ["met4", 263.35, 421.6], ["met4", 290.49, 421.6], ["met4", 317.63, 421.6], ["met4", 344.77, 421.6], ["met4", 371.91, 421.6], ["met4", 399.05, 421.6], ["met4", 426.19, 421.6],
 ]
+
+# the partition driven at its own ports, with reset pulses that the top never gives
+[[extra_bench]]
+top = "quadrant_matcher_tb"
+files = ["tb/quadrant_matcher_tb.sv"]
+plusargs = ["+test=random", "+test=reset"]
