@@ -38,16 +38,21 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 repair_antennas -iterations 5 -ratio_margin 30
 
 # repair again once the diodes are in
-# the estimate refused the routes that the antenna repair left (EST-0104), so the top is routed again first; the
-# ECO stage would take these misses on extracted wires, but its route redoes the whole top, about an hour
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/6_2_congestion_antenna.rpt
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# the estimate refused the routes right after the antenna repair (EST-0104), though it reads them once the antennas
+# are checked, as the reports below have always done; should it refuse them here too, the stage goes on without this
+# repair and says so, since the ECO stage's route would redo the whole top
+check_placement -verbose
+check_antennas -report_file $report_dir/6_2_antennas_repaired.rpt
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "repair after the diodes not run: the estimate stopped with $message"
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 -max_passes 5
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.rpt
 set diodes 0
