@@ -541,6 +541,6 @@ corner. The following figures of this document are estimates for that reason:
 * the top's power and IR drop, where each SRAM counts as the 5 mW assumed above plus what its view
   states.
 
-The flat scripts of run C2 find 1,874 drivers without parasitics in each session and time their nets
-as ideal wires. These nets were not traced, so the flat figures of this document can be optimistic on
-them.
+The flat scripts find 1,874 drivers without parasitics in each session. None of them has a net or
+reaches a load (unused ``Q_N`` outputs, the outputs of the clock tree's load cells, tie outputs and the
+unread AHB-Lite inputs), and the scripts fail on any driver that reaches a load without parasitics.

@@ -133,8 +133,11 @@ each of the four instances). Every figure here is from extracted wires.
      - 0
      - pass
 
-The flat timer reports 1,874 drivers without parasitics in each session, which it times as ideal wires; they
-were not traced here.
+The flat timer reports 1,874 drivers without parasitics in each session. They were traced afterwards (commit
+f6f497d): none of them has a net or reaches a load (878 unused ``Q_N`` outputs, 983 outputs of the tree's load cells,
+4 tie outputs and 9 unread AHB-Lite inputs), and every driver that reaches a load is annotated. The flat scripts now
+fail on any driver that reaches a load without parasitics, or is partly annotated, and a top SPEF with one boundary
+net removed is seen to fail.
 
 Worst paths across the partition boundary at ss (func), slack in ns:
 

@@ -316,3 +316,58 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.535 ns, skew 1.236 ns; hold buffers 1.80%; IR 0.260% per rail
      - project_scripts
+   * - T14
+     - 19d3a3d
+     - top
+     - tree, global route stopped (EST-0104 after the antenna repair)
+     - +0.35 (tree)
+     - 0
+     - +0.04 (tree)
+     - 0
+     - n/a
+     - tree estimate 4.79 to 5.71 ns at the top's leaves; 13,283 diodes
+     - top_backend
+   * - T15
+     - 19d3a3d
+     - top
+     - tree, leaf padding
+     - +0.34 (tree)
+     - 0
+     - +0.03 (tree)
+     - n/a
+     - n/a
+     - tree estimate 5.66 to 6.23 ns
+     - top_backend
+   * - T16
+     - 19d3a3d
+     - top
+     - global route, detailed route stopped at 202 violations
+     - +0.27 (global route)
+     - 0
+     - +0.02 (global route)
+     - 0
+     - 202 after 16 passes
+     - 11,327 diodes, 2,059 slew pins at global route
+     - top_backend
+   * - T17
+     - 19d3a3d
+     - top
+     - global route with tie cells
+     - +0.27 (global route)
+     - 0
+     - -0.04 (global route)
+     - 0
+     - n/a
+     - 11,140 diodes, 2,473 slew pins
+     - top_backend
+   * - T18
+     - 0cfd9ba
+     - top
+     - global route on the partition's antenna areas, detailed route stopped at 3 violations
+     - +0.27 (global route)
+     - 0
+     - -0.18 (global route)
+     - 0
+     - 3 from pass 21 on, stopped
+     - 7,100 diodes, 150 slew pins
+     - top_backend

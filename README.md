@@ -116,9 +116,14 @@ the top on views of the placed partition with the floorplan check and its early 
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts
 (`make signoff-scripts`: flat timing, flat clock insertion delay and skew, hold-buffer share, scan shift and
-four-state reset simulations, IR budget). `make check-scripts-fail` shows each script failing on a bad input.
+four-state reset simulations, IR budget, and the check that the top holds one partition cell placed four times at
+R0). `make check-scripts-fail` shows each script failing on a bad input. `make views` then writes the hand-off
+views of both levels under build/views (GDS, LEF with antenna areas, Liberty at ss, tt and ff for the partition and
+at ss and ff for the top, netlists with and without supply pins, SPEF per corner and per partition instance, SDC of
+both modes), and fails on a missing or empty view (`make bad-views` shows it). The integration notes are in
+doc/integration.rst and the release notes in doc/release_notes.rst.
 
 Stage targets rebuild from committed files: `make qm-place qm-views` for the partition and `make top-place` for
-the top, `make top-gds` for the routed top (`TOP_ECO=1` takes the ECO stage, which still stops, see the open items),
+the top, `make top-gds` for the routed top (`TOP_ECO=1` takes the ECO stage, whose route redoes the whole top, see the open items),
 and `make qm-routed-picture top-routed-picture` for the layout pictures. A stage reruns when the content of an input changes (content stamps under build/stamps). `build/` is not
 committed; it is usually a link to a folder under /var/cache.
