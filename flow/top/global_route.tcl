@@ -38,21 +38,21 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 repair_antennas -iterations 5 -ratio_margin 30
 
 # repair again once the diodes are in
-# the estimate refused the routes right after the antenna repair (EST-0104), though it reads them once the antennas
-# are checked, as the reports below have always done; should it refuse them here too, the stage goes on without this
-# repair and says so, since the ECO stage's route would redo the whole top
+# on the global-route estimate the resizer stopped with EST-0104 once the diodes were in, even with the antennas
+# checked first, so this repair reads the placement estimate, which still sees every diode's load; a stop is
+# reported, and whatever the repair put in is legalized and routed all the same
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas_repaired.rpt
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "repair after the diodes not run: the estimate stopped with $message"
-} else {
+global_route -start_incremental
+if {[catch {
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -repair_tns 100 -max_passes 5
   repair_timing -hold -hold_margin 0.05
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
+} message]} {
+  puts "repair after the diodes stopped: $message"
 }
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.rpt
 set diodes 0
