@@ -256,3 +256,22 @@ The ECO stage was tried on T13's routed database with the new form (only the net
 wires). It put in 121 buffers and 5 hold buffers, resized 412 cells and 20 clock drivers, and rerouted 1,448 nets,
 but the router again started over on the whole top (31,774 violations at its first pass). It was stopped, and the
 repair after the diodes moved into the global route (run T19).
+
+Run T19, the whole sign-off from a clean checkout (commit 52f0974, partition from 07da1d2)
+-----------------------------------------------------------------------------------------
+
+A fresh clone of the repository built both levels. The partition was built first, at commit 19d3a3d, with
+``make qm-gds qm-views``; its final database is byte for byte that of P6 and P7. ``make signoff`` at 07da1d2 then
+gave the partition SIGNOFF PASS (run P8). Its first attempt at b43a865 had failed in the global route, where the
+repair after the diodes stopped with ``[ERROR EST-0104] inconsistent parasitics state`` (also with the antennas
+checked first, at 05966f2); at 52f0974 that repair reads the placement estimate, and ``make top-gds``,
+``signoff run signoff/tracklet_trigger.toml`` and ``make signoff-scripts`` ran in the same clone, which is the rest
+of ``make signoff``.
+
+Stage figures: placement +1.81 ns (hold -0.73 ns on ideal clocks, not repaired), tree +0.35 and +0.06 ns with 522
+hold buffers, global route 0 overflow, +0.27 and -0.18 ns, 7,100 diodes, 98 slew pins at ss on its estimate (worst
+1.24 ns). The detailed route reached 0 violations at its 30th pass in 25 minutes on eight threads (31,939, 17,972,
+16,461, 4,409, 1,214, 571, 397, 317, 136, 125, 47, 31, 25, 18, 18, 18, 9, 9, 8, 8, 6, 5, 5, 5, 5, 5, 5, 4, 4, 0);
+the last violations sat 50 to 150 um above u_quadrant2's pin edge. ``check_antennas`` then found 236 nets (T13: 381).
+The final stage's extracted timing: setup +0.30 ns at ss (T13: -0.575 ns), hold -0.36 ns at ff, TNS -24.31 ns,
+on scan hops into ``u_boundary_merge`` with scan_en free.

@@ -9,16 +9,24 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run T13): the west SRAM bank and the pair under the notch, the spine, and the four placements of
-the partition along the south edge. The routed partition alone is in
+The routed top (run T19, from a clean checkout): the west SRAM bank and the pair under the notch, the spine, and the
+four placements of the partition along the south edge. The routed partition alone is in
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
-The partition `quadrant_matcher` is signed off: `signoff run signoff/quadrant_matcher.toml` gives SIGNOFF PASS
-(run P6, commit 5334357, and again as run P7 at a9a84a5 on the same final database). The top is not signed off:
-it is routed with no violation and has its GDS, and its whole `signoff run` gives SIGNOFF FAIL (run T13, commit
-e7b8fe8) with drc and lvs passing and antenna, slack, electrical and clock-slew items failing, because the repair on
-its extracted wires (the ECO stage) does not finish yet. Those items stand in signoff/pending with their figures.
+Status at commit 52f0974 (run T19, `make signoff` in a fresh clone; the partition's part ran at 07da1d2, whose
+partition files are the same):
+
+- The partition `quadrant_matcher` is signed off: `signoff run signoff/quadrant_matcher.toml` gives SIGNOFF PASS
+  (run P8, and before it P6 and P7 on the same final database). Its release run gives SIGNOFF FAIL on one item:
+  at a release only the design's own bench counts, and the top's bench catches 12 of the partition's 20 control
+  mutants (60% against 70%); the partition's own bench, which counts as an extra bench in normal runs, catches 15.
+- The top `tracklet_trigger` is not signed off. It is routed with 0 router violations, drc and lvs pass, setup
+  meets (+0.301 ns at ss) and clock slew meets (121 ps at tt), but its `signoff run` leaves four items open: antenna
+  (236 nets), slack (hold -0.364 ns at ss on 128 endpoints), electrical (254 slew pins at ss, on diode-loaded nets)
+  and clocks (port skew 0.781 ns against 0.5 ns on 4 port registers). Each stands in signoff/pending with its
+  figure and cause. The ECO stage that would repair them on the extracted wires is not in the default flow, because
+  its detailed route redoes a large part of the top.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -35,53 +43,65 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 
 | target | limit | result | run, commit | status |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | P6 5334357, P7 a9a84a5 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack, electrical, clocks (structure fixed since) | T13, e7b8fe8 | open |
-| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc and lvs pass | T13, e7b8fe8 | met |
-| partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P6, 5334357 | met |
-| partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P6, 5334357 | met |
-| top setup at ss, extracted | no negative slack | -0.575 ns on one endpoint | T13, e7b8fe8 | open |
-| top hold at ff, extracted | no negative slack | -0.022 ns on one endpoint | T13, e7b8fe8 | open |
-| placed setup at ss, both levels | within 5% of 12.5 ns (WNS >= -0.63 ns) | partition +3.041 ns, top +1.53 ns, TNS 0 | P2 43d4940, T2 5aea723 | met |
-| flat setup at ss, extracted | no negative slack | WNS -0.575 ns, TNS -0.575 ns (func and shift) | C2, e7b8fe8 | open |
-| flat hold at ff, extracted | no negative slack | WNS -0.022 ns, TNS -0.022 ns (func and shift) | C2, e7b8fe8 | open |
-| paths across the partition boundary | no negative slack | worst setup +5.096 ns at ss, worst hold +0.085 ns at ff | C2, e7b8fe8 | met |
-| throughput | one sample per 8 cycles | 8.0 cycles per sample | B2 bf17077, T13 e7b8fe8 | met |
-| trigger latency | at most 20 cycles | 18 cycles | B2 bf17077, T13 e7b8fe8 | met |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 19, partition 30 and 15 | M2, f2c29e3 | met |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.1% and 96.6% | P7 a9a84a5, T13 e7b8fe8 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P8, 07da1d2 (also P6, P7) | met |
+| partition release | SIGNOFF PASS with --release | SIGNOFF FAIL: control mutants 12 of 20 by the design's own bench (70% wanted) | P8 release, 07da1d2 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack (hold), electrical, clocks (port skew) open | T19, 52f0974 | open |
+| top layout | routed, DRC and LVS clean | 0 router violations after 30 passes, sign-off drc and lvs pass | T19, 52f0974 | met |
+| partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P8, 07da1d2 | met |
+| partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P8, 07da1d2 | met |
+| top setup at ss, extracted | no negative slack | +0.301 ns (T13: -0.575 ns) | T19, 52f0974 | met |
+| top hold, extracted | no negative slack | -0.364 ns at ss, -0.205 ns at ff, 128 to 172 endpoints (T13: -0.022 ns) | T19, 52f0974 | open |
+| top electrical | no slew or capacitance miss, buffered ports | 254 slew pins at ss (worst 2.12 ns, diodes), 0 capacitance, every port buffered (T13: 4,748 and 29, 63 ports) | T19, 52f0974 | open |
+| top antenna | 0 nets | 236 nets (T13: 381) | T19, 52f0974 | open |
+| top clock slew at tt | 150 ps | 121 ps (T13: 826 ps) | T19, 52f0974 | met |
+| top port skew at ss | 0.5 ns | 0.781 ns on 4 of 218 port registers | T19, 52f0974 | open |
+| flat setup, extracted, func and shift | no negative slack | +0.301 ns at ss, +2.402 ns at ff | C3, 52f0974 | met |
+| flat hold, extracted, func and shift | no negative slack | -0.338 ns (TNS -22.9 ns) at ss, -0.205 ns (TNS -12.5 ns) at ff | C3, 52f0974 | open |
+| paths across the partition boundary | no negative slack | setup met (worst +6.064 ns into the top); hold -0.338 ns out of u_quadrant0 into u_boundary_merge | C3, 52f0974 | open |
+| throughput | one sample per 8 cycles | 8.0 cycles per sample | P8, T19 | met |
+| trigger latency | at most 20 cycles | 18 cycles | P8, T19 | met |
+| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% with its extra bench, 60% control at a release | T19, P8 | partition release open |
+| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T19, P8 | met |
 | partition size | about 16,000 cells | 11,999 cells at WINDOW_COLUMNS = 10 | S1, 1a76dec | nearest legal size, 25% short |
 | top's own size | about 10,000 cells | 17,582 cells | S2, 586c4ab | 76% over, every flop serves the function |
-| placed cells, both levels | about 74,000 | 63,191 | T13, e7b8fe8 | 15% short, follows the sizes above |
-| partition utilization | 50% at placement | 51.2% placed, 57.7% routed | P2 43d4940, P6 5334357 | met at placement |
+| placed cells, both levels | about 74,000 | 63,191 | T19, 52f0974 | 15% short, follows the sizes above |
+| die area | partition 196,604 um2, top 4,860,000 um2 (bounding box) | 196,604 and 4,860,000 um2 | P8, T19 | met |
+| partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | 6.535 ns at ss, 2.324 ns at ff | C2, e7b8fe8 | open |
-| flat core clock skew | at most 0.8 ns | 1.236 ns at ss, 0.426 ns at ff | C2, e7b8fe8 | open |
-| hold buffers, both levels | under 8% of standard-cell area | 1.80% (3.62% with the input delay cells) | C2, e7b8fe8 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.252%, 0.260% per rail together | P7 a9a84a5, T13 and C2 e7b8fe8 | met |
+| flat core clock insertion delay | at most 6.0 ns | 6.929 ns at ss, 2.445 ns at ff | C3, 52f0974 | open |
+| flat core clock skew | at most 0.8 ns | 1.604 ns at ss, 0.547 ns at ff (best so far 1.236 ns, C2) | C3, 52f0974 | open |
+| hold buffers, both levels | under 8% of standard-cell area | 1.60% (3.41% with the input delay cells) | C3, 52f0974 | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.257%, 0.264% per rail together | P8, T19, C3 | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
-| scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C2, e7b8fe8 | met |
-| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C2, e7b8fe8 | met |
+| scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C3, 52f0974 | met |
+| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C3, 52f0974 | met |
+| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; arrivals spread 0.159 ns at ss | C3, 52f0974 | met |
 
-Flat clock figures per placement at ss (C2): the flops of u_quadrant0 to u_quadrant3 arrive at 5.864 to 6.224,
-5.941 to 6.302, 5.954 to 6.314 and 5.828 to 6.188 ns, the top's own flops at 5.299 to 6.535 ns and the SRAM clock
-pins at 5.744 to 6.343 ns.
+Flat clock figures at ss (C3): the flops of u_quadrant0 to u_quadrant3 arrive at 5.699 to 6.060, 5.759 to 6.120,
+5.778 to 6.138 and 5.619 to 5.979 ns, the SRAM clock pins at 5.448 to 6.070 ns, and the top's own flops at 5.325 to
+6.929 ns; the latest are the boundary-merge registers above the partitions (u_boundary_merge/held_inner[5]), whose
+routed leaves came out up to 1.3 ns later than the tree stage's estimate. At ff every figure meets (2.445 ns, 0.547 ns).
 
 ## Open items
 
-- The top's ECO stage (antenna diodes with every other cell locked, repair of slew, capacitance, setup and hold on
-  the extracted wires, one detailed route) stops in its route with DRT-1231 on a pin beside the new cells, so the
-  final stage reads the routed database (`TOP_ECO=0`). That leaves 381 antenna nets, 4,748 slew pins and 29
-  capacitance pins over at ss, setup -0.575 ns on one bridge path and hold -0.022 ns on one scan path. The stage
-  as committed now destroys every wire after the incremental global route and routes once from the guides; that
-  route converged slowly (1,202 violations after 11 passes and 90 minutes) and was stopped unfinished (run T13).
-  Fewer diodes (the global route's repair already added about 13,270) are the next thing to try.
-- Clock slew at tt reaches 826 ps against 150 ps on 308 top clock pins.
-- Flat clock insertion delay (6.535 ns) and skew (1.236 ns) miss at ss. Three balance methods were tried (runs T5,
-  T11, T12); the limit is the top's leaf nets, whose routed delay the placement estimate misses by 0.3 to 1.3 ns.
-- The locked planned sizes (`cells` in the sign-off limits) are 32,000 for the partition and 20,000 for the top,
-  twice the specification's 16,000 and 10,000. The measured sizes are reported against the specification.
+- Top hold: -0.364 ns at ss on 128 endpoints (T19), on paths out of the partitions and scan hops into the
+  boundary-merge registers, whose clock leaves are the latest of the top. The global route's hold repair worked on
+  its estimate; nothing repaired hold on the extracted wires, since the ECO stage is not in the default flow.
+- Top antenna (236 nets) and slew (254 pins at ss, on diode-loaded nets): the repair after the diodes reads the
+  placement estimate, because on the global-route estimate the resizer stopped with EST-0104.
+- The ECO stage (`TOP_ECO=1`) repairs these on the extracted wires with every other cell locked and routes only the
+  nets it touched, but the detailed route then works over a large part of the top again (T13's database: 31,774
+  violations at its first pass; T19's: 10,928). It is left out of `make signoff` for its run time.
+- Flat clock insertion delay (6.929 ns) and skew (1.604 ns) miss at ss, and port skew (0.781 ns) misses in
+  sign-off. Four balance methods were tried (T5 placement estimate, T11 per-sink routed offsets, T12 mean routed
+  offsets with the best skew, 1.236 ns in C2, and T19 leaf padding with sized clock drivers). What limits them is the
+  routed delay of the leaves above the partitions, which the tree stage's estimate misses by up to 1.3 ns.
+- The partition's control mutants at a release read 12 of 20 (60%): the eight survivors cannot be reached from the
+  top's ports (clock-gate enables whose extra loads are overwritten before use, and partition resets shorter than
+  the top can give). The partition's own bench catches three of them but fails at gate level on the stitched
+  scan_out, so it stays an extra bench, which a release does not count.
+- The 32-bit wraps of SAMPLE_COUNT and TRIG_RATE are not simulated (2^32 events each).
 
 ## Layout of the repository
 
