@@ -193,3 +193,68 @@ Insertion delay at ss by group:
 Against C1 the partitions moved from the earliest sinks to the middle, as the tree stage meant, but the top's own
 leaves spread twice as wide once routed and extracted: the tree stage balances on a placement estimate plus one
 mean routed offset, and the routed delay of individual leaf nets differs from it by 0.3 to 1.3 ns (run T11).
+
+Run C3, the scripts on the clean-checkout databases (commit 52f0974)
+--------------------------------------------------------------------
+
+``make signoff-scripts`` on runs T19 and P8 in the same clone. The flat scripts now annotate every driver that
+reaches a load (1,900 drivers without a net reach none). Flat timing and the clock tree fail; the other five pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - C2 (T13)
+     - C3 (T19)
+     - status
+   * - flat setup, ss / ff, both modes
+     - -0.575 / +2.598 ns
+     - +0.301 / +2.402 ns
+     - pass
+   * - flat hold, ss / ff, both modes
+     - +0.060 / -0.022 ns
+     - -0.338 (TNS -22.9) / -0.205 (TNS -12.5) ns
+     - fail
+   * - clock insertion and skew at ss
+     - 6.535 / 1.236 ns
+     - 6.929 / 1.604 ns
+     - fail
+   * - clock insertion and skew at ff
+     - 2.324 / 0.426 ns
+     - 2.445 / 0.547 ns
+     - pass
+   * - hold-buffer share
+     - 1.80%
+     - 1.60% (3.41% with the input delay cells)
+     - pass
+   * - IR drop per rail, VDD / VSS
+     - 0.260 / 0.258%
+     - 0.264 / 0.263%
+     - pass
+   * - scan shift
+     - 38,299 bits, 0 mismatches
+     - 38,299 bits, 0 mismatches, 0 unknown
+     - pass
+   * - four-state reset
+     - 0 unknown
+     - 0 unknown
+     - pass
+   * - four placements
+     - not run
+     - one cell at R0 four times, one master; core_clk arrivals 3.849 to 4.008 ns at ss, 1.387 to 1.432 ns at ff
+     - pass
+
+Clock insertion at ss by group (ns)::
+
+    top                 4431 sinks  5.325 to 6.929   skew 1.604
+    u_map_sram0..7      2 sinks     5.448 to 6.070
+    u_quadrant0         1740 sinks  5.699 to 6.060   skew 0.360
+    u_quadrant1         1740 sinks  5.759 to 6.120   skew 0.360
+    u_quadrant2         1740 sinks  5.778 to 6.138   skew 0.360
+    u_quadrant3         1740 sinks  5.619 to 5.979   skew 0.360
+    ss insertion delay 6.929 ns over 6.0 ns at u_boundary_merge/held_inner[5]$_DFF_P_/CLK
+
+The worst flat hold paths run out of the partitions into the boundary-merge registers (``u_quadrant0`` -0.338 ns,
+``u_quadrant1`` -0.331 ns, ``u_quadrant2`` -0.237 ns at ss; ``u_quadrant3`` +0.125 ns), whose clock leaves are the
+top's latest. Every path into the partitions meets hold (worst +1.299 ns at ss, +0.326 ns at ff), and every
+boundary path meets setup (worst +6.064 ns at ss).

@@ -371,3 +371,36 @@ area after the stage, utilization as the specification defines it.
      - 3 from pass 21 on, stopped
      - 7,100 diodes, 150 slew pins
      - top_backend
+   * - P8
+     - 07da1d2
+     - partition
+     - sign-off in a fresh clone (database byte for byte that of P6)
+     - +1.656
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - SIGNOFF PASS; release FAIL on control mutants (12 of 20)
+     - partition_backend
+   * - T19
+     - 52f0974
+     - top
+     - ``make signoff`` in a fresh clone: detailed route, final, GDS, sign-off FAIL
+     - +0.301
+     - 0
+     - -0.364 (ss), -0.205 (ff)
+     - 0
+     - 0 (drc and lvs pass)
+     - 317,069 um2, 55.6% by sign-off; 236 antenna nets, 254 slew pins, port skew 0.781 ns
+     - top_backend
+   * - C3
+     - 52f0974
+     - both
+     - project scripts on T19 and P8, extracted
+     - +0.301 (flat)
+     - 0
+     - -0.338 (flat, ss)
+     - 0
+     - 0
+     - insertion 6.929 ns, skew 1.604 ns; hold buffers 1.60%; IR 0.264% per rail
+     - project_scripts

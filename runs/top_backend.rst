@@ -275,3 +275,48 @@ hold buffers, global route 0 overflow, +0.27 and -0.18 ns, 7,100 diodes, 98 slew
 the last violations sat 50 to 150 um above u_quadrant2's pin edge. ``check_antennas`` then found 236 nets (T13: 381).
 The final stage's extracted timing: setup +0.30 ns at ss (T13: -0.575 ns), hold -0.36 ns at ff, TNS -24.31 ns,
 on scan hops into ``u_boundary_merge`` with scan_en free.
+
+``signoff run signoff/tracklet_trigger.toml`` (six jobs, 12 minutes) gives SIGNOFF FAIL with 26 checks passed, drc,
+lvs, routing, crossings, equiv, gatesim, ir, power, coverage and mutants among them, and four items open on the
+pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T13
+     - T19
+   * - antenna
+     - 381 nets
+     - 236 nets, worst ratio 1,343 on met3 at ``u_boundary_merge/held_edge_high[5]``
+   * - setup at ss
+     - -0.575 ns
+     - +0.301 ns
+   * - hold
+     - -0.022 ns at ff, 1 endpoint
+     - -0.364 ns at ss, -0.205 ns at ff, 128 to 172 endpoints, into ``u_boundary_merge``
+   * - slew at ss
+     - 4,748 pins, worst 4.21 ns
+     - 254 pins, worst 2.12 ns on one net's diodes
+   * - capacitance at ss
+     - 29 pins
+     - 0
+   * - ports without a buffer
+     - 63
+     - 0
+   * - clock slew at tt
+     - 826 ps on 308 pins
+     - 121 ps, met
+   * - port skew at ss
+     - met
+     - 0.781 ns on 4 of 218 port registers (0.5 ns allowed)
+
+Its ``record`` item failed as well, since runs/signoff.csv still held T13's figures; a run with ``--record`` wrote
+T19's. Setup, clock slew, capacitance and the port buffers close. The hold misses and the port skew come from the
+boundary-merge registers above the partitions: their clock leaves came out up to 1.3 ns later routed than the tree
+stage's estimate (flat insertion 6.929 ns at ``u_boundary_merge/held_inner[5]``), so paths out of the partitions
+into them miss hold. The global route repaired hold on its estimate (-0.18 ns left there); no repair ran on the
+extracted wires.
+
+The ECO stage was run by hand on T19's routed database (run T20, below): it put in diodes on the 236 antenna nets,
+resized 41 cells and added 212 hold buffers, and rerouted 776 nets; its detailed route started at 10,928 violations.
