@@ -9,10 +9,11 @@ routes on met1 to met5 with its power grid on met4 and met5, and the partition r
 with power on met4. Function, ports and registers are given in the Tracklet trigger specification and
 the Tracklet trigger interface document.
 
-Every measured figure below names its run in the run records: T13 (routed top, its sign-off run) and
-C2 (the project's flat scripts on the routed and extracted top with the routed partition) for the top,
-and P7 (sign-off of the routed partition) for the partition. Figures that depend on the SRAM's
-typical-only view are estimates, as listed in section Estimates.
+Every measured figure below names its run in the run records: T19 (routed top from a clean checkout,
+its sign-off run) and C3 (the project's flat scripts on the routed and extracted top with the routed
+partition) for the top, and P7 (sign-off of the routed partition) for the partition. A figure that
+the final runs do not report keeps the earlier run that measured it, T13 or C2. Figures that depend
+on the SRAM's typical-only view are estimates, as listed in section Estimates.
 
 Outline
 =======
@@ -42,7 +43,7 @@ Pins
 ====
 
 Pins sit on the die edges, 0.14 x 1.0 um on met2 and 1.0 x 0.3 um on met3, each on a track of its
-layer (0.46 and 0.68 um pitch). The positions below are those of the final DEF of run T13 and are set
+layer (0.46 and 0.68 um pitch). The positions below are those of the final DEF of run T19 and are set
 by the floorplan script.
 
 .. list-table::
@@ -135,59 +136,60 @@ every flop and SRAM clock pin, timed flat on both levels with extracted parasiti
      - Insertion at ff (ns)
      - Skew at ff (ns)
    * - top's own flops, 4,431
-     - 5.299 to 6.535 (C2)
-     - 1.236 (C2)
-     - 1.898 to 2.324 (C2)
-     - 0.426 (C2)
+     - 5.325 to 6.929 (C3)
+     - 1.604 (C3)
+     - 1.923 to 2.445 (C3)
+     - 0.522 (C3)
    * - ``u_quadrant0``, 1,740 flops
-     - 5.864 to 6.224 (C2)
-     - 0.360 (C2)
-     - 2.117 to 2.248 (C2)
-     - 0.132 (C2)
+     - 5.699 to 6.060 (C3)
+     - 0.360 (C3)
+     - 2.063 to 2.195 (C3)
+     - 0.132 (C3)
    * - ``u_quadrant1``, 1,740 flops
-     - 5.941 to 6.302 (C2)
-     - 0.360 (C2)
-     - 2.136 to 2.268 (C2)
-     - 0.132 (C2)
+     - 5.759 to 6.120 (C3)
+     - 0.360 (C3)
+     - 2.077 to 2.209 (C3)
+     - 0.132 (C3)
    * - ``u_quadrant2``, 1,740 flops
-     - 5.954 to 6.314 (C2)
-     - 0.360 (C2)
-     - 2.140 to 2.272 (C2)
-     - 0.132 (C2)
+     - 5.778 to 6.138 (C3)
+     - 0.360 (C3)
+     - 2.078 to 2.209 (C3)
+     - 0.132 (C3)
    * - ``u_quadrant3``, 1,740 flops
-     - 5.828 to 6.188 (C2)
-     - 0.360 (C2)
-     - 2.106 to 2.238 (C2)
-     - 0.132 (C2)
+     - 5.619 to 5.979 (C3)
+     - 0.360 (C3)
+     - 2.032 to 2.164 (C3)
+     - 0.132 (C3)
    * - SRAM clock pins, 16
-     - 5.744 to 6.343 (C2)
-     - 0.599 (C2)
-     - 2.053 to 2.259 (C2)
-     - 0.206 (C2)
+     - 5.448 to 6.070 (C3)
+     - 0.622 (C3)
+     - 1.897 to 2.160 (C3)
+     - 0.263 (C3)
    * - all 11,407 sinks
-     - 6.535 at most (C2)
-     - 1.236 (C2)
-     - 2.324 at most (C2)
-     - 0.426 (C2)
+     - 6.929 at most (C3)
+     - 1.604 (C3)
+     - 2.445 at most (C3)
+     - 0.547 (C3)
 
-At ss the insertion delay misses the limit by 0.535 ns and the skew by 0.436 ns (C2), both on the
-top's own leaves: the earliest sink is ``u_map_sram4/wdata0[24]`` and the latest
-``u_map_sram3/port0_data[0]``. At ff both are within their limits (C2).
+At ss the insertion delay misses the limit by 0.929 ns and the skew by 0.804 ns (C3), both on the
+top's own leaves. The earliest sink is ``u_map_sram3/address1[7]`` and the latest
+``u_boundary_merge/held_inner[5]``, one of the boundary-merge registers above the partitions. At ff
+both are within their limits (C3).
 
-==========  ===========  ===========  =====================  ===========  ===========  =====================
-SRAM        clk0 at ss   clk1 at ss   clk0 to clk1 at ss     clk0 at ff   clk1 at ff   clk0 to clk1 at ff
-==========  ===========  ===========  =====================  ===========  ===========  =====================
-0           6.232 (C2)   6.222 (C2)   0.010 (C2)             2.213 (C2)   2.216 (C2)   0.003 (C2)
-1           6.193 (C2)   5.744 (C2)   0.449 (C2)             2.212 (C2)   2.053 (C2)   0.159 (C2)
-2           6.227 (C2)   6.252 (C2)   0.025 (C2)             2.214 (C2)   2.228 (C2)   0.014 (C2)
-3           6.343 (C2)   5.930 (C2)   0.414 (C2)             2.259 (C2)   2.113 (C2)   0.146 (C2)
-4           6.209 (C2)   5.771 (C2)   0.437 (C2)             2.216 (C2)   2.064 (C2)   0.152 (C2)
-5           5.894 (C2)   5.799 (C2)   0.096 (C2)             2.101 (C2)   2.075 (C2)   0.026 (C2)
-6           6.143 (C2)   5.946 (C2)   0.197 (C2)             2.186 (C2)   2.124 (C2)   0.062 (C2)
-7           6.194 (C2)   5.895 (C2)   0.299 (C2)             2.193 (C2)   2.102 (C2)   0.091 (C2)
-==========  ===========  ===========  =====================  ===========  ===========  =====================
+======  ==================  =============  ==================  =============
+SRAM    Insertion at ss     Skew at ss     Insertion at ff     Skew at ff
+======  ==================  =============  ==================  =============
+0       5.592 to 5.967      0.375          1.959 to 2.124      0.165
+1       5.580 to 6.018      0.438          1.947 to 2.137      0.189
+2       5.448 to 5.876      0.428          1.897 to 2.094      0.196
+3       5.676 to 5.918      0.242          1.979 to 2.086      0.107
+4       5.779 to 5.793      0.014          2.031 to 2.038      0.007
+5       5.912 to 6.070      0.158          2.102 to 2.160      0.059
+6       5.538 to 5.928      0.390          1.995 to 2.118      0.123
+7       5.505 to 5.701      0.196          1.983 to 2.040      0.057
+======  ==================  =============  ==================  =============
 
-All SRAM figures are in ns. Each SRAM clock pin has a driver of its own on the clock net of its
+All SRAM figures are in ns, over the SRAM's two clock pins, from run C3. Each SRAM clock pin has a driver of its own on the clock net of its
 capture registers (port 0 on the south face, port 1 on the north face), padded to the mean arrival of
 the top's leaves at the tree stage.
 
@@ -206,19 +208,19 @@ mean arrival at the registers, to which the port budgets are referred.
      - tt
      - ff
    * - top, ``core_clk`` mean arrival (ns)
-     - 5.729 (T13)
-     - 3.138 (T13)
-     - 2.042 (T13)
+     - 5.655 (T19)
+     - 3.089 (T19)
+     - 2.000 (T19)
    * - top, ``hclk`` mean arrival (ns)
      - 1.593 (T13)
      - 0.867 (T13)
      - 0.577 (T13)
    * - top, skew over its own sinks (ns)
-     - 1.177 (T13)
+     - 1.527 (T19)
      -
      -
    * - top, port-register skew of ``core_clk`` and ``hclk`` (ns), limits 0.5 and 0.6
-     - 0.361 and 0.052 (T13)
+     - 0.781 (T19) and 0.052 (T13)
      - 0.184 and 0.031 (T13)
      - 0.113 and 0.023 (T13)
    * - partition alone, ``core_clk`` mean arrival (ns)
@@ -234,8 +236,9 @@ mean arrival at the registers, to which the port budgets are referred.
      - 0.068 (P7)
      - 0.037 (P7)
 
-The clock slew at tt reaches 826 ps against 150 ps on 308 of the top's 4,527 clock pins (T13), and
-119 ps in the partition (P7).
+The clock slew at tt reaches 121 ps against 150 ps in the top (T19), and 119 ps in the partition
+(P7). The port-register skew of ``core_clk`` misses its limit at ss on 4 of the top's 218 port
+registers, worst ``u_boundary_merge/held_inner[49]`` at 6.437 ns against the mean 5.655 ns (T19).
 
 Resets
 ======
@@ -327,38 +330,68 @@ Worst slack measured flat across the boundary of each placement, func mode, in n
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 8 19 19 19 19
 
    * - Placement
-     - Setup into at ss
-     - Hold into at ff
-     - Setup out of at ss
-     - Hold out of at ff
+     - Corner
+     - Setup into
+     - Hold into
+     - Setup out of
+     - Hold out of
    * - ``u_quadrant0``
-     - 6.041 (C2)
-     - 0.320 (C2)
-     - 5.096 (C2)
-     - 0.108 (C2)
+     - ss
+     - 6.479 (C3)
+     - 1.412 (C3)
+     - 6.064 (C3)
+     - -0.338 (C3)
    * - ``u_quadrant1``
-     - 7.467 (C2)
-     - 0.299 (C2)
-     - 6.791 (C2)
-     - 0.101 (C2)
+     - ss
+     - 7.506 (C3)
+     - 1.509 (C3)
+     - 6.569 (C3)
+     - -0.331 (C3)
    * - ``u_quadrant2``
-     - 6.405 (C2)
-     - 0.319 (C2)
-     - 7.066 (C2)
-     - 0.108 (C2)
+     - ss
+     - 6.726 (C3)
+     - 1.341 (C3)
+     - 6.570 (C3)
+     - -0.237 (C3)
    * - ``u_quadrant3``
-     - 5.958 (C2)
-     - 0.357 (C2)
-     - 6.703 (C2)
-     - 0.085 (C2)
+     - ss
+     - 6.622 (C3)
+     - 1.299 (C3)
+     - 6.166 (C3)
+     - 0.125 (C3)
+   * - ``u_quadrant0``
+     - ff
+     - 10.318 (C3)
+     - 0.345 (C3)
+     - 10.034 (C3)
+     - -0.136 (C3)
+   * - ``u_quadrant1``
+     - ff
+     - 10.613 (C3)
+     - 0.343 (C3)
+     - 10.201 (C3)
+     - -0.150 (C3)
+   * - ``u_quadrant2``
+     - ff
+     - 10.456 (C3)
+     - 0.326 (C3)
+     - 10.257 (C3)
+     - -0.129 (C3)
+   * - ``u_quadrant3``
+     - ff
+     - 10.392 (C3)
+     - 0.329 (C3)
+     - 10.111 (C3)
+     - 0.022 (C3)
 
-At ss the worst boundary hold is +0.328 ns (out of ``u_quadrant3``, C2), and at ff the worst
-boundary setup is +9.863 ns (out of ``u_quadrant0``, C2). The worst hold path leaves the partition's
-``edge_low`` result register for the top's boundary merge. The partition alone meets its output
-budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff (P7).
+Setup meets across every boundary, worst +6.064 ns at ss out of ``u_quadrant0`` (C3). Hold out of
+``u_quadrant0`` to ``u_quadrant2`` misses at both corners, worst -0.338 ns at ss (C3), on the path
+from the partition's ``inner_count`` result register (``u_quadrant0/u_class_counter/inner_count[4]``)
+to ``u_boundary_merge/held_inner[4]``, whose clock leaf is among the latest of the top. The partition
+alone meets its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff (P7).
 
 Power
 =====
@@ -395,15 +428,15 @@ of the workload run at tt.
 ===================  =====  ===============================  ===============================
 Level                Share  VDD                              VSS
 ===================  =====  ===============================  ===============================
-top                  2%     0.252%, 4.54 mV (T13)            0.251%, 4.52 mV (T13)
+top                  2%     0.257%, 4.62 mV (T19)            0.256% (C3)
 partition            1%     0.0071%, 0.128 mV (P7)           0.0071%, 0.128 mV (P7)
-both, per rail       3%     0.260% (C2)                      0.258% (C2)
+both, per rail       3%     0.264% (C3)                      0.263% (C3)
 ===================  =====  ===============================  ===============================
 
 The worst top drop is at ``u_map_sram2`` (839.73, 981.95) on both rails (T13). The top's analysis
 counts every SRAM at 5 mW with both ports reading every cycle, 40 mW for the eight, and loads each
-partition with the 7.117 mW of its own workload run (P7). The top draws 127.8 mW, 93.3 mW of it in the
-macros (T13).
+partition with the 7.117 mW of its own workload run (P7). The top draws 129.8 mW, 93.3 mW of it in the
+macros (T19).
 
 Scan
 ====
@@ -421,19 +454,19 @@ Full scan covers both domains with 25 chains of at most 600 flops.
    * - partition q, four chains
      - 4q to 4q+3
      - ``core_clk``
-     - 435 (C2)
+     - 435 (C3)
    * - top core domain, seven chains
      - 16 to 22
      - ``core_clk``
-     - 554 (C2)
+     - 554 (C3)
    * - top core domain, one chain
      - 23
      - ``core_clk``
-     - 553 (C2)
+     - 553 (C3)
    * - top fabric domain, one chain
      - 24
      - ``hclk``
-     - 96 (C2)
+     - 96 (C3)
 
 ======  ===============  =============  =================  =================  =====================
 Mode    ``test_mode``    ``scan_en``    ``core_clk``       ``hclk``           Reset pins
@@ -447,8 +480,8 @@ pin around its synchronizer, so the synchronizer flops shift without resetting t
 ``scan_en`` opens every clock gate. The two shift clocks come from unrelated sources. The scan ports
 have 20 ns input and output budgets of the shift clock, chain 24 against ``hclk`` and the rest against
 ``core_clk``. The longest chain needs 554 shift cycles, 27.7 us at 20 MHz. The scan shift simulation
-on the final netlists shifted 34,163 bits through all 25 chains in 1,826 cycles with no mismatch and
-no unknown (C2).
+on the final netlists shifted 34,163 bits through all 25 chains of the top in 1,826 cycles, and
+4,136 bits through the partition's four chains in 1,469 cycles, with no mismatch and no unknown (C3).
 
 Hold buffers
 ============
@@ -465,20 +498,20 @@ The limit is under 8% of the standard-cell area of both levels, the partition co
      - Standard cells (um²)
      - Share
    * - top
-     - 1,317 (C2)
-     - 13,207.7 (C2)
-     - 312,968.9 (C2)
+     - 1,175 (C3)
+     - 11,817.6 (C3)
+     - 317,069.1 (C3)
      -
    * - partition, each
-     - none, and 333 input delay cells (C2)
-     - 3,333.2 in the delay cells (C2)
-     - 104,930.6 (C2)
+     - none, and 333 input delay cells (C3)
+     - 3,333.2 in the delay cells (C3)
+     - 104,930.6 (C3)
      -
    * - both levels
-     - 1,317 (C2)
-     - 13,207.7 (C2)
-     - 732,691.5 (C2)
-     - 1.80%, 3.62% with the delay cells (C2)
+     - 1,175 (C3)
+     - 11,817.6 (C3)
+     - 736,791.6 (C3)
+     - 1.60%, 3.41% with the delay cells (C3)
 
 The partition's input delay cells (``dlygate4sd3_1``) buffer its input pins and serve as their hold
 delay as well.
@@ -487,8 +520,8 @@ Timing exceptions
 =================
 
 Both modes of the top carry the same six exceptions. The partition has none beyond its case analysis
-on ``scan_en``. Sign-off counts 16 exceptions over both modes of the top, with 6,952 excepted
-endpoints (T13), and 2 in the partition, with no excepted endpoint (P7).
+on ``scan_en``. Sign-off counts 16 exceptions over both modes of the top (T13), with 6,888
+excepted endpoints (T19), and 2 in the partition, with no excepted endpoint (P7).
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +548,10 @@ endpoints (T13), and 2 in the partition, with no excepted endpoint (P7).
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en`` (top), ``scan_en`` (partition)
      - They fix the mode, 0 in func and 1 in shift.
 
-The one failing setup endpoint of the top lies under the ``hclk`` to ``core_clk`` bound: from
-``u_ahb_bridge/request_address[5]`` through the register read multiplexer to
-``u_ahb_bridge/core_held_data[0]``, 12.687 ns against 12.112 ns required, slack -0.575 ns at ss (T13
-and C2).
+Setup meets on the top, +0.301 ns at ss (T19 and C3). The one failing setup endpoint of the earlier
+database lay under the ``hclk`` to ``core_clk`` bound: from ``u_ahb_bridge/request_address[5]``
+through the register read multiplexer to ``u_ahb_bridge/core_held_data[0]``, 12.687 ns against
+12.112 ns required, slack -0.575 ns at ss (T13 and C2).
 
 Beside the SDC, the top's sign-off configuration holds the SRAM address and mask pins to the SDC's
 1.0 ns slew limit, because the SRAM view sets 0.04 ns there, the last point of its own tables, which
@@ -541,6 +574,7 @@ corner. The following figures of this document are estimates for that reason:
 * the top's power and IR drop, where each SRAM counts as the 5 mW assumed above plus what its view
   states.
 
-The flat scripts find 1,874 drivers without parasitics in each session. None of them has a net or
-reaches a load (unused ``Q_N`` outputs, the outputs of the clock tree's load cells, tie outputs and the
-unread AHB-Lite inputs), and the scripts fail on any driver that reaches a load without parasitics.
+The flat scripts find 1,900 drivers in each session that reach no load and so carry no parasitics
+(C3). None of them has a net (unused ``Q_N`` outputs, the outputs of the clock tree's load cells,
+tie outputs and the unread AHB-Lite inputs). The scripts fail on any driver that reaches a load
+without parasitics or with part of them, and found none (C3).

@@ -8,7 +8,8 @@ Release notes
 Release 1.0 hands off ``tracklet_trigger``, the top level with its eight map SRAMs and four placements
 of the hardened partition ``quadrant_matcher``, built from the frozen RTL. The partition is signed
 off and the top is not, so the release goes on from the top's best routed database. The verdicts and
-figures of this entry are those of the ``make signoff`` run at commit <to be filled>.
+figures of this entry are those of the ``make signoff`` run from a clean checkout at commit 52f0974.
+Its partition part ran at commit 07da1d2, whose partition files are the same.
 
 Contents
 --------
@@ -72,6 +73,9 @@ reach the typical-only view inside it.
 Verdicts
 --------
 
+The design is not signed off. The partition passes its sign-off run but fails its release run, and
+the top and the project's scripts fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -80,23 +84,34 @@ Verdicts
      - Verdict
      - Failing checks
    * - ``quadrant_matcher``
-     - SIGNOFF PASS (P7)
-     - none, 28 checks passed (P7)
+     - SIGNOFF PASS (P8)
+     - none, 29 checks passed (P8)
+   * - ``quadrant_matcher``, release run
+     - SIGNOFF FAIL (P8)
+     - mutants. A release counts only the design's own bench, which catches 12 of the 20 control
+       mutants (60% against 70%).
    * - ``tracklet_trigger``
-     - SIGNOFF FAIL (T13)
-     - antenna, slack, electrical and clocks, with 25 checks passed (T13). The structure check failed
-       in T13 on nine unlisted AHB-Lite inputs that the interface ignores, and passes since they are
-       listed with their reason.
+     - SIGNOFF FAIL (T19)
+     - antenna (236 nets), slack (hold -0.364 ns at ss on 128 endpoints, while setup meets at
+       +0.301 ns), electrical (254 slew pins at ss, with no capacitance miss and every port
+       buffered) and clocks (port skew 0.781 ns against 0.5 ns, while clock slew meets at 121 ps).
+       The plain run also failed its record item, because the record still held the figures of run
+       T13. A run with ``--record`` then wrote those of T19.
 
-The project's scripts on both routed levels (C2) pass for the hold-buffer share (1.80%), the IR budget
-(0.260% per rail), the scan shift through all 25 chains and the four-state reset simulation. They fail
-for flat timing (setup -0.575 ns at ss, hold -0.022 ns at ff) and for the flat clock tree (insertion
-6.535 ns and skew 1.236 ns at ss).
+The project's scripts on both routed levels (C3) pass for the hold-buffer share (1.60%), the IR
+budget (0.264% per rail), the scan shift through every chain (38,299 bits, 0 mismatches), the
+four-state reset simulation (0 unknown outputs) and the check that the four placements are
+identical. They fail for flat timing, where setup meets (+0.301 ns at ss) but hold misses
+(-0.338 ns at ss, -0.205 ns at ff), and for the flat clock tree, whose insertion delay of 6.929 ns
+and skew of 1.604 ns miss at ss while ff meets.
+
+The misses are the top's antenna, hold, slew and port skew, the flat hold, the flat clock insertion
+delay and skew, and the partition's control mutants at a release.
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure.
+The first six items stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -104,34 +119,46 @@ Each open item stands in ``signoff/pending`` with its figure.
 
    * - Item
      - Figure and cause
-   * - ``tracklet_trigger:antenna``
-     - 381 nets over the antenna ratio, worst ``core_clk`` on met3 at ``delaybuf_37_core_clk/A``,
-       457 against 400 (T13). The ECO stage that puts in the diodes with every other cell locked
-       stopped in its detailed route with DRT-1231, and routed from the guides it stood at 1,202
-       violations after 11 passes when it was stopped, so the final database is the routed one
-       without it.
    * - ``tracklet_trigger:slack``
-     - Setup -0.575 ns at ss on one endpoint, ``u_ahb_bridge/request_address[5]`` to
-       ``u_ahb_bridge/core_held_data[0]`` under the ``hclk`` to ``core_clk`` bound, and hold
-       -0.022 ns at ff on one endpoint, ``trig_fire[7]`` to the scan input of
-       ``u_frame_input/gen_feed[0].data_held[95]`` (T13). No repair on the extracted wires has run.
+     - Hold -0.364 ns at ss, -0.262 ns at tt and -0.205 ns at ff on 128 to 172 of 10,259
+       endpoints, worst ``u_quadrant0/inner_count[4]`` to ``u_boundary_merge/held_inner[4]`` (T19).
+       The misses are paths out of the partitions and scan hops into the boundary-merge registers,
+       whose clock leaves are the latest of the top. The global route's hold repair worked on its
+       estimate, and nothing repaired hold on the extracted wires.
+   * - ``tracklet_trigger:antenna``
+     - 236 nets over the antenna ratio, worst ``edge_high[5]`` on met3 at
+       ``u_boundary_merge/held_edge_high[5]``, 1,343 against 400 (T19). The global route's repair
+       leaves nets that the detailed route takes along long met3 runs.
    * - ``tracklet_trigger:electrical``
-     - 4,748 pins over the 1 ns slew limit at ss, worst 4.21 ns on ``u_map_sram0/address1[3]`` and
-       its antenna diode, and 29 over capacitance, worst 416 fF at
-       ``u_control_registers/place4715`` (T13). The global route's antenna repair added its diodes
-       after the electrical repair. The same check also reports 63 ports that meet logic with no
-       buffer between, ``ahb_hrdata`` among them (T13).
+     - 254 pins over the 1 ns slew limit at ss (35 at tt, 12 at ff), worst 2.12 ns on the diodes of
+       one net (``ANTENNA_3661``) (T19). The repair after the diodes reads the placement estimate,
+       because on the global route's estimate the resizer stopped with EST-0104.
    * - ``tracklet_trigger:clocks``
-     - Clock slew at tt up to 826 ps against 150 ps on 308 of the 4,527 top clock pins, worst
-       ``u_frame_input/data_in[73]`` (T13).
+     - Port skew 0.781 ns against 0.5 ns at ss on 4 of 218 port registers, worst
+       ``u_boundary_merge/held_inner[49]`` at 6.437 ns against the mean 5.655 ns (T19).
    * - ``flat-timing``
-     - Flat setup WNS -0.575 ns at ss and hold WNS -0.022 ns at ff in both modes, on the same two
-       endpoints as the top's slack item (C2). Every path across a partition boundary meets.
+     - Flat hold WNS -0.338 ns (TNS -22.9 ns) at ss and -0.205 ns (TNS -12.5 ns) at ff in both
+       modes, the same misses as the top's slack item (C3).
    * - ``clock-skew``
-     - Flat skew 1.236 ns against 0.8 ns and insertion delay 6.535 ns against 6.0 ns at ss, the top's
-       leaves spreading from 5.30 to 6.54 ns (C2). Three balance methods were tried (runs T5, T11 and
-       T12). The limit is the top's leaf nets, whose routed delays the placement estimate misses by
-       0.3 to 1.3 ns.
+     - Flat insertion delay 6.929 ns against 6.0 ns and skew 1.604 ns against 0.8 ns at ss, the
+       top's leaves spreading from 5.325 to 6.929 ns (C3). Four balance methods were tried (runs
+       T5, T11, T12 and T19), and the best skew was 1.236 ns (C2). The limit is the routed delay of
+       the boundary-merge leaves above the partitions, which the tree stage's estimate misses by up
+       to 1.3 ns.
+   * - ECO stage
+     - The ECO stage (``TOP_ECO=1``) repairs antenna, hold and slew on the extracted wires with
+       every other cell locked and routes only the nets it touched. Its detailed route then works
+       over a large part of the top again (10,928 violations at its first pass on T19's database),
+       so it is left out of ``make signoff`` for its run time.
+   * - ``quadrant_matcher`` release
+     - 12 of 20 control mutants (60%) by the design's own bench (P8). The eight survivors cannot be
+       reached from the top's ports (clock-gate enables whose extra loads are overwritten before
+       use, and partition resets shorter than the top can give). The partition's own bench catches
+       three of them but fails at gate level on the stitched ``scan_out``, so it stays an extra
+       bench, which a release does not count.
+   * - Counter wraps
+     - The 32-bit wraps of ``SAMPLE_COUNT`` and ``TRIG_RATE`` are not simulated (2^32 events
+       each).
 
 Every SRAM-path figure, and the top's power and IR drop, rest on the SRAM's typical-only view and
 are estimates, as listed in the Tracklet trigger integration notes, section Estimates.

@@ -329,7 +329,7 @@ Edge      Stage
 ========  ======================================================================
 
 The latency is 18 cycles against the limit of 20, a margin of two cycles, and the workload run of the
-testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T13). The map input register
+testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T19). The map input register
 loads at edges 3 to 10 feed the matches accumulated at edges 4 to 11. The read buffer does not
 change during edges 4 to 11, and the next sample can load it at edge 11 at the earliest, which is
 exactly the back to back case. One sample is therefore accepted every eight cycles with no gap,
@@ -612,9 +612,9 @@ shift    1                1                                                both 
 ===========================  ==========  ==========  ==================  =========================
 Chains                       Clock       Count       Pins                Flops per chain
 ===========================  ==========  ==========  ==================  =========================
-partition q                  core_clk    4           ``[4q+3:4q]``       435 (C2)
-top core domain              core_clk    8           ``[23:16]``         554, 553 on ``[23]`` (C2)
-top fabric domain            hclk        1           ``[24]``            96 (C2)
+partition q                  core_clk    4           ``[4q+3:4q]``       435 (C3)
+top core domain              core_clk    8           ``[23:16]``         554, 553 on ``[23]`` (C3)
+top fabric domain            hclk        1           ``[24]``            96 (C3)
 ===========================  ==========  ==========  ==================  =========================
 
 Pins are ``scan_in[24:0]`` and ``scan_out[24:0]``. The partition's chains run straight through
@@ -625,7 +625,7 @@ Flop counts
 
 The counts below follow from the register stages of this specification. The built partition has
 1,740 flops (P7), and the built top has 4,431 in the core domain and 96 in the fabric domain, 4,527 in
-all (T13).
+all (C3).
 
 ==========================================================  ======
 Partition                                                   Flops
@@ -659,8 +659,8 @@ The group and valid tags are shared by the words that travel together, one set b
 input registers and the macros and one set per partition in each later stage. With a tag on every
 one of the sixteen words the top's core domain would need about 4,830 flops, more than eight chains
 of 600 can hold. The planned 4,580 flops give about 575 a chain, a margin of 4%. The built 4,431
-give 553 to 554 a chain, a margin of 7.7% (C2), and each partition chain holds 435 of its 1,740 flops,
-a margin of 27.5% (C2).
+give 553 to 554 a chain, a margin of 7.7% (C3), and each partition chain holds 435 of its 1,740 flops,
+a margin of 27.5% (C3).
 
 Floorplan
 =========
@@ -716,15 +716,15 @@ capture register sits beside the SRAM because a read data pin drives at most 27.
 keep orientation R0, so all sixteen port paths meet the same pin faces.
 
 The macros are placed by script at the following origins, their lower left corners in the final
-database of run T13. The partition row is centred in the core in steps of 473.34 um.
+database of the run named beside each. The partition row is centred in the core in steps of 473.34 um.
 
 ================  ==========================  =========
 Macro             Origin (um)                 Serves
 ================  ==========================  =========
-``u_quadrant0``   (193.20, 10.88) (T13)       q0
-``u_quadrant1``   (666.54, 10.88) (T13)       q1
-``u_quadrant2``   (1,139.88, 10.88) (T13)     q2
-``u_quadrant3``   (1,613.22, 10.88) (T13)     q3
+``u_quadrant0``   (193.20, 10.88) (C3)        q0
+``u_quadrant1``   (666.54, 10.88) (C3)        q1
+``u_quadrant2``   (1,139.88, 10.88) (C3)      q2
+``u_quadrant3``   (1,613.22, 10.88) (C3)      q3
 SRAM 0            (60.26, 783.20) (T13)       q0
 SRAM 1            (60.26, 1,245.50) (T13)     q0
 SRAM 2            (599.84, 783.20) (T13)      q1
@@ -790,8 +790,8 @@ the halos are 15 um. The planned partition, 16,000 cells at 50% in 560 x 560 um,
 
 On the built outline the core L covers 3,990,940 um². Less the SRAMs with halos it leaves
 2,247,490 um². The four partitions take 4 x 443.44 x 443.36 = 786,400 um², and with 218,070 um² of
-placed top cells the utilization is 44.7% (run T2). Routed, the top holds 312,969 um² of standard
-cells, 48.9% by the same formula (T13). The partition holds 98,837 um² placed, 53% of its
+placed top cells the utilization is 44.7% (run T2). Routed, the top holds 317,069 um² of standard
+cells, 49.1% by the same formula (T19). The partition holds 98,837 um² placed, 53% of its
 187,004 um² core (P2), and 104,931 um² routed, 56.1% (P7).
 
 Clock tree
@@ -816,16 +816,17 @@ hold buffers                                                    under 8% of stan
 Hold is fixed by balancing first and buffers second. The paths that decide hold at ff are the map
 bits, the frame feed and the results crossing between the top's registers and the partitions'.
 
-Measured flat on the extracted databases of both levels, the top's own flops arrive at 5.299 to
-6.535 ns at ss, the flops of the four placements at 5.828 to 6.314 ns and the SRAM clock pins at
-5.744 to 6.343 ns (C2). The insertion delay is therefore 6.535 ns and the skew 1.236 ns at ss, over
-the limits by 0.535 and 0.436 ns, and 2.324 and 0.426 ns at ff (C2). The earliest flops of the four
-placements lie within 0.126 ns of each other (C2), so the trunk balance holds. The spread is in the
-top's leaves, whose routed delays differ from the placement estimate that the tree stage balances on
-by 0.3 to 1.3 ns (runs T11 and C2). Three balance methods were tried (runs T5, T11 and T12). The
-arrivals per placement and per SRAM are listed in the Tracklet trigger integration notes, section
-Clocks. Hold buffers take 1.80% of the standard-cell area of both levels (C2), and the worst hold
-across a partition boundary at ff is +0.085 ns (C2).
+Measured flat on the extracted databases of both levels, the top's own flops arrive at 5.325 to
+6.929 ns at ss, the flops of the four placements at 5.619 to 6.138 ns and the SRAM clock pins at
+5.448 to 6.070 ns (C3). The insertion delay is therefore 6.929 ns and the skew 1.604 ns at ss, over
+the limits by 0.929 and 0.804 ns, and 2.445 and 0.547 ns at ff (C3). The earliest flops of the four
+placements lie within 0.159 ns of each other (C3), so the trunk balance holds. The spread is in the
+top's leaves. The latest are the boundary-merge registers above the partitions, whose routed delays
+the tree stage's estimate misses by up to 1.3 ns (runs T19 and C3). Four balance methods were tried
+(runs T5, T11, T12 and T19). The arrivals per placement and per SRAM are listed in the Tracklet
+trigger integration notes, section Clocks. Hold buffers take 1.60% of the standard-cell area of both
+levels (C3). Hold across a partition boundary misses out of ``u_quadrant0`` to ``u_quadrant2``, worst
+-0.338 ns at ss and -0.150 ns at ff (C3).
 
 Power
 =====
@@ -840,10 +841,10 @@ partition's supply pins with that partition's own power on the workload activity
 without that load would show no drop at the top. The sum of the top's drop at a partition's supply
 pins and the partition's own drop must stay within 3% on each rail.
 
-The top drops 0.252% on VDD and 0.251% on VSS, worst at SRAM 2 (T13), with each partition loaded with
-the 7.117 mW of its own workload run (P7). The partition drops 0.0071% on each rail (P7), so the two
-levels together drop 0.260% on VDD and 0.258% on VSS (C2), a margin of 2.74% on the 3% limit. Both
-drops rest on the SRAM power assumed above and are estimates.
+The top drops 0.257% on VDD and 0.256% on VSS (C3), with each partition loaded with the 7.117 mW of
+its own workload run (P7). Its worst point lay at SRAM 2 in run T13. The partition drops 0.0071% on
+each rail (P7), so the two levels together drop 0.264% on VDD and 0.263% on VSS (C3), a margin of
+2.74% on the 3% limit. Both drops rest on the SRAM power assumed above and are estimates.
 
 Constraints
 ===========
@@ -906,7 +907,8 @@ placed partition missed hold by up to 0.25 ns and repair added 443 buffers (run 
 boundary is therefore the top tree's task, which builds its leaves against the partition's insertion
 delay. The scan ports run straight to the top's pins and keep the top's shift budget.
 
-Measured flat, the worst slack across any partition boundary is +5.096 ns of setup at ss (out of
-``u_quadrant0``) and +0.085 ns of hold at ff (out of ``u_quadrant3``) (C2). The partition alone meets
+Measured flat, every path across a partition boundary meets setup, worst +6.064 ns at ss (out of
+``u_quadrant0``), but hold misses out of ``u_quadrant0`` to ``u_quadrant2``, worst -0.338 ns at ss
+(out of ``u_quadrant0``) and -0.150 ns at ff (out of ``u_quadrant1``) (C3). The partition alone meets
 its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff (P7). The figures of each
 placement are in the Tracklet trigger integration notes, section Partition budgets.
