@@ -94,10 +94,10 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/ex
 	TOP_EXTRACT_ODB=$< TOP_EXTRACT_SPEF=$(TOP_BUILD)/6_3_route $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_4_extract.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_extract.log; exit 1)
 	ECO_LOG=$(TOP_BUILD)/logs/6_4_eco.log $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/6_4_eco.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_4_eco.log; exit 1)
 
-# the final stage reads the ECO stage's database with TOP_ECO = 1; the ECO stage's detailed route starts over on the
-# whole top however few nets it touched (31,774 violations at its first pass), about an hour, so by default the final
-# stage reads the routed database, and the repair after the antenna diodes runs at the global route
-TOP_ECO ?= 0
+# the final stage reads the ECO stage's database, which repairs antennas, slew and hold on the extracted wires; its
+# detailed route works over a large part of the top again (about 25 minutes on T19's database), and TOP_ECO = 0
+# leaves it out
+TOP_ECO ?= 1
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_4_eco,6_3_route)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)

@@ -141,3 +141,14 @@ the netlist replaced only when its content changes. The netlist came out unchang
 wrote the same final database (SHA-256 5cc04bb1...), and views and LEF are byte for byte those of P6. ``signoff run
 signoff/quadrant_matcher.toml`` on it, with the bench of this commit, gives SIGNOFF PASS in 284 s on six jobs: 28
 checks passed, the same figures as P6 (setup +1.656 ns at ss, hold +0.057 ns at ff, 7.117 mW, IR 0.007%).
+
+Run P8, the partition in a clean checkout (commit 07da1d2)
+----------------------------------------------------------
+
+A fresh clone built the partition from synthesis with ``make qm-gds qm-views``; its final database is byte for byte
+that of P6 and P7. ``signoff run signoff/quadrant_matcher.toml`` gives SIGNOFF PASS with 29 checks (setup +1.656 ns
+at ss, hold +0.057 ns at ff, 7.117 mW, IR 0.007%, coverage 100% and 100%, mutants 100% and 75% with the extra
+bench). Its release run gives SIGNOFF FAIL on the control mutants alone: a release counts the design's own bench,
+the top's, which catches 12 of 20 (60% against 70%). A trial that made the partition's bench its own bench read 15
+of 20 at a release, but that bench failed at gate level, where the stitched ``scan_out`` is not the RTL's constant
+0, and it measures none of the recorded bench figures; it was reverted (commit 07da1d2).

@@ -258,3 +258,12 @@ The worst flat hold paths run out of the partitions into the boundary-merge regi
 ``u_quadrant1`` -0.331 ns, ``u_quadrant2`` -0.237 ns at ss; ``u_quadrant3`` +0.125 ns), whose clock leaves are the
 top's latest. Every path into the partitions meets hold (worst +1.299 ns at ss, +0.326 ns at ff), and every
 boundary path meets setup (worst +6.064 ns at ss).
+
+Run C4, flat timing, clock tree and hold buffers on T20
+--------------------------------------------------------
+
+The same scripts on T20's databases and sign-off parasitics (``make check-flat-timing check-clock-tree
+check-hold-buffers`` with the final inputs pointed at T20): flat timing passes in both modes (setup +0.298 ns at ss
+and +2.401 ns at ff, hold +0.114 ns at ss and +0.019 ns at ff); the clock tree still fails at ss (insertion 6.924 ns,
+skew 1.614 ns; ff 2.442 ns and 0.552 ns); the hold-buffer share is 1.88%. Scan shift, reset simulation, IR budget
+and the placement check were not rerun on T20.

@@ -404,3 +404,14 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.929 ns, skew 1.604 ns; hold buffers 1.60%; IR 0.264% per rail
      - project_scripts
+   * - T20
+     - 52f0974
+     - top
+     - ECO stage on T19's routed database by hand, final, GDS, sign-off FAIL
+     - +0.298
+     - 0
+     - +0.012
+     - 0
+     - 0 (drc and lvs pass)
+     - 321,083 um2; 67 antenna nets, 180 slew pins, 1 capacitance pin, port skew 0.787 ns
+     - top_backend

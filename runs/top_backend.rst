@@ -320,3 +320,48 @@ extracted wires.
 
 The ECO stage was run by hand on T19's routed database (run T20, below): it put in diodes on the 236 antenna nets,
 resized 41 cells and added 212 hold buffers, and rerouted 776 nets; its detailed route started at 10,928 violations.
+
+Run T20, the ECO stage on T19's routed database (scripts of 52f0974, by hand)
+-----------------------------------------------------------------------------
+
+The extraction and ECO scripts ran as ``make top-eco`` runs them, in a folder of their own, on T19's
+``6_3_route.odb``; the final stage and GDS followed from ``6_4_eco.odb``, and ``signoff run`` read them through a
+copy of the configuration that points at that folder. Before the repair: setup +0.30 ns, hold -0.36 ns, 236 antenna
+nets. The stage put in diodes on the antenna nets, resized 41 cells and added 212 hold buffers with every other
+cell locked, and rerouted the 776 nets of 974 new, resized or moved cells. The detailed route passed through 10,928,
+3,199, 2,768, 907, 521, 387, 365, 309, 208, 154, 72, 43, 43, 1, 1, 1 and 0 violations, without a DRT-1231 stop,
+and 67 antenna nets remained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T19
+     - T20
+   * - setup at ss
+     - +0.301 ns
+     - +0.298 ns
+   * - hold (worst corner)
+     - -0.364 ns, 128 endpoints
+     - +0.012 ns
+   * - antenna
+     - 236 nets
+     - 67 nets, worst 4,061 at the ECO's hold buffer ``u_boundary_merge/hold10685``
+   * - slew / capacitance at ss
+     - 254 / 0 pins
+     - 180 / 1 pins, worst 2.48 ns at ``u_boundary_merge/held_edge_high[5]``
+   * - port skew at ss
+     - 0.781 ns
+     - 0.787 ns
+   * - drc, lvs, router violations
+     - pass, pass, 0
+     - pass, pass, 0
+
+Sign-off reads SIGNOFF FAIL with antenna, electrical and clocks open; its slack item fails only because the
+pending row for slack had nothing left under it, and the row is gone. The ECO's diodes go in before its hold
+buffers, so the buffers' new nets are left unprotected, and its electrical repair runs before them too; a second
+round would take both. The ECO stage is the default from here on (``TOP_ECO=1``).
+
+Release runs on T19 and P8 in the clean checkout: the top's gives SIGNOFF FAIL on antenna, slack, clocks and
+electrical, since at a release pending items count as failures, and the partition's on its control mutants alone
+(12 of 20 by the design's own bench).

@@ -21,12 +21,16 @@ partition files are the same):
   (run P8, and before it P6 and P7 on the same final database). Its release run gives SIGNOFF FAIL on one item:
   at a release only the design's own bench counts, and the top's bench catches 12 of the partition's 20 control
   mutants (60% against 70%); the partition's own bench, which counts as an extra bench in normal runs, catches 15.
-- The top `tracklet_trigger` is not signed off. It is routed with 0 router violations, drc and lvs pass, setup
-  meets (+0.301 ns at ss) and clock slew meets (121 ps at tt), but its `signoff run` leaves four items open: antenna
-  (236 nets), slack (hold -0.364 ns at ss on 128 endpoints), electrical (254 slew pins at ss, on diode-loaded nets)
-  and clocks (port skew 0.781 ns against 0.5 ns on 4 port registers). Each stands in signoff/pending with its
-  figure and cause. The ECO stage that would repair them on the extracted wires is not in the default flow, because
-  its detailed route redoes a large part of the top.
+- The top `tracklet_trigger` is not signed off. In T19 it is routed with 0 router violations, drc and lvs pass,
+  setup meets (+0.301 ns at ss) and clock slew meets (121 ps at tt), but its `signoff run` leaves four items open:
+  antenna (236 nets), slack (hold -0.364 ns at ss on 128 endpoints), electrical (254 slew pins at ss, on
+  diode-loaded nets) and clocks (port skew 0.781 ns against 0.5 ns on 4 port registers); its release run fails on
+  the same four. That run left out the ECO stage (`TOP_ECO=0` was the default at 52f0974).
+- The ECO stage, run by hand with the committed scripts on T19's routed database (run T20, about 25 minutes for its
+  route), closes slack: setup +0.298 ns and hold +0.012 ns at sign-off, 0 router violations, drc and lvs pass. It
+  leaves antenna (67 nets), electrical (180 slew pins and 1 capacitance pin at ss) and clocks (port skew 0.787 ns)
+  open. `TOP_ECO=1` is now the default, so `make signoff` at the current commit takes that path; it has not yet
+  been run again from a clean checkout. signoff/pending holds T20's figures.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -45,19 +49,20 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P8, 07da1d2 (also P6, P7) | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF FAIL: control mutants 12 of 20 by the design's own bench (70% wanted) | P8 release, 07da1d2 | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack (hold), electrical, clocks (port skew) open | T19, 52f0974 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack (hold), electrical, clocks (port skew) open; release run fails on the same | T19, 52f0974 | open |
+| top sign-off with the ECO stage | SIGNOFF PASS | SIGNOFF FAIL: antenna (67 nets), electrical (180 slew pins, 1 capacitance pin), clocks (port skew 0.787 ns) open; slack met | T20, scripts of 52f0974 by hand | open |
 | top layout | routed, DRC and LVS clean | 0 router violations after 30 passes, sign-off drc and lvs pass | T19, 52f0974 | met |
 | partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P8, 07da1d2 | met |
 | partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P8, 07da1d2 | met |
 | top setup at ss, extracted | no negative slack | +0.301 ns (T13: -0.575 ns) | T19, 52f0974 | met |
-| top hold, extracted | no negative slack | -0.364 ns at ss, -0.205 ns at ff, 128 to 172 endpoints (T13: -0.022 ns) | T19, 52f0974 | open |
-| top electrical | no slew or capacitance miss, buffered ports | 254 slew pins at ss (worst 2.12 ns, diodes), 0 capacitance, every port buffered (T13: 4,748 and 29, 63 ports) | T19, 52f0974 | open |
-| top antenna | 0 nets | 236 nets (T13: 381) | T19, 52f0974 | open |
+| top hold, extracted | no negative slack | -0.364 ns at ss, -0.205 ns at ff, 128 to 172 endpoints (T13: -0.022 ns); +0.012 ns with the ECO stage | T19 52f0974, T20 | met with the ECO stage |
+| top electrical | no slew or capacitance miss, buffered ports | 254 slew pins at ss (worst 2.12 ns, diodes), 0 capacitance, every port buffered (T13: 4,748 and 29, 63 ports); 180 and 1 with the ECO stage | T19 52f0974, T20 | open |
+| top antenna | 0 nets | 236 nets (T13: 381); 67 with the ECO stage | T19 52f0974, T20 | open |
 | top clock slew at tt | 150 ps | 121 ps (T13: 826 ps) | T19, 52f0974 | met |
 | top port skew at ss | 0.5 ns | 0.781 ns on 4 of 218 port registers | T19, 52f0974 | open |
 | flat setup, extracted, func and shift | no negative slack | +0.301 ns at ss, +2.402 ns at ff | C3, 52f0974 | met |
-| flat hold, extracted, func and shift | no negative slack | -0.338 ns (TNS -22.9 ns) at ss, -0.205 ns (TNS -12.5 ns) at ff | C3, 52f0974 | open |
-| paths across the partition boundary | no negative slack | setup met (worst +6.064 ns into the top); hold -0.338 ns out of u_quadrant0 into u_boundary_merge | C3, 52f0974 | open |
+| flat hold, extracted, func and shift | no negative slack | -0.338 ns (TNS -22.9 ns) at ss, -0.205 ns (TNS -12.5 ns) at ff; with the ECO stage +0.114 ns at ss and +0.019 ns at ff, setup +0.298 ns | C3 52f0974, C4 on T20 | met with the ECO stage |
+| paths across the partition boundary | no negative slack | setup met (worst +6.064 ns into the top); hold -0.338 ns out of u_quadrant0 into u_boundary_merge, met with the ECO stage | C3 52f0974, C4 | met with the ECO stage |
 | throughput | one sample per 8 cycles | 8.0 cycles per sample | P8, T19 | met |
 | trigger latency | at most 20 cycles | 18 cycles | P8, T19 | met |
 | mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% with its extra bench, 60% control at a release | T19, P8 | partition release open |
@@ -69,9 +74,9 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | 6.929 ns at ss, 2.445 ns at ff | C3, 52f0974 | open |
-| flat core clock skew | at most 0.8 ns | 1.604 ns at ss, 0.547 ns at ff (best so far 1.236 ns, C2) | C3, 52f0974 | open |
-| hold buffers, both levels | under 8% of standard-cell area | 1.60% (3.41% with the input delay cells) | C3, 52f0974 | met |
+| flat core clock insertion delay | at most 6.0 ns | 6.929 ns at ss, 2.445 ns at ff (C4: 6.924 and 2.442 ns) | C3 52f0974, C4 | open |
+| flat core clock skew | at most 0.8 ns | 1.604 ns at ss, 0.547 ns at ff (C4: 1.614 and 0.552 ns; best so far 1.236 ns, C2) | C3 52f0974, C4 | open |
+| hold buffers, both levels | under 8% of standard-cell area | 1.60% (3.41% with the input delay cells); 1.88% with the ECO stage | C3 52f0974, C4 | met |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.257%, 0.264% per rail together | P8, T19, C3 | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
 | scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C3, 52f0974 | met |
@@ -85,14 +90,16 @@ routed leaves came out up to 1.3 ns later than the tree stage's estimate. At ff 
 
 ## Open items
 
-- Top hold: -0.364 ns at ss on 128 endpoints (T19), on paths out of the partitions and scan hops into the
-  boundary-merge registers, whose clock leaves are the latest of the top. The global route's hold repair worked on
-  its estimate; nothing repaired hold on the extracted wires, since the ECO stage is not in the default flow.
+- Top hold: -0.364 ns at ss on 128 endpoints without the ECO stage (T19), on paths out of the partitions and scan
+  hops into the boundary-merge registers, whose clock leaves are the latest of the top. With the ECO stage (T20)
+  hold meets at sign-off (+0.012 ns) and in flat timing (C4: +0.114 ns at ss, +0.019 ns at ff).
 - Top antenna (236 nets) and slew (254 pins at ss, on diode-loaded nets): the repair after the diodes reads the
   placement estimate, because on the global-route estimate the resizer stopped with EST-0104.
-- The ECO stage (`TOP_ECO=1`) repairs these on the extracted wires with every other cell locked and routes only the
-  nets it touched, but the detailed route then works over a large part of the top again (T13's database: 31,774
-  violations at its first pass; T19's: 10,928). It is left out of `make signoff` for its run time.
+- The ECO stage repairs these on the extracted wires with every other cell locked and routes only the nets it
+  touched; the detailed route still works over a large part of the top (T19's database: 10,928 violations at its
+  first pass, 0 after 17 passes). On T19 it closed hold (run T20) and left 67 antenna nets, where its own hold
+  buffers' new nets route long, and 180 slew pins. It is now the default; a clean-checkout run with it is still to
+  be made.
 - Flat clock insertion delay (6.929 ns) and skew (1.604 ns) miss at ss, and port skew (0.781 ns) misses in
   sign-off. Four balance methods were tried (T5 placement estimate, T11 per-sink routed offsets, T12 mean routed
   offsets with the best skew, 1.236 ns in C2, and T19 leaf padding with sized clock drivers). What limits them is the
