@@ -76,6 +76,13 @@ Verdicts
 The design is not signed off. The partition passes its sign-off run but fails its release run, and
 the top and the project's scripts fail.
 
+The release's ``make signoff`` run left out the top's ECO stage, which was then off by default. Run by
+hand on the same routed database with the committed scripts (run T20), the ECO stage closes setup and
+hold at sign-off (+0.298 ns and +0.012 ns) and in flat timing (run C4: hold +0.114 ns at ss, +0.019 ns
+at ff), and leaves 67 antenna nets, 180 slew pins and 1 capacitance pin at ss and the port skew
+(0.787 ns) open. The ECO stage is on by default after this release's run, so the next ``make signoff``
+takes it; that run is still to be made from a clean checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60

@@ -415,3 +415,14 @@ area after the stage, utilization as the specification defines it.
      - 0 (drc and lvs pass)
      - 321,083 um2; 67 antenna nets, 180 slew pins, 1 capacitance pin, port skew 0.787 ns
      - top_backend
+   * - C4
+     - 52f0974
+     - both
+     - flat timing, clock tree and hold buffers on T20 and P8, extracted
+     - +0.298 (flat)
+     - 0
+     - +0.019 (flat, ff)
+     - 0
+     - 0
+     - insertion 6.924 ns, skew 1.614 ns; hold buffers 1.88%
+     - project_scripts
