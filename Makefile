@@ -41,10 +41,13 @@ bench-partition:
 	signoff run signoff/quadrant_matcher.toml --only lock,design,bench,coverage,mutants --out build/ci/quadrant_matcher-bench -j $(THREADS)
 
 # the whole sign-off: both levels from a clean checkout to GDS, the command at each level, then the project's own scripts
+# a failing verdict does not stop the later steps, so every figure is measured; the target fails at the end
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory qm-gds qm-views
-	signoff run signoff/quadrant_matcher.toml -j $(THREADS)
 	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/tracklet_trigger.toml -j $(THREADS)
-	$(MAKE) --no-print-directory signoff-scripts
+	@failed=""; \
+	signoff run signoff/quadrant_matcher.toml -j $(THREADS) || failed="$$failed quadrant_matcher"; \
+	signoff run signoff/tracklet_trigger.toml -j $(THREADS) || failed="$$failed tracklet_trigger"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: PASS"

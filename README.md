@@ -141,7 +141,8 @@ It checks the lock, runs the model tests, runs `signoff run --only lock,design,b
 levels, takes the partition through global placement with the flow checks and the early sign-off run, and places
 the top on views of the placed partition with the floorplan check and its early sign-off run.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts
+`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts,
+each step even when an earlier verdict failed, and fails at the end if any did
 (`make signoff-scripts`: flat timing, flat clock insertion delay and skew, hold-buffer share, scan shift and
 four-state reset simulations, IR budget, and the check that the top holds one partition cell placed four times at
 R0). `make check-scripts-fail` shows each script failing on a bad input. `make views` then writes the hand-off
