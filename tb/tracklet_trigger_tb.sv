@@ -319,15 +319,7 @@ module tracklet_trigger_tb;
   bit          map_known [0:8191];
 
   initial begin
-    for (int t = 0; t < 8; t++) begin
-      trig_config[t] = '0;
-      trig_low[t] = '0;
-      trig_high[t] = '0;
-      trig_prescale[t] = '0;
-      prescale_count[t] = 0;
-      rate_expected[t] = 0;
-      rate_exact[t] = 1'b1;
-    end
+    clear_trigger_view();
     for (int i = 0; i < 8192; i++) begin
       map_memory[i] = '0;
       map_known[i] = 1'b0;
@@ -1001,7 +993,7 @@ module tracklet_trigger_tb;
   endtask
 
   // reset handling of the bench's own view
-  function automatic void note_core_reset();
+  function automatic void clear_trigger_view();
     for (int t = 0; t < 8; t++) begin
       trig_config[t] = '0;
       trig_low[t] = '0;
@@ -1011,6 +1003,10 @@ module tracklet_trigger_tb;
       rate_expected[t] = 0;
       rate_exact[t] = 1'b1;
     end
+  endfunction
+
+  function automatic void note_core_reset();
+    clear_trigger_view();
     sample_count_expected = 0;
     frame_errors_expected = 0;
     config_from_file = 1'b0;
@@ -1785,10 +1781,7 @@ module tracklet_trigger_tb;
         end
         begin
           #(1.3 + 8.7 * k);
-          core_rst_n = 1'b0;
-          note_core_reset();
-          wait_core_reset_length();
-          core_rst_n = 1'b1;
+          full_core_reset();
         end
       join
       ahb_transfer(1'b0, trig_address(0, TRIG_LOW), 3'd2, 32'h0, TAG_NONE, data, error, aborted);
@@ -1806,10 +1799,7 @@ module tracklet_trigger_tb;
     for (int k = 0; k < 16; k++) begin
       fork
         begin
-          core_rst_n = 1'b0;
-          note_core_reset();
-          wait_core_reset_length();
-          core_rst_n = 1'b1;
+          full_core_reset();
         end
         begin
           #(0.7 + 4.3 * k);
@@ -1826,10 +1816,7 @@ module tracklet_trigger_tb;
     for (int k = 0; k < 8; k++) begin
       fork
         begin
-          core_rst_n = 1'b0;
-          note_core_reset();
-          wait_core_reset_length();
-          core_rst_n = 1'b1;
+          full_core_reset();
         end
         begin
           #(CORE_RESET_CYCLES * core_period - 45.0 + 9.3 * k);
@@ -1853,10 +1840,7 @@ module tracklet_trigger_tb;
         ahb_transfer(1'b1, map_address(2, phi), 3'd2, new_word, TAG_NONE, data, error, aborted);
         begin
           #(1.7 + 9.1 * k);
-          core_rst_n = 1'b0;
-          note_core_reset();
-          wait_core_reset_length();
-          core_rst_n = 1'b1;
+          full_core_reset();
         end
       join
       repeat (RECOVERY_HCLK) @(negedge hclk);
@@ -1873,6 +1857,10 @@ module tracklet_trigger_tb;
 
   task automatic wait_core_reset_length();
     #(CORE_RESET_CYCLES * core_period + 0.2);
+  endtask
+
+  task automatic full_core_reset();
+    core_reset_pulse(CORE_RESET_CYCLES * core_period + 0.2);
   endtask
 
   // fabric reset alone while triggering runs
@@ -1958,10 +1946,7 @@ module tracklet_trigger_tb;
                          3'd2, value, TAG_NONE, data, error, aborted);
             if (kind != 1) begin
               #(offset);
-              core_rst_n = 1'b0;
-              note_core_reset();
-              wait_core_reset_length();
-              core_rst_n = 1'b1;
+              full_core_reset();
             end
             if (kind != 0) begin
               #(kind == 2 ? (offset + skew > 0.5 ? offset + skew : 0.5) : offset);
