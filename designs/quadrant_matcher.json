@@ -26,47 +26,25 @@
     "sync": true
   },
   "bench": {
-    "top": "tracklet_trigger_tb",
+    "top": "quadrant_matcher_tb",
     "files": [
-      "rtl/frame_input.sv",
-      "rtl/map_sram.sv",
-      "rtl/map_sequencer.sv",
-      "rtl/boundary_merge.sv",
-      "rtl/multiplicity.sv",
-      "rtl/trigger_unit.sv",
-      "rtl/control_registers.sv",
-      "rtl/ahb_bridge.sv",
-      "rtl/tracklet_trigger.sv",
-      "tb/frame_checker.sv",
-      "tb/ahb_checker.sv",
-      "tb/tracklet_trigger_tb.sv"
+      "tb/quadrant_matcher_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/workload"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=codes",
-      "+test=pause",
-      "+test=set_change",
-      "+test=map_access",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=resets",
-      "+test=framing",
-      "+test=triggers",
-      "+test=probe",
-      "+test=test_mode"
-    ],
-    "instance": "dut.u_quadrant0"
+      "+test=random",
+      "+test=reset",
+      "+test=restart"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tracklet_model.py",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
+  "macros": [],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/orfs/quadrant_matcher.mk",

@@ -6,7 +6,7 @@ synth = "build/quadrant_matcher/synth/1_synth.v"
 odb = "build/quadrant_matcher/6_final.odb"
 gds = "build/quadrant_matcher/6_final.gds"
 
-# the bench stands at the top, whose map SRAMs need their kit model
+# the top's bench, an extra bench here, needs the map SRAMs' kit model
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -173,8 +173,34 @@ sources.VSS = [
   ["met4", 19.09, 421.6], ["met4", 46.23, 421.6], ["met4", 73.37, 421.6], ["met4", 100.51, 421.6], ["met4", 127.65, 421.6], ["met4", 154.79, 421.6], ["met4", 181.93, 421.6], ["met4", 209.07, 421.6], ["met4", 236.21, 421.6], ["met4", 263.35, 421.6], ["met4", 290.49, 421.6], ["met4", 317.63, 421.6], ["met4", 344.77, 421.6], ["met4", 371.91, 421.6], ["met4", 399.05, 421.6], ["met4", 426.19, 421.6],
 ]
 
-# the partition driven at its own ports, with reset pulses that the top never gives
+# the partition as placed four times in the top, under the top's bench, which reads tests/cases
 [[extra_bench]]
-top = "quadrant_matcher_tb"
-files = ["tb/quadrant_matcher_tb.sv"]
-plusargs = ["+test=random", "+test=reset"]
+top = "tracklet_trigger_tb"
+files = [
+  "rtl/frame_input.sv",
+  "rtl/map_sram.sv",
+  "rtl/map_sequencer.sv",
+  "rtl/boundary_merge.sv",
+  "rtl/multiplicity.sv",
+  "rtl/trigger_unit.sv",
+  "rtl/control_registers.sv",
+  "rtl/ahb_bridge.sv",
+  "rtl/tracklet_trigger.sv",
+  "tb/frame_checker.sv",
+  "tb/ahb_checker.sv",
+  "tb/tracklet_trigger_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=codes",
+  "+test=pause",
+  "+test=set_change",
+  "+test=map_access",
+  "+test=core_reset",
+  "+test=fabric_reset",
+  "+test=resets",
+  "+test=framing",
+  "+test=triggers",
+  "+test=probe",
+  "+test=test_mode",
+]

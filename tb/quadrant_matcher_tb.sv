@@ -84,6 +84,7 @@ module quadrant_matcher_tb;
   int    samples = 0;
   int    abandoned = 0;
   int    decided = 0;
+  int    restarts = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -91,8 +92,9 @@ module quadrant_matcher_tb;
       $display("ERROR %0.1f ns [%s]: %s", $realtime, test_name, message);
   endtask
 
-  // reference match of one sample seen from virtual quadrant q
-  function automatic result_t reference(input logic [191:0] beats [8], input int q, input logic [7:0] codes [128]);
+  // reference match of one sample seen from virtual quadrant q, without the groups whose cycle has map_valid low
+  function automatic result_t reference(input logic [191:0] beats [8], input int q, input logic [7:0] codes [128],
+                                        input logic [7:0] group_valid);
     logic [127:0] inner;
     logic [287:0] outer;
     logic [127:0] inner_matched;
@@ -108,7 +110,7 @@ module quadrant_matcher_tb;
       int phi_start;
       int phi_width;
       int eta_width;
-      if (!inner[chip])
+      if (!inner[chip] || !group_valid[chip / 16])
         continue;
       phi = chip / 4;
       eta = chip % 4;
@@ -150,38 +152,47 @@ module quadrant_matcher_tb;
     return result;
   endfunction
 
-  // a sample whose last beat is sampled at edge last_edge, map groups in a random order after it
-  function automatic void place_sample(input int last_edge, input real density);
-    logic [191:0] beats [8];
-    logic [7:0]   codes [128];
-    int           order [8];
-    int           q;
-    q = $urandom_range(0, 3);
+  // a sample whose last beat is sampled at edge last_edge, group order[n] in the cycle n + 1 after it
+  function automatic void schedule_sample(input int last_edge, input logic [191:0] beats [8], input int q,
+                                          input logic [7:0] codes [128], input int order [8], input logic [7:0] group_valid);
     for (int b = 0; b < 8; b++) begin
-      for (int bit_index = 0; bit_index < 192; bit_index++)
-        beats[b][bit_index] = real'($urandom_range(0, 9999)) < density * 10000.0;
       drive_valid[last_edge - 7 + b] = 1'b1;
       drive_slot[last_edge - 7 + b] = 3'((b - 2 * q + 8) % 8);
       drive_last[last_edge - 7 + b] = b == 7;
       drive_data[last_edge - 7 + b] = beats[b];
     end
-    for (int chip = 0; chip < 128; chip++)
-      codes[chip] = 8'($urandom);
-    for (int g = 0; g < 8; g++)
-      order[g] = g;
-    order.shuffle();
     for (int n = 0; n < 8; n++) begin
-      drive_map[last_edge + 1 + n] = 1'b1;
+      drive_map[last_edge + 1 + n] = group_valid[order[n]];
       drive_group[last_edge + 1 + n] = 3'(order[n]);
       for (int word = 0; word < 4; word++)
         for (int eta = 0; eta < 4; eta++)
           drive_code[last_edge + 1 + n][32 * word + 8 * eta +: 8] = codes[16 * order[n] + 4 * word + eta];
     end
-    results.push_back(reference(beats, q, codes));
+    results.push_back(reference(beats, q, codes, group_valid));
     expect_result[last_edge + LATENCY] = results.size() - 1;
     samples++;
     if (last_edge + LATENCY + 2 > schedule_end)
       schedule_end = last_edge + LATENCY + 2;
+  endfunction
+
+  // random beats and codes, map groups in a random order, and in one sample of four a group cycle with map_valid low
+  function automatic void place_sample(input int last_edge, input real density);
+    logic [191:0] beats [8];
+    logic [7:0]   codes [128];
+    int           order [8];
+    logic [7:0]   group_valid;
+    for (int b = 0; b < 8; b++)
+      for (int bit_index = 0; bit_index < 192; bit_index++)
+        beats[b][bit_index] = real'($urandom_range(0, 9999)) < density * 10000.0;
+    for (int chip = 0; chip < 128; chip++)
+      codes[chip] = 8'($urandom);
+    for (int g = 0; g < 8; g++)
+      order[g] = g;
+    order.shuffle();
+    group_valid = 8'hff;
+    if ($urandom_range(0, 3) == 0)
+      group_valid[$urandom_range(0, 7)] = 1'b0;
+    schedule_sample(last_edge, beats, $urandom_range(0, 3), codes, order, group_valid);
   endfunction
 
   // a reset sampled low at edges first .. first + length - 1 abandons every sample whose last beat
@@ -199,19 +210,20 @@ module quadrant_matcher_tb;
       schedule_end = first + length + 2;
   endfunction
 
-  initial begin
+  // map words arrive in every cycle, as the rotation gives them, and count only in the eight cycles after frame_last
+  function automatic void clear_schedule();
     for (int i = 0; i < CYCLES; i++) begin
       drive_reset[i] = 1'b0;
       drive_valid[i] = 1'b0;
       drive_slot[i] = '0;
       drive_last[i] = 1'b0;
       drive_data[i] = '0;
-      drive_map[i] = 1'b0;
-      drive_group[i] = '0;
-      drive_code[i] = '0;
+      drive_map[i] = 1'($urandom);
+      drive_group[i] = 3'($urandom);
+      drive_code[i] = {$urandom, $urandom, $urandom, $urandom};
       expect_result[i] = -1;
     end
-  end
+  endfunction
 
   task automatic build_random();
     int last_edge;
@@ -219,6 +231,81 @@ module quadrant_matcher_tb;
     for (int s = 0; s < 200; s++) begin
       place_sample(last_edge, 0.05 + 0.5 * real'($urandom_range(0, 100)) / 100.0);
       last_edge += 8 + ($urandom_range(0, 3) == 0 ? $urandom_range(1, 5) : 0);
+    end
+  endtask
+
+  // the top's workload case as quadrant 0 sees it, back to back on map set 5, the groups in rotation order
+  localparam int WORKLOAD_SET = 5;
+  localparam int WORKLOAD_SAMPLES = 256;
+
+  logic [191:0] case_beats [$];
+  logic [7:0]   case_codes [$];
+
+  // a missing or short file fails the run, since Verilator leaves no X behind a failed $readmemh
+  task automatic read_workload_case();
+    int           file;
+    logic [191:0] beat;
+    logic [7:0]   code;
+    file = $fopen("tests/cases/workload/frames.hex", "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%h\n", beat) == 1)
+        case_beats.push_back(beat);
+      $fclose(file);
+    end
+    file = $fopen("tests/cases/workload/map.hex", "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%h\n", code) == 1)
+        case_codes.push_back(code);
+      $fclose(file);
+    end
+    if (case_beats.size() != 8 * WORKLOAD_SAMPLES || case_codes.size() != 16 * 512)
+      fail($sformatf("tests/cases/workload gave %0d beats and %0d codes, expected %0d and %0d",
+                     case_beats.size(), case_codes.size(), 8 * WORKLOAD_SAMPLES, 16 * 512));
+  endtask
+
+  task automatic build_workload();
+    logic [191:0] beats [8];
+    logic [7:0]   codes [128];
+    int           order [8];
+    int           last_edge;
+    read_workload_case();
+    if (errors > 0)
+      return;
+    for (int chip = 0; chip < 128; chip++)
+      codes[chip] = case_codes[512 * WORKLOAD_SET + chip];
+    for (int i = 0; i < CYCLES; i++) begin
+      drive_map[i] = 1'b1;
+      drive_group[i] = 3'(i % 8);
+      for (int word = 0; word < 4; word++)
+        for (int eta = 0; eta < 4; eta++)
+          drive_code[i][32 * word + 8 * eta +: 8] = codes[16 * (i % 8) + 4 * word + eta];
+    end
+    last_edge = 40;
+    for (int sample = 0; sample < WORKLOAD_SAMPLES; sample++) begin
+      for (int b = 0; b < 8; b++)
+        beats[b] = case_beats[8 * sample + b];
+      for (int n = 0; n < 8; n++)
+        order[n] = (last_edge + 1 + n) % 8;
+      schedule_sample(last_edge, beats, 0, codes, order, 8'hff);
+      last_edge += 8;
+    end
+  endtask
+
+  // a frame_last one to seven cycles after the previous one restarts the groups, and the sample it
+  // ends gives no result; it comes with a beat of the next sample
+  task automatic build_restart();
+    int last_edge;
+    int cut_edge;
+    last_edge = 40;
+    for (int round = 0; round < 6; round++) begin
+      for (int gap = 1; gap <= 7; gap++) begin
+        place_sample(last_edge, 0.3);
+        cut_edge = last_edge + 8 + (round % 3);
+        place_sample(cut_edge + gap, 0.3);
+        drive_last[cut_edge] = 1'b1;
+        restarts++;
+        last_edge = cut_edge + gap + 8 + $urandom_range(0, 2);
+      end
     end
   endtask
 
@@ -238,11 +325,18 @@ module quadrant_matcher_tb;
     end
   endtask
 
-  // play the schedule and check every output in every cycle
+  // play the schedule and check every functional output in every cycle
   logic    held_known = 1'b0;
   int      reset_edge_end = 0;
   result_t held;
   result_t seen;
+
+  // edges that take frame_last and edges that launch result_valid, for the figures
+  int      last_edges [$];
+  int      first_result_edge = -1;
+  int      last_result_edge = -1;
+  int      results_seen = 0;
+  int      latency_max = 0;
 
   assign seen = {inner_count, outer_count, edge_low, edge_high, halo_low, halo_high};
 
@@ -251,8 +345,6 @@ module quadrant_matcher_tb;
       @(negedge core_clk);
       if (cycle > 2) begin
         checks++;
-        if (scan_out != 4'd0)
-          fail($sformatf("scan_out %h", scan_out));
         if (expect_result[cycle - 1] >= 0) begin
           decided++;
           if (!result_valid)
@@ -266,6 +358,16 @@ module quadrant_matcher_tb;
             fail($sformatf("result_valid at edge %0d with no result due", cycle - 1));
           if (held_known && seen != held)
             fail($sformatf("outputs changed to %h between results at edge %0d", seen, cycle - 1));
+        end
+        if (result_valid) begin
+          if (first_result_edge < 0)
+            first_result_edge = cycle - 1;
+          last_result_edge = cycle - 1;
+          results_seen++;
+          if (last_edges.size() > 0 && cycle - 1 - last_edges[0] > latency_max)
+            latency_max = cycle - 1 - last_edges[0];
+          if (last_edges.size() > 0)
+            void'(last_edges.pop_front());
         end
       end
 
@@ -282,22 +384,37 @@ module quadrant_matcher_tb;
       map_valid = drive_map[cycle];
       map_group = drive_group[cycle];
       map_code = drive_code[cycle];
+      if (frame_valid && frame_last)
+        last_edges.push_back(cycle);
     end
   endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    clear_schedule();
     case (test_name)
+      "workload": build_workload();
       "random": build_random();
       "reset": build_reset();
+      "restart": build_restart();
       default: fail({"unknown test ", test_name});
     endcase
     for (int i = 0; i < 20; i++)
       drive_reset[i] = 1'b1;
     play();
-    $display("checks %0d, samples %0d, decided %0d, abandoned %0d", checks, samples, decided, abandoned);
-    if (decided == 0 || test_name == "reset" && abandoned == 0)
-      fail("nothing decided or nothing abandoned");
+    $display("checks %0d, samples %0d, decided %0d, abandoned %0d, restarts %0d", checks, samples, decided, abandoned, restarts);
+    if (decided == 0 || test_name == "reset" && abandoned == 0 || test_name == "restart" && restarts == 0)
+      fail("nothing decided, abandoned or restarted");
+
+    // every frame_last of the workload gives one result, so results pair with frame_last edges in order
+    if (test_name == "workload") begin
+      if (results_seen != samples || results_seen < 2)
+        fail($sformatf("%0d results for %0d samples", results_seen, samples));
+      else begin
+        $display("FIGURE cycles_per_sample %0.3f", real'(last_result_edge - first_result_edge) / real'(results_seen - 1));
+        $display("FIGURE latency_cycles %0d", latency_max);
+      end
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
