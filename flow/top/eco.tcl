@@ -11,11 +11,6 @@ if {$round ni {timing antenna}} {
   error "unknown ECO round $round"
 }
 read_db $build_dir/$::env(ECO_INPUT).odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
-
-set ::clock_tree_built 1
-read_flow_constraints
 set block [ord::get_db_block]
 
 foreach scene {slow fast} {
@@ -37,16 +32,6 @@ proc instance_state {} {
     dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return $state
-}
-proc lock_placed {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
 }
 proc unlock {locked} {
   foreach inst $locked {
@@ -156,6 +141,14 @@ set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -sa
 source $::env(FLOW_DIR)/routing_resources.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# on extracted wires the resizer only resizes (EST-0027): on T19's database a scan hop of 665 um with eleven diodes
+# kept 1.83 ns of slew through both rounds, so the nets still over the limits get their buffers on the placement
+# estimate, once the timing repair is done
+proc buffer_long_nets {} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+}
+
 # legalizes the new and resized cells with every other cell locked
 proc legalize {before} {
   set changed [dict create]
@@ -174,37 +167,52 @@ proc legalize {before} {
   check_placement -verbose
 }
 
-set before [instance_state]
-set extra {}
-if {$round eq "antenna"} {
-  # the repair passes over a net that has diodes already (GRT-0243), and 27 such nets stayed over the ratio after
-  # one round on T19's database, so the diodes of every net still over it come out first and are placed again, as
-  # many as the net needs; the nets come from the report of the round before, and the diodes come out ahead of the
-  # antenna check and the incremental route, whose repair otherwise crashed on the pins of a removed diode
-  set file [open $report_dir/$::env(ECO_INPUT)_antennas.rpt]
-  set text [read $file]
+# failing gate pins of an antenna report: net, pin, and the diodes that each gets
+proc failing_gates {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set lines [split [read $file] \n]
   close $file
-  set diodes {}
-  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+  set found {}
+  set seen [dict create]
+  set ratio 0.0
+  foreach line $lines {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {![regexp {Required ratio:\s+([0-9.]+) .*\(VIOLATED\)} $line -> required]} continue
+    if {[dict exists $seen $pin_name]} continue
+    dict set seen $pin_name 1
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin_name]]
     }
-    if {$net eq "NULL"} {
-      error "no net for $name of the antenna report"
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin_name]] eq "NULL"} {
+      error "no pin for $pin_name of $report"
     }
-    lappend extra $net
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        lappend diodes [$iterm getInst]
-      }
-    }
+    set iterm [$inst findITerm [file tail $pin_name]]
+    lappend found [$iterm getNet] $iterm [expr {$ratio > 2.0 * $required ? 2 : 1}]
   }
-  foreach diode $diodes {
-    odb::dbInst_destroy $diode
-  }
-  puts "eco antenna: [llength $diodes] diodes taken off [llength $extra] nets"
+  return $found
 }
+# diodes at the gate's pin, legalized with the other new cells
+proc place_diodes {iterm count} {
+  global diode_index
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set diode [odb::dbInst_create $block $master "eco_diode_[incr diode_index]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+  }
+}
+set diode_index 0
+
+set before [instance_state]
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt]
 puts "eco $round: antenna nets before the round: $antennas"
 global_route -start_incremental
@@ -217,19 +225,22 @@ switch $round {
     repair_timing -hold -hold_margin 0.03
     source $::env(FLOW_DIR)/clock_slew.tcl
     repair_clock_slew extracted "" 0.220 0
+    buffer_long_nets
   }
   antenna {
-    # diodes go beside the failing gates with every other cell locked; a repair with the cells free, followed by a
-    # detailed route, moved enough cells that the router started over on the whole top
-    set locked [lock_placed]
-    repair_antennas -iterations 1 -ratio_margin 10
-    unlock $locked
+    # every failing gate gets a diode beside its pin, two where the ratio is over twice its limit: the repair passes
+    # over a net that has diodes already (GRT-0243), and after one round of it on T19's database 27 nets stayed over
+    # the ratio, 8 of them without a diode; taking the old diodes off and repairing again crashed the repair
+    foreach {net iterm count} [failing_gates $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt] {
+      place_diodes $iterm $count
+    }
     # the diodes load their nets: slew and capacitance again, on the extracted wires
     repair_design -slew_margin 10 -cap_margin 10
+    buffer_long_nets
   }
 }
 legalize $before
-reroute [changed_instances $before] $round $extra
+reroute [changed_instances $before] $round
 
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas.rpt]
 puts "eco $round: antenna nets after the round: $antennas"
