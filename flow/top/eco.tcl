@@ -11,6 +11,11 @@ if {$round ni {timing antenna}} {
   error "unknown ECO round $round"
 }
 read_db $build_dir/$::env(ECO_INPUT).odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+set ::clock_tree_built 1
+read_flow_constraints
 set block [ord::get_db_block]
 
 foreach scene {slow fast} {
