@@ -227,7 +227,9 @@ switch $round {
     # typical
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100 -max_passes 5
-    repair_timing -hold -hold_margin 0.03
+    # the flow times ss and ff only: with a margin of 0.03 ns there, T21's sign-off missed hold at tt by 0.024 ns on
+    # one partition output into the boundary merge
+    repair_timing -hold -hold_margin 0.08
     source $::env(FLOW_DIR)/clock_slew.tcl
     repair_clock_slew extracted "" 0.220 0
     buffer_long_nets
