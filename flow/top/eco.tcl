@@ -146,14 +146,6 @@ set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -sa
 source $::env(FLOW_DIR)/routing_resources.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# on extracted wires the resizer only resizes (EST-0027): on T19's database a scan hop of 665 um with eleven diodes
-# kept 1.83 ns of slew through both rounds, so the nets still over the limits get their buffers on the placement
-# estimate, once the timing repair is done
-proc buffer_long_nets {} {
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
-}
-
 # legalizes the new and resized cells with every other cell locked
 proc legalize {before} {
   set changed [dict create]
@@ -228,11 +220,11 @@ switch $round {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100 -max_passes 5
     # the flow times ss and ff only: with a margin of 0.03 ns there, T21's sign-off missed hold at tt by 0.024 ns on
-    # one partition output into the boundary merge
-    repair_timing -hold -hold_margin 0.08
+    # one partition output into the boundary merge; 0.08 ns put 35 hold buffers into T22's boundary merge, whose
+    # route then stalled at about 1,000 violations
+    repair_timing -hold -hold_margin 0.06
     source $::env(FLOW_DIR)/clock_slew.tcl
     repair_clock_slew extracted "" 0.220 0
-    buffer_long_nets
   }
   antenna {
     # every failing gate gets a diode beside its pin, two where the ratio is over twice its limit: the repair passes
@@ -243,15 +235,14 @@ switch $round {
     }
     # the diodes load their nets: slew and capacitance again, on the extracted wires
     repair_design -slew_margin 10 -cap_margin 10
-    buffer_long_nets
   }
 }
 legalize $before
+global_connect
 reroute [changed_instances $before] $round
 
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas.rpt]
 puts "eco $round: antenna nets after the round: $antennas"
-global_connect
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
