@@ -191,6 +191,25 @@ proc failing_gates {report} {
   }
   return $found
 }
+proc net_diodes {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      incr count
+    }
+  }
+  return $count
+}
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
 # diodes at the gate's pin, legalized with the other new cells
 proc place_diodes {iterm count} {
   global diode_index
@@ -227,12 +246,28 @@ switch $round {
     repair_clock_slew extracted "" 0.220 0
   }
   antenna {
-    # every failing gate gets a diode beside its pin, two where the ratio is over twice its limit: the repair passes
-    # over a net that has diodes already (GRT-0243), and after one round of it on T19's database 27 nets stayed over
-    # the ratio, 8 of them without a diode; taking the old diodes off and repairing again crashed the repair
+    # the repair places diodes beside the failing gates, with every other cell locked, but passes over a net that
+    # has diodes already (GRT-0243): 20 of the 27 nets that one round of it left on T19's database were such nets,
+    # and it left the other 7 as they were, so their failing gates get diodes beside the pin here, two where the
+    # ratio is over twice its limit, and after the first antenna round every failing gate does; taking the old
+    # diodes off and repairing again crashed the repair, and diodes by hand at all 243 failing gates of T23's
+    # first round stalled its route at about 2,400 violations
+    set first [expr {![string match *antenna* $::env(ECO_INPUT)]}]
+    set by_hand {}
     foreach {net iterm count} [failing_gates $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt] {
+      if {!$first || [net_diodes $net] > 0} {
+        lappend by_hand $iterm $count
+      }
+    }
+    if {$first} {
+      set locked [lock_placed]
+      repair_antennas -iterations 1 -ratio_margin 10
+      unlock $locked
+    }
+    foreach {iterm count} $by_hand {
       place_diodes $iterm $count
     }
+    puts "eco antenna: [expr {[llength $by_hand] / 2}] gates on nets with diodes given diodes by hand"
     # the diodes load their nets: slew and capacitance again, on the extracted wires
     repair_design -slew_margin 10 -cap_margin 10
   }
