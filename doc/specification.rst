@@ -329,7 +329,7 @@ Edge      Stage
 ========  ======================================================================
 
 The latency is 18 cycles against the limit of 20, a margin of two cycles, and the workload run of the
-testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T19). The map input register
+testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T23t). The map input register
 loads at edges 3 to 10 feed the matches accumulated at edges 4 to 11. The read buffer does not
 change during edges 4 to 11, and the next sample can load it at edge 11 at the earliest, which is
 exactly the back to back case. One sample is therefore accepted every eight cycles with no gap,
@@ -816,17 +816,18 @@ hold buffers                                                    under 8% of stan
 Hold is fixed by balancing first and buffers second. The paths that decide hold at ff are the map
 bits, the frame feed and the results crossing between the top's registers and the partitions'.
 
-Measured flat on the extracted databases of both levels, the top's own flops arrive at 5.325 to
-6.929 ns at ss, the flops of the four placements at 5.619 to 6.138 ns and the SRAM clock pins at
-5.448 to 6.070 ns (C3). The insertion delay is therefore 6.929 ns and the skew 1.604 ns at ss, over
-the limits by 0.929 and 0.804 ns, and 2.445 and 0.547 ns at ff (C3). The earliest flops of the four
-placements lie within 0.159 ns of each other (C3), so the trunk balance holds. The spread is in the
-top's leaves. The latest are the boundary-merge registers above the partitions, whose routed delays
-the tree stage's estimate misses by up to 1.3 ns (runs T19 and C3). Four balance methods were tried
-(runs T5, T11, T12 and T19). The arrivals per placement and per SRAM are listed in the Tracklet
-trigger integration notes, section Clocks. Hold buffers take 1.60% of the standard-cell area of both
-levels (C3). Hold across a partition boundary misses out of ``u_quadrant0`` to ``u_quadrant2``, worst
--0.338 ns at ss and -0.150 ns at ff (C3).
+Measured flat on the extracted databases of both levels, the top's own flops and SRAM clock pins
+arrive at 5.398 to 6.283 ns at ss and the flops of the four placements at 5.667 to 6.203 ns (run C5 on
+the top of run T23t). The insertion delay is therefore 6.283 ns and the skew 0.885 ns at ss, over the
+limits by 0.283 and 0.085 ns, and 2.228 and 0.322 ns at ff (C5). The clock pins of the four placements
+lie within 0.176 ns of each other (C5), so the trunk balance holds. The latest are the gated output
+registers of the spine, which the tree pads by up to five buffers ahead of their gate, and the partitions'
+latest flops, 1.98 ns inside their clock pins. Before the global router was kept out of the partitions'
+columns the boundary-merge leaves reached 6.929 ns (C3 on run T19). Five balance methods were tried
+(runs T5, T11, T12, T19 and T22). The arrivals per placement and per SRAM are listed in the Tracklet
+trigger integration notes, section Clocks, from run C3. Hold buffers take 1.71% of the standard-cell area
+of both levels, and hold across every partition boundary meets, worst +0.441 ns at ss out of
+``u_quadrant0`` (C5).
 
 Power
 =====
@@ -841,10 +842,10 @@ partition's supply pins with that partition's own power on the workload activity
 without that load would show no drop at the top. The sum of the top's drop at a partition's supply
 pins and the partition's own drop must stay within 3% on each rail.
 
-The top drops 0.257% on VDD and 0.256% on VSS (C3), with each partition loaded with the 7.117 mW of
-its own workload run (P7). Its worst point lay at SRAM 2 in run T13. The partition drops 0.0071% on
-each rail (P7), so the two levels together drop 0.264% on VDD and 0.263% on VSS (C3), a margin of
-2.74% on the 3% limit. Both drops rest on the SRAM power assumed above and are estimates.
+The top drops 0.321% at most (run T23t), with each partition loaded with the 11.40 mW of its own
+workload run (P9). Its worst point lay at SRAM 2 in run T13. The partition drops 0.0071% on each rail
+(P9), so the two levels together drop 0.329% on VDD and 0.318% on VSS (C5), a margin of 2.67% on the
+3% limit. Both drops rest on the SRAM power assumed above and are estimates.
 
 Constraints
 ===========

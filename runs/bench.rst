@@ -244,3 +244,85 @@ edges, is the design's bench.
 
 Not checked: the 32-bit wraps of SAMPLE_COUNT and TRIG_RATE need 2^32 decisions, 430 s of simulated time, while the
 bench simulates about 0.7 ms per second.
+
+The partition's own bench as its design bench, run B4 (commit 6618dc2)
+----------------------------------------------------------------------
+
+``quadrant_matcher_tb`` is the partition's design bench again, and the top's bench is its extra bench. The first
+attempt (reverted at 07da1d2) failed gatesim, because the bench expected ``scan_out`` at 0 in every cycle. The
+Tracklet trigger interface document lists ``scan_out`` among the partition's ports as a chain output that is 0 only
+in RTL, and in the final netlist it is driven by the stitched chain, so the bench no longer checks it. It checks ``result_valid`` and the six result
+fields in every cycle, as before. The bench also gained the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - test
+   * - workload
+     - the top's workload case (256 samples back to back, map set 5) as ``u_quadrant0`` sees it, read from
+       tests/cases/workload; the run fails on a missing or short file and unless exactly one result comes for
+       each sample, and prints ``FIGURE cycles_per_sample`` (spacing of ``result_valid``) and
+       ``FIGURE latency_cycles`` (from the edge that takes ``frame_last`` to the edge that launches the result)
+   * - restart
+     - a ``frame_last`` one to seven cycles after the one before, 42 times; the cut-off sample gives no result,
+       and the next gives the right one
+   * - random, reset
+     - map words in every cycle with random valid, group and code, counted only in the eight cycles after
+       ``frame_last``; in one sample of four one group's cycle has ``map_valid`` low and contributes no match
+
+Each new check was seen to fail on a changed copy of the RTL, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - change
+     - runs that fail
+     - first error
+   * - no restart of the group count on ``frame_last``
+     - restart
+     - ``result_valid at edge 59 with no result due``
+   * - match not gated by ``map_valid``
+     - random, reset, restart
+     - ``result at edge 59 is ..., expected ...``
+   * - workload case files missing
+     - workload
+     - ``tests/cases/workload gave 0 beats and 0 codes``
+
+``signoff run signoff/quadrant_matcher.toml --only lock,design,bench,coverage,mutants,gatesim -j 3`` passes every
+item, and so does the same on a copy of the configuration without the extra bench, which is what a release counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - with the extra bench
+     - design bench alone
+   * - bench
+     - 4 runs pass
+     - 4 runs pass
+   * - coverage
+     - 100% lines (69), 100% branches (14)
+     - 100% lines, 100% branches
+   * - mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control
+     - 15 of 20 (1 more proved equivalent)
+     - 15 of 20
+   * - gatesim
+     - 8 of 8, synthesis and final netlists
+     - 8 of 8
+   * - figures
+     - 8 cycles per sample, latency 11 cycles
+     - the same
+
+The latency figure is now the partition's own, 11 edges (edges 2 to 13 in the Tracklet trigger specification,
+section Pipeline and latency), in place of the top's 18, and power comes from this bench's workload run.
+The five survivors are all reset terms of clock-gate enables: the flag gate and the inner-count gate of the class
+counter, the outer accumulator's gate twice, and the sample buffer's read gate. Each only adds or drops loads whose
+value is overwritten before it is read (at the next group, count or ``frame_last`` load), and the proof that would
+replace them does not end within its minute.
+

@@ -152,3 +152,14 @@ bench). Its release run gives SIGNOFF FAIL on the control mutants alone: a relea
 the top's, which catches 12 of 20 (60% against 70%). A trial that made the partition's bench its own bench read 15
 of 20 at a release, but that bench failed at gate level, where the stitched ``scan_out`` is not the RTL's constant
 0, and it measures none of the recorded bench figures; it was reverted (commit 07da1d2).
+
+Run P9, the partition with its own bench (commit 5f3008e, clean checkout)
+--------------------------------------------------------------------------
+
+A fresh clone built the partition with ``make qm-gds qm-views`` at 5f60444; its inputs are unchanged since, and
+``make`` rebuilt none of its stages at the later commits of the same clone. With ``quadrant_matcher_tb`` as the
+design bench (run B4), ``signoff run signoff/quadrant_matcher.toml --record`` gives SIGNOFF PASS with 28 checks:
+setup +1.656 ns at ss, hold +0.057 ns at ff, IR 0.007%, coverage 100% and 100%, mutants 30 of 30 and 15 of 20.
+Power is now 11.40 mW, from the partition's own workload run (256 samples back to back), in place of 7.12 mW from
+the top's workload run as ``u_quadrant0`` saw it; the top counts each placement with this figure. The latency figure
+is 11 cycles, the partition's own.

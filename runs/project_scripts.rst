@@ -267,3 +267,48 @@ check-hold-buffers`` with the final inputs pointed at T20): flat timing passes i
 and +2.401 ns at ff, hold +0.114 ns at ss and +0.019 ns at ff); the clock tree still fails at ss (insertion 6.924 ns,
 skew 1.614 ns; ff 2.442 ns and 0.552 ns); the hold-buffer share is 1.88%. Scan shift, reset simulation, IR budget
 and the placement check were not rerun on T20.
+
+Run C5, every script on T23t
+----------------------------
+
+The scripts on T23t's databases, with its sign-off parasitics and P9's partition (``make -k check-clock-tree
+check-flat-timing check-hold-buffers check-scan-shift check-reset-sim check-placements check-ir-budget`` with the
+final inputs pointed at T23t). Every one passes but the clock tree::
+
+    flat timing: func  ss setup wns    0.281 ns tns      0.000 ns
+    flat timing: func  ss hold  wns    0.161 ns tns      0.000 ns
+    flat timing: func  ff hold  wns    0.057 ns tns      0.000 ns
+    flat timing: func  ss hold  out_of u_quadrant0    0.441 ns  u_quadrant0/u_class_counter/inner_count[15]$_DFF_P_/Q -> u_boundary_merge/held_inner[15]$_DFF_P_/D
+    clock tree: ss all 11407 sinks  insertion 6.283 ns (limit 6.0)  skew 0.885 ns (limit 0.8), late arrivals with derates
+    clock tree: ff all 11407 sinks  insertion 2.228 ns (limit 6.0)  skew 0.322 ns (limit 0.8), late arrivals with derates
+    hold buffers: both levels 12570.8 um2 of 736966.8 um2, share 1.71% (limit under 8.0%)
+    scan shift: top, 34163 bits compared, 0 mismatches, 0 unknown
+    reset sim: both   reset, 545 output samples, 0 unknown
+    placements: ss arrivals spread over 0.176 ns
+    ir budget: rail      VDD     0.329 % (limit 3.0 %) ok
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C4 (T20)
+     - C5 (T23t)
+   * - flat hold at ss / ff
+     - +0.114 / +0.019 ns
+     - +0.161 / +0.057 ns
+   * - clock insertion / skew at ss
+     - 6.924 / 1.614 ns
+     - 6.283 / 0.885 ns
+   * - top's own sinks at ss
+     - 5.310 to 6.924 ns
+     - 5.398 to 6.283 ns
+   * - placements' flops at ss
+     - 5.605 to 6.124 ns
+     - 5.667 to 6.203 ns
+   * - hold buffers
+     - 1.88%
+     - 1.71%
+
+The top's late tail moved from the boundary merge (``held_inner[5]`` at 6.924 ns) to the spine's gated output
+registers (``u_map_sequencer/gen_spine[2].output_code[4]`` at 6.283 ns), and the earliest sinks are the SRAM input
+registers beside their pins (``u_map_sram7/address1[7]`` at 5.398 ns).

@@ -426,3 +426,80 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.924 ns, skew 1.614 ns; hold buffers 1.88%
      - project_scripts
+   * - B4
+     - 6618dc2
+     - partition
+     - the partition's own bench as its design bench, ``--only`` up to gatesim
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 30 of 30 and 15 of 20 with and without the extra bench, coverage 100%, gatesim pass
+     - bench
+   * - T21
+     - 03a4981
+     - top
+     - ECO in rounds on T19's routed database by hand (timing, one antenna round), final, GDS, sign-off FAIL
+     - +0.297
+     - 0
+     - -0.024 (tt), met at ss and ff
+     - 0
+     - 0
+     - 27 antenna nets, 103 slew pins, port skew 0.762 ns
+     - top_backend
+   * - P9
+     - 5f3008e
+     - partition
+     - sign-off with its own bench in the clean checkout, ``--record`` and ``--release``
+     - +1.656
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - SIGNOFF PASS, release SIGNOFF PASS (29 checks), 11.40 mW
+     - partition_backend
+   * - T22
+     - 03a4981 to e56857f
+     - top
+     - T19's placement with no met1 to met4 tracks in the partitions' columns, through detailed route; ECO attempts
+     - +0.28 (before the ECO)
+     - 0
+     - -0.01 (before the ECO)
+     - 0
+     - 0 after 13 passes
+     - no clock net more than 20 um outside its pins' box (T19: 26); top clock sinks 5.39 to 6.29 ns at ss
+     - top_backend
+   * - T23
+     - 312b035, e56857f
+     - top
+     - ``make signoff`` in a clean checkout; stopped in the ECO's first antenna round (2,358 violations after 8 passes)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - timing round: 10 hold buffers, 116 nets rerouted, 0 violations after 22 passes
+     - top_backend
+   * - T23t
+     - e56857f
+     - top
+     - T23's timing round through final, GDS and sign-off by hand: SIGNOFF FAIL
+     - +0.281
+     - 0
+     - +0.058 (ff), +0.082 (tt)
+     - 0
+     - 0 (drc, lvs and levels pass)
+     - 317,244 um2, 55.6%; 243 antenna nets, 32 slew pins, port skew 0.502 ns
+     - top_backend
+   * - C5
+     - e56857f
+     - both
+     - every project script on T23t and P9, extracted
+     - +0.281 (flat)
+     - 0
+     - +0.057 (flat, ff)
+     - 0
+     - 0
+     - insertion 6.283 ns, skew 0.885 ns; hold buffers 1.71%; IR 0.329%; scan 38,299 bits, 0 mismatches
+     - project_scripts

@@ -365,3 +365,148 @@ round would take both. The ECO stage is the default from here on (``TOP_ECO=1``)
 Release runs on T19 and P8 in the clean checkout: the top's gives SIGNOFF FAIL on antenna, slack, clocks and
 electrical, since at a release pending items count as failures, and the partition's on its control mutants alone
 (12 of 20 by the design's own bench).
+
+Run T21, the ECO in rounds on T19's routed database (scripts of 03a4981, by hand)
+--------------------------------------------------------------------------------
+
+The ECO now runs as rounds, each an openroad session of its own that reads the parasitics extracted from the round
+before: a timing round (slew, capacitance, setup, hold, clock slew), then antenna rounds. On T19's ``6_3_route.odb``
+the timing round found 232 hold endpoints, added 210 hold buffers, resized 41 cells and rerouted 502 nets; the
+antenna nets went from 236 to 247. One antenna round then added 737 diodes and rerouted 310 nets, and 27 nets were
+left. Each round's detailed route ended at 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T20 (one ECO pass)
+     - T21 (timing and one antenna round)
+   * - setup at ss
+     - +0.298 ns
+     - +0.297 ns
+   * - hold
+     - +0.012 ns
+     - -0.024 ns at tt on one endpoint (``u_quadrant0/inner_count[14]`` into ``u_boundary_merge/held_inner[14]``), met at ss and ff
+   * - antenna
+     - 67 nets
+     - 27 nets
+   * - slew at ss
+     - 180 pins
+     - 103 pins, worst 1.84 ns on the eleven diodes of one scan hop
+   * - port skew at ss
+     - 0.787 ns
+     - 0.762 ns
+
+Three findings came from this run. The repair passes over every net that has a diode already (``GRT-0243 Unable to
+repair antennas on net with diodes``), and 20 of the 27 nets left were such nets; the ECO now puts diodes by hand
+beside the failing gates of such nets, two where the ratio is over twice its limit. Taking the old diodes off and
+repairing again crashed the repair twice, in ``RepairAntennas::setDiodeLoc``, whether the diodes came off in its
+session or in one before it. The flow times ss and ff only, and tt missed hold by 0.024 ns with a margin of 0.03 ns.
+The worst slew is a scan hop of 665 um, ``u_boundary_merge/wire8346`` to ``held_inner[55]``, loaded by eleven diodes
+of the global route.
+
+The sign-off run of this folder also failed lvs, levels and record, and read 101 mW, since no sign-off of the
+partition's own had judged its GDS at that moment (the partition's bench was being changed in the same tree); those
+items say nothing about T21's layout.
+
+Run T22, routing resources round the partitions (T19's placement, scripts of 03a4981 to e56857f)
+-------------------------------------------------------------------------------------------------
+
+The worst clock net of T19 is ``clknet_0_u_boundary_merge/result_clock``, which drives the two halves of the
+boundary merge's gated tree. Its global route ran down the channel between ``u_quadrant1`` and ``u_quadrant2``, along
+the strip under ``u_quadrant2`` on met1 (y = 13.8 um) and up the next channel, 507 um outside the box of its pins,
+with 538 um of met1 and 983 um of met2. At ss it added 0.43 ns of wire delay and raised the slew at
+``clkbuf_1_0__f_u_boundary_merge/result_clock`` to 0.94 ns, and the four port registers beyond it came 0.78 ns after
+the mean. The global router routed it through the partitions' edge rings although the clock layers are met3 to met5.
+Rerouting the detoured clock nets in the ECO gave the same wires, because a net whose wires are destroyed but whose
+pins are unchanged keeps its old guide.
+
+The global router now gets no met1 to met4 tracks in each partition's column, from the die's edge to one routing
+cell below its pin edge and one cell inside its sides. With the full width, the scan ports of the die's lower edge in
+the channels beside the partitions lost their tracks, and the last incremental route of the global-route stage
+stopped with ``GRT-0116 Global routing finished with congestion``. From T19's ``5_place.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T19
+     - T22
+   * - clock nets more than 20 um outside their pins' box
+     - 26, worst 507 um
+     - 0
+   * - global route overflow, diodes
+     - 0, 6,963
+     - 0, 6,954
+   * - detailed route
+     - 0 violations after 30 passes
+     - 0 violations after 13 passes, 21 minutes
+   * - setup / hold at ss and ff before the ECO, extracted
+     - +0.30 / -0.36 ns, 128 endpoints
+     - +0.28 / -0.01 ns, 3 endpoints
+   * - top clock sinks at ss, routed, with derates
+     - 5.35 to 6.92 ns
+     - 5.39 to 6.29 ns
+
+The ECO of T22 ran three times and none finished. At 9e69b90 the round read no constraints, because an edit had
+dropped the lines that read the wire values and the SDC (worst slack INF, then ``RSZ-0089`` in the timing repair);
+0f3d6fe put them back. With a hold margin of 0.08 ns (312b035) the timing round added 35 hold buffers to the boundary
+merge, and its detailed route went from 7,206 to 898 violations in ten passes of up to six minutes each and was
+stopped. At 0f3d6fe, with a margin of 0.03 ns and a repair on the placement estimate after the timing repair (3 hold
+buffers), the route finished, and the round then ended with ``invalid command name "timing:"`` in the lines after the
+route, which the same lines without the route and the estimate did not repeat; the repair on the placement estimate
+was taken out (e56857f), and the margin set to 0.06 ns. The figures after the ECO are those of run T23, whose stages
+up to the detailed route repeat T22's exactly (setup +0.28 ns, hold -0.01 ns, 233 antenna nets, 60 slew pins before
+it).
+
+Run T23, ``make signoff`` in a clean checkout (commits 312b035 and e56857f), stopped in the ECO
+------------------------------------------------------------------------------------------------
+
+A fresh clone built the partition at 5f60444 (its inputs have not changed since) and recorded it there (run P9).
+At 312b035 ``make signoff`` rebuilt the top from synthesis: floorplan to placement in 2.5 minutes, the tree in 3,
+the global route in 19 and the detailed route in 22 (0 violations after 13 passes), the same databases as T22. Its
+ECO stage was stopped before the timing round had finished, because e56857f changed the ECO script, and ``make
+signoff`` was started again in the same clone at e56857f, where it went on from the ECO stage. The timing round
+found 10 hold endpoints under the margin of 0.06 ns, added 10 hold buffers and 2 buffers, resized 46 cells and
+rerouted 116 nets; its route passed through 4,690, 1,953, 1,662, 895, 688, 574, 485, 395, 297, 287, 119, 103, 10, 9,
+9, 9, 3, 3, 3, 2, 2 and 0 violations in 35 minutes. The first antenna round then put diodes by hand beside all
+243 failing gates (343 new, resized or moved cells), and its route passed through 15,952, 6,840, 6,129, 3,748,
+2,956, 2,654, 2,523 and 2,358 violations in 35 minutes, at up to seven minutes a pass; the run was stopped there, and
+``make signoff`` did not finish at any commit of this session.
+
+The timing round's database, taken through the final stage and GDS in a folder of its own and signed off there
+(run T23t, by hand), gives the top's figures with the new routing resources and without antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T19
+     - T23t
+   * - setup at ss
+     - +0.301 ns
+     - +0.281 ns
+   * - hold at ss, tt, ff
+     - -0.364 ns at ss, 128 endpoints
+     - +0.161, +0.082, +0.058 ns
+   * - clock slew at tt
+     - 121 ps
+     - 122 ps
+   * - port skew at ss
+     - 0.781 ns, 4 registers late
+     - 0.502 ns against 0.5 ns, one register early (``u_frame_input/data_in[173]`` at 5.147 ns against the mean 5.649 ns)
+   * - antenna
+     - 236 nets
+     - 243 nets (no antenna round)
+   * - slew / capacitance at ss
+     - 254 / 0 pins
+     - 32 / 0 pins, worst 1.33 ns on the diodes of ``u_boundary_merge/held_inner[18]``
+   * - power, IR drop
+     - 129.8 mW, 0.257%
+     - 146.9 mW (each placement at its own run's 11.40 mW), 0.321%
+   * - drc, lvs, levels, router violations
+     - pass, pass, pass, 0
+     - pass, pass, pass, 0
+
+Sign-off reads SIGNOFF FAIL with antenna, clocks and electrical open and record failing, since the record holds T19's
+figures (hold -0.364 ns, 129.8 mW). Every other item passes, slack among them at all three corners.

@@ -14,23 +14,23 @@ four placements of the partition along the south edge. The routed partition alon
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
-Status at commit 52f0974 (run T19, `make signoff` in a fresh clone; the partition's part ran at 07da1d2, whose
-partition files are the same):
+Status at commit adf043d. The design is not signed off: the partition is, and the top is not.
 
-- The partition `quadrant_matcher` is signed off: `signoff run signoff/quadrant_matcher.toml` gives SIGNOFF PASS
-  (run P8, and before it P6 and P7 on the same final database). Its release run gives SIGNOFF FAIL on one item:
-  at a release only the design's own bench counts, and the top's bench catches 12 of the partition's 20 control
-  mutants (60% against 70%); the partition's own bench, which counts as an extra bench in normal runs, catches 15.
-- The top `tracklet_trigger` is not signed off. In T19 it is routed with 0 router violations, drc and lvs pass,
-  setup meets (+0.301 ns at ss) and clock slew meets (121 ps at tt), but its `signoff run` leaves four items open:
-  antenna (236 nets), slack (hold -0.364 ns at ss on 128 endpoints), electrical (254 slew pins at ss, on
-  diode-loaded nets) and clocks (port skew 0.781 ns against 0.5 ns on 4 port registers); its release run fails on
-  the same four. That run left out the ECO stage (`TOP_ECO=0` was the default at 52f0974).
-- The ECO stage, run by hand with the committed scripts on T19's routed database (run T20, about 25 minutes for its
-  route), closes slack: setup +0.298 ns and hold +0.012 ns at sign-off, 0 router violations, drc and lvs pass. It
-  leaves antenna (67 nets), electrical (180 slew pins and 1 capacitance pin at ss) and clocks (port skew 0.787 ns)
-  open. `TOP_ECO=1` is now the default, so `make signoff` at the current commit takes that path; it has not yet
-  been run again from a clean checkout. signoff/pending holds T20's figures.
+- The partition `quadrant_matcher` is signed off with its own bench as its design bench: `signoff run` gives
+  SIGNOFF PASS with 28 checks, and `signoff run --release` SIGNOFF PASS with 29 (run P9, commit 5f3008e, clean
+  checkout). Its control mutants read 15 of 20 at a release (P8: 12 of 20 by the top's bench).
+- The top `tracklet_trigger` is not signed off. `make signoff` from a clean checkout (run T23) did not finish in
+  this session: its ECO stage's first antenna round, with diodes placed by hand at all 243 failing gates, stalled
+  its detailed route at about 2,400 violations and was stopped. No release run of the top was made at this commit.
+- The global router now has no met1 to met4 tracks in the partitions' columns (T22), so no clock net detours round
+  a partition: the boundary merge's result clock had run 507 um outside the box of its pins, which made the top's
+  hold misses and late port registers of T19. The timing round of T23's ECO, signed off by hand (run T23t), passes
+  slack at every corner (setup +0.281 ns, hold +0.058 ns at ff), clock slew, drc, lvs and levels, and leaves
+  antenna (243 nets, no antenna round), electrical (32 slew pins at ss) and port skew (0.502 ns against 0.5 ns, one
+  early register) open; its record item fails on the figures that changed (hold, power).
+- The project's scripts on T23t (run C5): flat timing passes (setup +0.281 ns, hold +0.161 ns at ss and +0.057 ns at
+  ff), hold buffers 1.71%; the flat clock tree misses at ss (insertion 6.283 ns, skew 0.885 ns; C4: 6.924 and
+  1.614 ns) and meets at ff.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -47,26 +47,26 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 
 | target | limit | result | run, commit | status |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P8, 07da1d2 (also P6, P7) | met |
-| partition release | SIGNOFF PASS with --release | SIGNOFF FAIL: control mutants 12 of 20 by the design's own bench (70% wanted) | P8 release, 07da1d2 | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack (hold), electrical, clocks (port skew) open; release run fails on the same | T19, 52f0974 | open |
-| top sign-off with the ECO stage | SIGNOFF PASS | SIGNOFF FAIL: antenna (67 nets), electrical (180 slew pins, 1 capacitance pin), clocks (port skew 0.787 ns) open; slack met | T20, scripts of 52f0974 by hand | open |
-| top layout | routed, DRC and LVS clean | 0 router violations after 30 passes, sign-off drc and lvs pass | T19, 52f0974 | met |
-| partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P8, 07da1d2 | met |
-| partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P8, 07da1d2 | met |
-| top setup at ss, extracted | no negative slack | +0.301 ns (T13: -0.575 ns) | T19, 52f0974 | met |
-| top hold, extracted | no negative slack | -0.364 ns at ss, -0.205 ns at ff, 128 to 172 endpoints (T13: -0.022 ns); +0.012 ns with the ECO stage | T19 52f0974, T20 | met with the ECO stage |
-| top electrical | no slew or capacitance miss, buffered ports | 254 slew pins at ss (worst 2.12 ns, diodes), 0 capacitance, every port buffered (T13: 4,748 and 29, 63 ports); 180 and 1 with the ECO stage | T19 52f0974, T20 | open |
-| top antenna | 0 nets | 236 nets (T13: 381); 67 with the ECO stage | T19 52f0974, T20 | open |
-| top clock slew at tt | 150 ps | 121 ps (T13: 826 ps) | T19, 52f0974 | met |
-| top port skew at ss | 0.5 ns | 0.781 ns on 4 of 218 port registers | T19, 52f0974 | open |
-| flat setup, extracted, func and shift | no negative slack | +0.301 ns at ss, +2.402 ns at ff | C3, 52f0974 | met |
-| flat hold, extracted, func and shift | no negative slack | -0.338 ns (TNS -22.9 ns) at ss, -0.205 ns (TNS -12.5 ns) at ff; with the ECO stage +0.114 ns at ss and +0.019 ns at ff, setup +0.298 ns | C3 52f0974, C4 on T20 | met with the ECO stage |
-| paths across the partition boundary | no negative slack | setup met (worst +6.064 ns into the top); hold -0.338 ns out of u_quadrant0 into u_boundary_merge, met with the ECO stage | C3 52f0974, C4 | met with the ECO stage |
-| throughput | one sample per 8 cycles | 8.0 cycles per sample | P8, T19 | met |
-| trigger latency | at most 20 cycles | 18 cycles | P8, T19 | met |
-| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% with its extra bench, 60% control at a release | T19, P8 | partition release open |
-| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T19, P8 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with its own bench | P9, 5f3008e (also P6 to P8) | met |
+| partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks; control mutants 15 of 20 by its own bench (P8: 12 of 20 by the top's) | P9 release, 5f3008e | met |
+| top sign-off | SIGNOFF PASS | `make signoff` from a clean checkout did not finish (ECO antenna round stalled, T23); the ECO timing round signed off by hand: SIGNOFF FAIL, antenna (243 nets), electrical (32 slew pins), clocks (port skew 0.502 ns) open, record fails on changed figures, slack met (T19: antenna, slack, electrical, clocks open) | T23t, e56857f by hand | open |
+| top release | SIGNOFF PASS with --release | not run at this commit (T19: SIGNOFF FAIL on antenna, slack, electrical, clocks) | T19, 52f0974 | open |
+| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T23t, e56857f (T19) | met |
+| partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P9, 5f3008e | met |
+| partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P9, 5f3008e | met |
+| top setup at ss, extracted | no negative slack | +0.281 ns (T19: +0.301 ns, T13: -0.575 ns) | T23t, e56857f | met |
+| top hold, extracted | no negative slack | +0.161 ns at ss, +0.082 ns at tt, +0.058 ns at ff, 10 hold buffers in the ECO (T19: -0.364 ns at ss on 128 endpoints) | T23t, e56857f | met |
+| top electrical | no slew or capacitance miss, buffered ports | 32 slew pins at ss (worst 1.33 ns, diodes of one net), 0 capacitance, every port buffered (T19: 254 and 0) | T23t, e56857f | open |
+| top antenna | 0 nets | 243 nets with no antenna round (T19: 236; T21, with one round on T19: 27) | T23t e56857f, T21 | open |
+| top clock slew at tt | 150 ps | 122 ps (T13: 826 ps) | T23t, e56857f | met |
+| top port skew at ss | 0.5 ns | 0.502 ns, one early register, u_frame_input/data_in[173] (T19: 0.781 ns, four late) | T23t, e56857f | open |
+| flat setup, extracted, func and shift | no negative slack | +0.281 ns at ss, +2.394 ns at ff | C5 on T23t | met |
+| flat hold, extracted, func and shift | no negative slack | +0.161 ns at ss, +0.057 ns at ff (C3 on T19: -0.338 and -0.205 ns) | C5 on T23t | met |
+| paths across the partition boundary | no negative slack | setup met (worst +6.053 ns out of u_quadrant0), hold met (worst +0.441 ns out of u_quadrant0 into u_boundary_merge) | C5 on T23t | met |
+| throughput | one sample per 8 cycles | 8.0 cycles per sample at the top and in the partition | T23t, P9 | met |
+| trigger latency | at most 20 cycles | 18 cycles (partition alone 11) | T23t, P9 | met |
+| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T23t, P9 | met |
+| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T23t, P9 | met |
 | partition size | about 16,000 cells | 11,999 cells at WINDOW_COLUMNS = 10 | S1, 1a76dec | nearest legal size, 25% short |
 | top's own size | about 10,000 cells | 17,582 cells | S2, 586c4ab | 76% over, every flop serves the function |
 | placed cells, both levels | about 74,000 | 63,191 | T19, 52f0974 | 15% short, follows the sizes above |
@@ -74,40 +74,44 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | 6.929 ns at ss, 2.445 ns at ff (C4: 6.924 and 2.442 ns) | C3 52f0974, C4 | open |
-| flat core clock skew | at most 0.8 ns | 1.604 ns at ss, 0.547 ns at ff (C4: 1.614 and 0.552 ns; best so far 1.236 ns, C2) | C3 52f0974, C4 | open |
-| hold buffers, both levels | under 8% of standard-cell area | 1.60% (3.41% with the input delay cells); 1.88% with the ECO stage | C3 52f0974, C4 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.257%, 0.264% per rail together | P8, T19, C3 | met |
+| flat core clock insertion delay | at most 6.0 ns | 6.283 ns at ss, 2.228 ns at ff (C4 on T20: 6.924 ns) | C5 on T23t | open |
+| flat core clock skew | at most 0.8 ns | 0.885 ns at ss, 0.322 ns at ff (C4 on T20: 1.614 ns) | C5 on T23t | open |
+| hold buffers, both levels | under 8% of standard-cell area | 1.71% (3.51% with the input delay cells) | C5 on T23t | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.321% | P9, T23t | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
-| scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C3, 52f0974 | met |
-| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C3, 52f0974 | met |
-| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; arrivals spread 0.159 ns at ss | C3, 52f0974 | met |
+| scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C5 on T23t | met |
+| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C5 on T23t | met |
+| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; arrivals spread 0.176 ns at ss | C5 on T23t | met |
 
-Flat clock figures at ss (C3): the flops of u_quadrant0 to u_quadrant3 arrive at 5.699 to 6.060, 5.759 to 6.120,
-5.778 to 6.138 and 5.619 to 5.979 ns, the SRAM clock pins at 5.448 to 6.070 ns, and the top's own flops at 5.325 to
-6.929 ns; the latest are the boundary-merge registers above the partitions (u_boundary_merge/held_inner[5]), whose
-routed leaves came out up to 1.3 ns later than the tree stage's estimate. At ff every figure meets (2.445 ns, 0.547 ns).
+Flat clock figures at ss (C5 on T23t): the flops of u_quadrant0 to u_quadrant3 arrive at 5.695 to 6.055, 5.773 to
+6.133, 5.843 to 6.203 and 5.667 to 6.027 ns, and the top's own flops and SRAM pins at 5.398 to 6.283 ns; the latest
+are the spine's gated output-code registers (u_map_sequencer/gen_spine[2].output_code[4]) and the earliest the SRAM
+input registers beside their pins (u_map_sram7/address1[7]). At ff every figure meets (2.228 ns, 0.322 ns). Before
+the partitions' columns were closed to the global router, the boundary merge's leaves ran to 6.929 ns (C3).
 
 ## Open items
 
-- Top hold: -0.364 ns at ss on 128 endpoints without the ECO stage (T19), on paths out of the partitions and scan
-  hops into the boundary-merge registers, whose clock leaves are the latest of the top. With the ECO stage (T20)
-  hold meets at sign-off (+0.012 ns) and in flat timing (C4: +0.114 ns at ss, +0.019 ns at ff).
-- Top antenna (236 nets) and slew (254 pins at ss, on diode-loaded nets): the repair after the diodes reads the
-  placement estimate, because on the global-route estimate the resizer stopped with EST-0104.
-- The ECO stage repairs these on the extracted wires with every other cell locked and routes only the nets it
-  touched; the detailed route still works over a large part of the top (T19's database: 10,928 violations at its
-  first pass, 0 after 17 passes). On T19 it closed hold (run T20) and left 67 antenna nets, where its own hold
-  buffers' new nets route long, and 180 slew pins. It is now the default; a clean-checkout run with it is still to
-  be made.
-- Flat clock insertion delay (6.929 ns) and skew (1.604 ns) miss at ss, and port skew (0.781 ns) misses in
-  sign-off. Four balance methods were tried (T5 placement estimate, T11 per-sink routed offsets, T12 mean routed
-  offsets with the best skew, 1.236 ns in C2, and T19 leaf padding with sized clock drivers). What limits them is the
-  routed delay of the leaves above the partitions, which the tree stage's estimate misses by up to 1.3 ns.
-- The partition's control mutants at a release read 12 of 20 (60%): the eight survivors cannot be reached from the
-  top's ports (clock-gate enables whose extra loads are overwritten before use, and partition resets shorter than
-  the top can give). The partition's own bench catches three of them but fails at gate level on the stitched
-  scan_out, so it stays an extra bench, which a release does not count.
+- `make signoff` from a clean checkout at one commit has not been completed. In run T23 the clean clone rebuilt the
+  top to its detailed route (the same databases as T22); its ECO stage was restarted once at e56857f, and its first
+  antenna round, with diodes placed by hand at all 243 failing gates, stalled its detailed route (2,358 violations
+  after eight passes of up to seven minutes) and was stopped. The antenna rounds now run the repair first and place
+  diodes by hand only where the repair passes over a net (adf043d); run T24 takes T23's timing round through them
+  by hand.
+- Top antenna: 243 nets after the ECO's timing round (T23t). The repair passes over nets that have diodes already
+  (GRT-0243); taking their diodes off and repairing again crashed the repair twice. One round of the repair on T19's
+  database left 27 nets (T21).
+- Top electrical: 32 slew pins at ss on T23t, the worst (1.33 ns) on the diodes of one net into
+  u_boundary_merge/held_inner[18]. The resizer on extracted wires resized cells and added only 2 buffers; a repair on
+  the placement estimate in the ECO ended its round with a Tcl error after the route and was taken out.
+- Top port skew: 0.502 ns against 0.5 ns at ss on one of 218 port registers, u_frame_input/data_in[173], whose leaf
+  is 0.502 ns before the mean (T23t). The late boundary-merge leaves of T19 (0.781 ns) are gone.
+- Flat clock insertion delay (6.283 ns) and skew (0.885 ns) miss at ss (C5 on T23t; C4 on T20: 6.924 and 1.614 ns).
+  Five methods were tried: placement estimate (T5), per-sink routed offsets (T11), mean routed offsets (T12), leaf
+  padding with sized clock drivers (T19), and keeping the global router out of the partitions' columns (T22), which
+  took the late tail from 6.92 to 6.28 ns. What limits it now is the partitions' own insertion (1.98 ns at ss) on
+  top of their clock pins at 3.90 to 4.07 ns, which the tree pads to the top's leaves, and the gated spine branches
+  that the tree pads by up to five buffers ahead of their gates.
+- The top's release run was not made at this commit, and its record in runs/signoff.csv is still T19's.
 - The 32-bit wraps of SAMPLE_COUNT and TRIG_RATE are not simulated (2^32 events each).
 
 ## Layout of the repository
@@ -152,6 +156,6 @@ both modes), and fails on a missing or empty view (`make bad-views` shows it). T
 doc/integration.rst and the release notes in doc/release_notes.rst.
 
 Stage targets rebuild from committed files: `make qm-place qm-views` for the partition and `make top-place` for
-the top, `make top-gds` for the routed top (`TOP_ECO=1` takes the ECO stage, whose route redoes the whole top, see the open items),
+the top, `make top-gds` for the routed top (`TOP_ECO=1`, the default, takes the ECO stage in rounds; `TOP_ECO=0` leaves it out),
 and `make qm-routed-picture top-routed-picture` for the layout pictures. A stage reruns when the content of an input changes (content stamps under build/stamps). `build/` is not
 committed; it is usually a link to a folder under /var/cache.
