@@ -210,7 +210,7 @@ proc lock_placed {} {
   }
   return $locked
 }
-# diodes at the gate's pin, legalized with the other new cells
+# diodes at the gate's pin, legalized with the other new cells, under names that the rounds before left free
 proc place_diodes {iterm count} {
   global diode_index
   set block [ord::get_db_block]
@@ -220,7 +220,8 @@ proc place_diodes {iterm count} {
     lassign [[$iterm getInst] getLocation] x y
   }
   for {set index 0} {$index < $count} {incr index} {
-    set diode [odb::dbInst_create $block $master "eco_diode_[incr diode_index]"]
+    while {[$block findInst "eco_diode_[incr diode_index]"] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $master "eco_diode_$diode_index"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect [$iterm getNet]
