@@ -13,7 +13,11 @@ Every measured figure below names its run in the run records: T19 (routed top fr
 its sign-off run) and C3 (the project's flat scripts on the routed and extracted top with the routed
 partition) for the top, and P7 (sign-off of the routed partition) for the partition. A figure that
 the final runs do not report keeps the earlier run that measured it, T13 or C2. Figures that depend
-on the SRAM's typical-only view are estimates, as listed in section Estimates.
+on the SRAM's typical-only view are estimates, as listed in section Estimates. The top of run T24,
+routed later with the partitions' columns closed to the global router, has not been written into
+these tables; its figures (clock arrival 5.642 ns mean and port skew 0.465 ns at ss, flat insertion
+6.254 ns and skew 0.823 ns, power 146.9 mW with each placement at 11.40 mW) are in the run records,
+runs T24, C5 and C6.
 
 Outline
 =======

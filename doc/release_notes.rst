@@ -11,7 +11,7 @@ off and the top is not, so the release goes on from the top's best routed databa
 signoff`` from a clean checkout did not finish at the release commit (run T23): its ECO stage was
 stopped in its first antenna round. The partition's figures are those of its sign-off and release
 runs in that clean checkout (run P9, commit 5f3008e), and the top's are those of T23's databases
-taken on by hand with the committed scripts (runs T23t and T24).
+taken on by hand with the committed scripts of e5ff882 (run T24, its scripts C6, and C5 on T23t).
 
 Contents
 --------
@@ -93,27 +93,26 @@ its sign-off run.
      - SIGNOFF PASS (P9)
      - none, 29 checks passed; control mutants 15 of 20
    * - ``tracklet_trigger``
-     - SIGNOFF FAIL (T23t)
-     - antenna (243 nets, no antenna round), electrical (32 slew pins at ss, worst 1.33 ns on
-       diodes) and clocks (port skew 0.502 ns against 0.5 ns on one early register), with record
-       failing on the figures that changed since T19. Slack passes at ss, tt and ff (setup
-       +0.281 ns, hold +0.058 ns), and so do drc, lvs and levels.
+     - SIGNOFF FAIL (T24)
+     - antenna (2 nets) and electrical (29 slew pins at ss, worst 1.33 ns on diodes). Slack passes
+       at ss, tt and ff (setup +0.276 ns, hold +0.062 ns), and so do clocks (port skew 0.465 ns,
+       clock slew 122 ps), drc, lvs and levels. The run wrote its figures to the record.
    * - ``tracklet_trigger``, release run
      - not run
      - the normal run fails, and no release run was made at this commit
 
-The project's scripts on T23t (run C5) pass for flat timing in both modes (setup +0.281 ns at ss,
-hold +0.161 ns at ss and +0.057 ns at ff), the hold-buffer share (1.71%), the IR budget (0.329% per
-rail), the scan shift through every chain (38,299 bits, 0 mismatches), the four-state reset
-simulation (0 unknown outputs) and the check that the four placements are identical. They fail for
-the flat clock tree, whose insertion delay of 6.283 ns and skew of 0.885 ns miss at ss while ff
-meets.
+The project's scripts pass for flat timing in both modes (run C6 on T24: setup +0.276 ns at ss,
+hold +0.224 ns at ss and +0.057 ns at ff) and the hold-buffer share (1.70%), and on T23t (run C5)
+for the IR budget (0.329% per rail), the scan shift through every chain (38,299 bits, 0
+mismatches), the four-state reset simulation (0 unknown outputs) and the check that the four
+placements are identical. They fail for the flat clock tree, whose insertion delay of 6.254 ns and
+skew of 0.823 ns miss at ss while ff meets (C6).
 
 Open items
 ----------
 
-The top's antenna, electrical and clocks items stand in ``signoff/pending`` with their figures, and
-so does the flat clock tree.
+The top's antenna and electrical items stand in ``signoff/pending`` with their figures, and so
+does the flat clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +124,15 @@ so does the flat clock tree.
      - ``make signoff`` from a clean checkout at one commit has not been completed (T23). The ECO
        stage's first antenna round, with diodes by hand at all 243 failing gates, stalled its route
        at about 2,400 violations. The antenna rounds now run the repair first and place diodes by
-       hand only where it passes over a net (adf043d).
+       hand only where it passes over a net (adf043d), as run T24 did by hand.
    * - ``tracklet_trigger:antenna``
-     - 243 nets after the timing round (T23t). The repair passes over a net that has diodes already
-       (GRT-0243), and taking the diodes off and repairing again crashed it.
+     - 2 nets after three antenna rounds (T24), on met5 and met4. The repair passes over a net that
+       has diodes already (GRT-0243), and taking the diodes off and repairing again crashed it.
    * - ``tracklet_trigger:electrical``
-     - 32 pins over the 1 ns slew limit at ss, worst 1.33 ns on the diodes of one net into
-       ``u_boundary_merge/held_inner[18]`` (T23t). The resizer on extracted wires mostly resizes.
-   * - ``tracklet_trigger:clocks``
-     - Port skew 0.502 ns against 0.5 ns at ss on ``u_frame_input/data_in[173]``, 0.502 ns before the
-       mean of 218 port registers (T23t). Clock slew passes (122 ps).
+     - 29 pins over the 1 ns slew limit at ss, worst 1.33 ns on the diodes of one net into
+       ``u_boundary_merge/held_inner[18]`` (T24). The resizer on extracted wires mostly resizes.
    * - ``clock-skew``
-     - Flat insertion delay 6.283 ns against 6.0 ns and skew 0.885 ns against 0.8 ns at ss (C5). Five
+     - Flat insertion delay 6.254 ns against 6.0 ns and skew 0.823 ns against 0.8 ns at ss (C6). Five
        methods were tried (runs T5, T11, T12, T19 and T22). The partitions' own insertion of 1.98 ns
        on top of their clock pins at 3.90 to 4.07 ns, and the padded gated spine branches, set the
        latest arrivals.

@@ -329,7 +329,7 @@ Edge      Stage
 ========  ======================================================================
 
 The latency is 18 cycles against the limit of 20, a margin of two cycles, and the workload run of the
-testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T23t). The map input register
+testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T24). The map input register
 loads at edges 3 to 10 feed the matches accumulated at edges 4 to 11. The read buffer does not
 change during edges 4 to 11, and the next sample can load it at edge 11 at the earliest, which is
 exactly the back to back case. One sample is therefore accepted every eight cycles with no gap,
@@ -817,16 +817,16 @@ Hold is fixed by balancing first and buffers second. The paths that decide hold 
 bits, the frame feed and the results crossing between the top's registers and the partitions'.
 
 Measured flat on the extracted databases of both levels, the top's own flops and SRAM clock pins
-arrive at 5.398 to 6.283 ns at ss and the flops of the four placements at 5.667 to 6.203 ns (run C5 on
-the top of run T23t). The insertion delay is therefore 6.283 ns and the skew 0.885 ns at ss, over the
-limits by 0.283 and 0.085 ns, and 2.228 and 0.322 ns at ff (C5). The clock pins of the four placements
+arrive at 5.430 to 6.254 ns at ss and the flops of the four placements at 5.660 to 6.200 ns (run C6 on
+the top of run T24). The insertion delay is therefore 6.254 ns and the skew 0.823 ns at ss, over the
+limits by 0.254 and 0.023 ns, and 2.226 and 0.319 ns at ff (C6). The clock pins of the four placements
 lie within 0.176 ns of each other (C5), so the trunk balance holds. The latest are the gated output
 registers of the spine, which the tree pads by up to five buffers ahead of their gate, and the partitions'
 latest flops, 1.98 ns inside their clock pins. Before the global router was kept out of the partitions'
 columns the boundary-merge leaves reached 6.929 ns (C3 on run T19). Five balance methods were tried
 (runs T5, T11, T12, T19 and T22). The arrivals per placement and per SRAM are listed in the Tracklet
-trigger integration notes, section Clocks, from run C3. Hold buffers take 1.71% of the standard-cell area
-of both levels, and hold across every partition boundary meets, worst +0.441 ns at ss out of
+trigger integration notes, section Clocks, from run C3. Hold buffers take 1.70% of the standard-cell area
+of both levels (C6), and hold across every partition boundary meets, worst +0.441 ns at ss out of
 ``u_quadrant0`` (C5).
 
 Power
@@ -842,7 +842,7 @@ partition's supply pins with that partition's own power on the workload activity
 without that load would show no drop at the top. The sum of the top's drop at a partition's supply
 pins and the partition's own drop must stay within 3% on each rail.
 
-The top drops 0.321% at most (run T23t), with each partition loaded with the 11.40 mW of its own
+The top drops 0.321% at most (runs T23t and T24), with each partition loaded with the 11.40 mW of its own
 workload run (P9). Its worst point lay at SRAM 2 in run T13. The partition drops 0.0071% on each rail
 (P9), so the two levels together drop 0.329% on VDD and 0.318% on VSS (C5), a margin of 2.67% on the
 3% limit. Both drops rest on the SRAM power assumed above and are estimates.

@@ -312,3 +312,17 @@ final inputs pointed at T23t). Every one passes but the clock tree::
 The top's late tail moved from the boundary merge (``held_inner[5]`` at 6.924 ns) to the spine's gated output
 registers (``u_map_sequencer/gen_spine[2].output_code[4]`` at 6.283 ns), and the earliest sinks are the SRAM input
 registers beside their pins (``u_map_sram7/address1[7]`` at 5.398 ns).
+
+Run C6, flat timing, clock tree and hold buffers on T24
+--------------------------------------------------------
+
+The same scripts on T24's databases and sign-off parasitics: flat timing passes in both modes (setup +0.276 ns at ss
+and +2.392 ns at ff, hold +0.224 ns at ss and +0.057 ns at ff), the hold-buffer share is 1.70%, and the clock tree
+fails at ss by 0.254 ns of insertion and 0.023 ns of skew::
+
+    clock tree: ss top                       4431 sinks  insertion  5.430 to  6.254 ns  skew  0.823 ns
+    clock tree: ss all 11407 sinks  insertion 6.254 ns (limit 6.0)  skew 0.823 ns (limit 0.8), late arrivals with derates
+    clock tree: ff all 11407 sinks  insertion 2.226 ns (limit 6.0)  skew 0.319 ns (limit 0.8), late arrivals with derates
+
+Scan shift, reset simulation, IR budget and the placement check were not rerun on T24; C5 ran them on T23t, whose
+netlist differs from T24's only by the diodes and the resized cells of the antenna rounds.

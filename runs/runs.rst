@@ -503,3 +503,25 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.283 ns, skew 0.885 ns; hold buffers 1.71%; IR 0.329%; scan 38,299 bits, 0 mismatches
      - project_scripts
+   * - T24
+     - adf043d, e5ff882
+     - top
+     - T23's timing round through three antenna rounds, final, GDS and ``signoff run --record`` by hand: SIGNOFF FAIL
+     - +0.276
+     - 0
+     - +0.062 (ff), +0.098 (tt)
+     - 0
+     - 0 (drc, lvs and levels pass)
+     - 319,112 um2, 55.7%; 2 antenna nets, 29 slew pins; port skew 0.465 ns and clock slew 122 ps pass
+     - top_backend
+   * - C6
+     - e5ff882
+     - both
+     - flat timing, clock tree and hold buffers on T24 and P9, extracted
+     - +0.276 (flat)
+     - 0
+     - +0.057 (flat, ff)
+     - 0
+     - 0
+     - insertion 6.254 ns, skew 0.823 ns at ss; hold buffers 1.70%
+     - project_scripts

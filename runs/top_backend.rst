@@ -510,3 +510,58 @@ The timing round's database, taken through the final stage and GDS in a folder o
 
 Sign-off reads SIGNOFF FAIL with antenna, clocks and electrical open and record failing, since the record holds T19's
 figures (hold -0.364 ns, 129.8 mW). Every other item passes, slack among them at all three corners.
+
+Run T24, T23's timing round through the antenna rounds (scripts of adf043d and e5ff882, by hand)
+-------------------------------------------------------------------------------------------------
+
+The antenna rounds of adf043d, run on T23's ``6_4_eco_timing.odb`` in a folder of their own as ``make top-eco`` runs
+them, then the final stage, GDS and ``signoff run --record``. The first round put in 655 diodes by the repair and
+diodes by hand at 38 gates of nets that had diodes already, and rerouted 282 nets (7,520 violations at its first
+pass, 0 after 22 passes, 26 minutes); 27 nets were left. The second stopped at once on the name of a diode of the
+first (e5ff882 gives the diodes free names) and, run again, put diodes by hand at 31 gates (32 nets, 0 violations
+after 17 passes) and left 6; the third left 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T19
+     - T23t (timing round)
+     - T24 (three antenna rounds)
+   * - setup at ss
+     - +0.301 ns
+     - +0.281 ns
+     - +0.276 ns
+   * - hold at ss, tt, ff
+     - -0.364 ns at ss
+     - +0.161, +0.082, +0.058 ns
+     - +0.224, +0.098, +0.062 ns
+   * - antenna
+     - 236 nets
+     - 243 nets
+     - 2 nets (``u_boundary_merge/net6993`` on met5, 3,214 against 2,956; ``u_map_sequencer/net8211`` on met4, 6,274 against 5,060)
+   * - slew / capacitance at ss
+     - 254 / 0 pins
+     - 32 / 0 pins
+     - 29 / 0 pins, worst 1.33 ns on the diodes of ``u_boundary_merge/held_inner[18]``
+   * - port skew at ss
+     - 0.781 ns
+     - 0.502 ns
+     - 0.465 ns (``u_frame_input/data_in[173]`` at 5.178 ns against the mean 5.642 ns)
+   * - clock slew at tt
+     - 121 ps
+     - 122 ps
+     - 122 ps
+   * - drc, lvs, levels, router violations
+     - pass, pass, pass, 0
+     - pass, pass, pass, 0
+     - pass, pass, pass, 0
+   * - standard-cell area, power, IR drop
+     - 317,069 um2, 129.8 mW, 0.257%
+     - 317,244 um2, 146.9 mW, 0.321%
+     - 319,112 um2, 146.9 mW, 0.321%
+
+Sign-off reads SIGNOFF FAIL: antenna and electrical are open, and clocks and record fail only on their pending rows,
+since nothing fails under them any more; both rows are gone. The run wrote T24's figures to runs/signoff.csv. The
+resizer in each antenna round found 13 or 14 slew misses on the extracted wires and resized one cell, so the slew
+misses on diode-loaded nets stay.

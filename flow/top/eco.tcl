@@ -268,7 +268,7 @@ switch $round {
     foreach {iterm count} $by_hand {
       place_diodes $iterm $count
     }
-    puts "eco antenna: [expr {[llength $by_hand] / 2}] gates on nets with diodes given diodes by hand"
+    puts "eco antenna: [expr {[llength $by_hand] / 2}] failing gates given diodes by hand"
     # the diodes load their nets: slew and capacitance again, on the extracted wires
     repair_design -slew_margin 10 -cap_margin 10
   }

@@ -9,28 +9,29 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run T19, from a clean checkout): the west SRAM bank and the pair under the notch, the spine, and the
-four placements of the partition along the south edge. The routed partition alone is in
+The routed top (run T24): the west SRAM bank and the pair under the notch, the spine, and the four placements of the
+partition along the south edge. The routed partition alone is in
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
-Status at commit adf043d. The design is not signed off: the partition is, and the top is not.
+Status at commit e5ff882. The design is not signed off: the partition is, and the top is not.
 
 - The partition `quadrant_matcher` is signed off with its own bench as its design bench: `signoff run` gives
   SIGNOFF PASS with 28 checks, and `signoff run --release` SIGNOFF PASS with 29 (run P9, commit 5f3008e, clean
   checkout). Its control mutants read 15 of 20 at a release (P8: 12 of 20 by the top's bench).
-- The top `tracklet_trigger` is not signed off. `make signoff` from a clean checkout (run T23) did not finish in
-  this session: its ECO stage's first antenna round, with diodes placed by hand at all 243 failing gates, stalled
-  its detailed route at about 2,400 violations and was stopped. No release run of the top was made at this commit.
-- The global router now has no met1 to met4 tracks in the partitions' columns (T22), so no clock net detours round
-  a partition: the boundary merge's result clock had run 507 um outside the box of its pins, which made the top's
-  hold misses and late port registers of T19. The timing round of T23's ECO, signed off by hand (run T23t), passes
-  slack at every corner (setup +0.281 ns, hold +0.058 ns at ff), clock slew, drc, lvs and levels, and leaves
-  antenna (243 nets, no antenna round), electrical (32 slew pins at ss) and port skew (0.502 ns against 0.5 ns, one
-  early register) open; its record item fails on the figures that changed (hold, power).
-- The project's scripts on T23t (run C5): flat timing passes (setup +0.281 ns, hold +0.161 ns at ss and +0.057 ns at
-  ff), hold buffers 1.71%; the flat clock tree misses at ss (insertion 6.283 ns, skew 0.885 ns; C4: 6.924 and
-  1.614 ns) and meets at ff.
+- The top `tracklet_trigger` is not signed off. Its best database (run T24: T23's clean-checkout databases through
+  the committed ECO rounds by hand) gives SIGNOFF FAIL with two items open, antenna (2 nets) and electrical (29 slew
+  pins at ss on diode-loaded nets). Slack passes at every corner (setup +0.276 ns, hold +0.062 ns at ff), and so do
+  clocks (port skew 0.465 ns, clock slew 122 ps), drc, lvs and levels. Its figures are in runs/signoff.csv.
+- `make signoff` from a clean checkout (run T23) did not finish in this session: its ECO stage's first antenna round,
+  with diodes placed by hand at all 243 failing gates, stalled its detailed route and was stopped. The antenna rounds
+  now run the repair first (adf043d), as T24 did. No release run of the top was made.
+- The global router has no met1 to met4 tracks in the partitions' columns (T22), so no clock net detours round a
+  partition. The boundary merge's result clock had run 507 um outside the box of its pins, which made the top's
+  hold misses and late port registers of T19.
+- The project's scripts: on T24 (run C6) flat timing passes (setup +0.276 ns, hold +0.224 ns at ss and +0.057 ns at
+  ff) and hold buffers take 1.70%; the flat clock tree misses at ss (insertion 6.254 ns, skew 0.823 ns; C4 on T20:
+  6.924 and 1.614 ns) and meets at ff. IR, scan shift, reset simulation and the placement check pass on T23t (C5).
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -49,24 +50,24 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with its own bench | P9, 5f3008e (also P6 to P8) | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks; control mutants 15 of 20 by its own bench (P8: 12 of 20 by the top's) | P9 release, 5f3008e | met |
-| top sign-off | SIGNOFF PASS | `make signoff` from a clean checkout did not finish (ECO antenna round stalled, T23); the ECO timing round signed off by hand: SIGNOFF FAIL, antenna (243 nets), electrical (32 slew pins), clocks (port skew 0.502 ns) open, record fails on changed figures, slack met (T19: antenna, slack, electrical, clocks open) | T23t, e56857f by hand | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna (2 nets) and electrical (29 slew pins) open, every other item passes; `make signoff` from a clean checkout did not finish (T23) | T24, e5ff882 by hand | open |
 | top release | SIGNOFF PASS with --release | not run at this commit (T19: SIGNOFF FAIL on antenna, slack, electrical, clocks) | T19, 52f0974 | open |
-| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T23t, e56857f (T19) | met |
+| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T24, e5ff882 | met |
 | partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P9, 5f3008e | met |
 | partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P9, 5f3008e | met |
-| top setup at ss, extracted | no negative slack | +0.281 ns (T19: +0.301 ns, T13: -0.575 ns) | T23t, e56857f | met |
-| top hold, extracted | no negative slack | +0.161 ns at ss, +0.082 ns at tt, +0.058 ns at ff, 10 hold buffers in the ECO (T19: -0.364 ns at ss on 128 endpoints) | T23t, e56857f | met |
-| top electrical | no slew or capacitance miss, buffered ports | 32 slew pins at ss (worst 1.33 ns, diodes of one net), 0 capacitance, every port buffered (T19: 254 and 0) | T23t, e56857f | open |
-| top antenna | 0 nets | 243 nets with no antenna round (T19: 236; T21, with one round on T19: 27) | T23t e56857f, T21 | open |
-| top clock slew at tt | 150 ps | 122 ps (T13: 826 ps) | T23t, e56857f | met |
-| top port skew at ss | 0.5 ns | 0.502 ns, one early register, u_frame_input/data_in[173] (T19: 0.781 ns, four late) | T23t, e56857f | open |
-| flat setup, extracted, func and shift | no negative slack | +0.281 ns at ss, +2.394 ns at ff | C5 on T23t | met |
-| flat hold, extracted, func and shift | no negative slack | +0.161 ns at ss, +0.057 ns at ff (C3 on T19: -0.338 and -0.205 ns) | C5 on T23t | met |
+| top setup at ss, extracted | no negative slack | +0.276 ns (T19: +0.301 ns, T13: -0.575 ns) | T24, e5ff882 | met |
+| top hold, extracted | no negative slack | +0.224 ns at ss, +0.098 ns at tt, +0.062 ns at ff (T19: -0.364 ns at ss on 128 endpoints) | T24, e5ff882 | met |
+| top electrical | no slew or capacitance miss, buffered ports | 29 slew pins at ss (worst 1.33 ns, diodes of one net), 0 capacitance, every port buffered (T19: 254 and 0) | T24, e5ff882 | open |
+| top antenna | 0 nets | 2 nets after three antenna rounds (243 after the timing round, T23t; T19: 236) | T24, e5ff882 | open |
+| top clock slew at tt | 150 ps | 122 ps (T13: 826 ps) | T24, e5ff882 | met |
+| top port skew at ss | 0.5 ns | 0.465 ns (T23t: 0.502 ns; T19: 0.781 ns on four late registers) | T24, e5ff882 | met |
+| flat setup, extracted, func and shift | no negative slack | +0.276 ns at ss (C5 on T23t: +0.281 ns, +2.394 ns at ff) | C6 on T24 | met |
+| flat hold, extracted, func and shift | no negative slack | +0.224 ns at ss, +0.057 ns at ff (C3 on T19: -0.338 and -0.205 ns) | C6 on T24 | met |
 | paths across the partition boundary | no negative slack | setup met (worst +6.053 ns out of u_quadrant0), hold met (worst +0.441 ns out of u_quadrant0 into u_boundary_merge) | C5 on T23t | met |
-| throughput | one sample per 8 cycles | 8.0 cycles per sample at the top and in the partition | T23t, P9 | met |
-| trigger latency | at most 20 cycles | 18 cycles (partition alone 11) | T23t, P9 | met |
-| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T23t, P9 | met |
-| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T23t, P9 | met |
+| throughput | one sample per 8 cycles | 8.0 cycles per sample at the top and in the partition | T24, P9 | met |
+| trigger latency | at most 20 cycles | 18 cycles (partition alone 11) | T24, P9 | met |
+| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T24, P9 | met |
+| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T24, P9 | met |
 | partition size | about 16,000 cells | 11,999 cells at WINDOW_COLUMNS = 10 | S1, 1a76dec | nearest legal size, 25% short |
 | top's own size | about 10,000 cells | 17,582 cells | S2, 586c4ab | 76% over, every flop serves the function |
 | placed cells, both levels | about 74,000 | 63,191 | T19, 52f0974 | 15% short, follows the sizes above |
@@ -74,19 +75,19 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | 6.283 ns at ss, 2.228 ns at ff (C4 on T20: 6.924 ns) | C5 on T23t | open |
-| flat core clock skew | at most 0.8 ns | 0.885 ns at ss, 0.322 ns at ff (C4 on T20: 1.614 ns) | C5 on T23t | open |
-| hold buffers, both levels | under 8% of standard-cell area | 1.71% (3.51% with the input delay cells) | C5 on T23t | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.321% | P9, T23t | met |
+| flat core clock insertion delay | at most 6.0 ns | 6.254 ns at ss, 2.226 ns at ff (C5 on T23t: 6.283 ns; C4 on T20: 6.924 ns) | C6 on T24 | open |
+| flat core clock skew | at most 0.8 ns | 0.823 ns at ss, 0.319 ns at ff (C5: 0.885 ns; C4: 1.614 ns) | C6 on T24 | open |
+| hold buffers, both levels | under 8% of standard-cell area | 1.70% | C6 on T24 | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.007%, top 0.321%, 0.329% per rail together | P9, T24, C5 | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
 | scan shift through every chain, final netlists | no mismatch | 38,299 bits, 0 mismatches, 0 unknown | C5 on T23t | met |
 | four-state reset simulation, final netlist | no unknown control output | 0 unknown | C5 on T23t | met |
 | four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; arrivals spread 0.176 ns at ss | C5 on T23t | met |
 
-Flat clock figures at ss (C5 on T23t): the flops of u_quadrant0 to u_quadrant3 arrive at 5.695 to 6.055, 5.773 to
-6.133, 5.843 to 6.203 and 5.667 to 6.027 ns, and the top's own flops and SRAM pins at 5.398 to 6.283 ns; the latest
+Flat clock figures at ss (C6 on T24): the flops of u_quadrant0 to u_quadrant3 start at 5.695, 5.774, 5.840 and
+5.660 ns and spread by 0.360 ns each, and the top's own flops and SRAM pins arrive at 5.430 to 6.254 ns; the latest
 are the spine's gated output-code registers (u_map_sequencer/gen_spine[2].output_code[4]) and the earliest the SRAM
-input registers beside their pins (u_map_sram7/address1[7]). At ff every figure meets (2.228 ns, 0.322 ns). Before
+input registers beside their pins (u_map_sram7/address1[7]). At ff every figure meets (2.226 ns, 0.319 ns). Before
 the partitions' columns were closed to the global router, the boundary merge's leaves ran to 6.929 ns (C3).
 
 ## Open items
@@ -95,23 +96,21 @@ the partitions' columns were closed to the global router, the boundary merge's l
   top to its detailed route (the same databases as T22); its ECO stage was restarted once at e56857f, and its first
   antenna round, with diodes placed by hand at all 243 failing gates, stalled its detailed route (2,358 violations
   after eight passes of up to seven minutes) and was stopped. The antenna rounds now run the repair first and place
-  diodes by hand only where the repair passes over a net (adf043d); run T24 takes T23's timing round through them
-  by hand.
-- Top antenna: 243 nets after the ECO's timing round (T23t). The repair passes over nets that have diodes already
-  (GRT-0243); taking their diodes off and repairing again crashed the repair twice. One round of the repair on T19's
-  database left 27 nets (T21).
-- Top electrical: 32 slew pins at ss on T23t, the worst (1.33 ns) on the diodes of one net into
-  u_boundary_merge/held_inner[18]. The resizer on extracted wires resized cells and added only 2 buffers; a repair on
-  the placement estimate in the ECO ended its round with a Tcl error after the route and was taken out.
-- Top port skew: 0.502 ns against 0.5 ns at ss on one of 218 port registers, u_frame_input/data_in[173], whose leaf
-  is 0.502 ns before the mean (T23t). The late boundary-merge leaves of T19 (0.781 ns) are gone.
-- Flat clock insertion delay (6.283 ns) and skew (0.885 ns) miss at ss (C5 on T23t; C4 on T20: 6.924 and 1.614 ns).
+  diodes by hand only where the repair passes over a net (adf043d, run T24 by hand), and diodes take free names
+  (e5ff882). `make views` was not rerun on T24.
+- Top antenna: 2 nets after three antenna rounds (T24), on met5 and met4 at u_boundary_merge/held_halo_low[1] and
+  u_map_sequencer/place5813. The repair passes over nets that have diodes already (GRT-0243), and taking their
+  diodes off and repairing again crashed it.
+- Top electrical: 29 slew pins at ss (T24), the worst (1.33 ns) on the diodes of one net into
+  u_boundary_merge/held_inner[18]. The resizer on extracted wires resizes and adds few buffers; a repair on the
+  placement estimate in the ECO ended its round with a Tcl error after the route and was taken out.
+- Flat clock insertion delay (6.254 ns) and skew (0.823 ns) miss at ss (C6 on T24; C4 on T20: 6.924 and 1.614 ns).
   Five methods were tried: placement estimate (T5), per-sink routed offsets (T11), mean routed offsets (T12), leaf
   padding with sized clock drivers (T19), and keeping the global router out of the partitions' columns (T22), which
-  took the late tail from 6.92 to 6.28 ns. What limits it now is the partitions' own insertion (1.98 ns at ss) on
+  took the late tail from 6.92 to 6.25 ns. What limits it now is the partitions' own insertion (1.98 ns at ss) on
   top of their clock pins at 3.90 to 4.07 ns, which the tree pads to the top's leaves, and the gated spine branches
   that the tree pads by up to five buffers ahead of their gates.
-- The top's release run was not made at this commit, and its record in runs/signoff.csv is still T19's.
+- The top's release run was not made.
 - The 32-bit wraps of SAMPLE_COUNT and TRIG_RATE are not simulated (2^32 events each).
 
 ## Layout of the repository
