@@ -520,12 +520,16 @@ module tracklet_trigger_tb;
   end
 
   // frame driver
-  task automatic idle_beats(input int cycles);
+  task automatic control_beats(input int cycles, input logic level);
     repeat (cycles) begin
       @(negedge core_clk);
-      frame_valid = 1'b0;
-      frame_start = 1'b0;
+      frame_valid = level;
+      frame_start = level;
     end
+  endtask
+
+  task automatic idle_beats(input int cycles);
+    control_beats(cycles, 1'b0);
   endtask
 
   task automatic send_beats(input int index, input int beats);
@@ -2073,11 +2077,7 @@ module tracklet_trigger_tb;
 
   // frame_start beats in consecutive cycles; the last sample opened is broken by the idle beat after
   task automatic start_beats(input int count);
-    repeat (count) begin
-      @(negedge core_clk);
-      frame_valid = 1'b1;
-      frame_start = 1'b1;
-    end
+    control_beats(count, 1'b1);
     idle_beats(1);
     frame_errors_expected = frame_errors_expected + count > 16'hFFFF ? 16'hFFFF : frame_errors_expected + count;
   endtask
