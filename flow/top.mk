@@ -89,8 +89,10 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_F
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(call stamp,$(TOP_FLOW)/detail_route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/6_3_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_3_route.log; exit 1)
 
-# repair on the extracted wires: a timing round, then antenna rounds until no net is over the ratio, three at most;
-# each round reads the parasitics of the one before, extracted in a session of their own
+# repair on the extracted wires: a timing round, then antenna rounds until no net is over the ratio, three at most,
+# then a round that splits the long wires still over the slew limit or the ratio, and up to two antenna rounds more
+# for the nets that its route disturbed; each round reads the parasitics of the one before, extracted in a session
+# of their own
 top_extract = TOP_EXTRACT_ODB=$(TOP_BUILD)/$(1).odb TOP_EXTRACT_SPEF=$(TOP_BUILD)/$(1) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl \
   > $(TOP_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1)_extract.log; exit 1; }
 top_eco_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_LOG=$(TOP_BUILD)/logs/$(3).log $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
@@ -104,6 +106,15 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/ex
 	  $(call top_eco_round,antenna,$${input},6_4_eco_antenna$${pass}); \
 	  input=6_4_eco_antenna$${pass}; \
 	  if grep -qx 'eco antenna: antenna nets after the round: 0' $(TOP_BUILD)/logs/$${input}.log; then break; fi; \
+	done; \
+	$(call top_extract,$${input}); \
+	$(call top_eco_round,split,$${input},6_4_eco_split); \
+	input=6_4_eco_split; \
+	for pass in 4 5; do \
+	  if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(TOP_BUILD)/logs/$${input}.log; then break; fi; \
+	  $(call top_extract,$${input}); \
+	  $(call top_eco_round,antenna,$${input},6_4_eco_antenna$${pass}); \
+	  input=6_4_eco_antenna$${pass}; \
 	done; \
 	cp $(TOP_BUILD)/$${input}.odb $@
 

@@ -2,12 +2,13 @@
 # parasitics extracted from the round before (ECO_INPUT) and writes ECO_OUTPUT:
 #   timing   slew, capacitance, setup and hold at both corners, with clock slew
 #   antenna  diodes on every net over the antenna ratio, and slew and capacitance again once the diodes are in
+#   split    a buffer halfway along each long wire that is still over the slew limit or the antenna ratio
 # only new and resized cells move, and only the nets whose pins changed are routed again
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
 set build_dir $::env(TOP_BUILD)
 set round $::env(ECO_ROUND)
-if {$round ni {timing antenna}} {
+if {$round ni {timing antenna split}} {
   error "unknown ECO round $round"
 }
 read_db $build_dir/$::env(ECO_INPUT).odb
@@ -229,6 +230,136 @@ proc place_diodes {iterm count} {
 }
 set diode_index 0
 
+# long wires that the resizer leaves over the slew limit: on T24's extracted wires it sized their drivers up to
+# buf_12 and clkbuf_16 and still left 29 pins at 1.0 to 1.33 ns at ss, on wires of 500 to 1,100 um whose resistance
+# it can't drive through; two nets stayed over the antenna ratio after three rounds of diodes. A buffer halfway
+# along such a wire takes the loads of its far half, which halves the resistance and capacitance of each part and
+# the metal that each gate sees. Clock nets are left alone: on T24's database the same split of four clock trunk
+# nets moved leaves by up to 0.7 ns after the hold repair, and hold then missed by 0.54 ns.
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc sta_pin {iterm} {
+  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# the boxes of the SRAMs and partitions, 10 um wider on every side, where a buffer can't go
+proc macro_boxes {} {
+  set reach [expr {10 * [[ord::get_db_block] getDefUnits]}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  return $boxes
+}
+# the point on the line from driver to far pin nearest its middle that lies outside every macro box
+proc free_point {x0 y0 x1 y1 boxes} {
+  for {set step 0} {$step <= 45} {incr step} {
+    foreach fraction [list [expr {0.5 - 0.01 * $step}] [expr {0.5 + 0.01 * $step}]] {
+      set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+      set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+      set inside 0
+      foreach box $boxes {
+        lassign $box xl yl xh yh
+        if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+# data nets with a pin over the limit at either corner, each with its worst pin; short nets are passed over
+proc slow_nets {limit} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < 100 * $dbu} continue
+    set worst 0.0
+    set worst_iterm ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_iterm $iterm
+      }
+    }
+    if {$worst > $limit} {
+      lappend found $net $worst_iterm $worst
+    }
+  }
+  return $found
+}
+# a buffer at the free point nearest the middle of the wire from the driver to the far pin, driving every load
+# that lies nearer the far pin than the driver
+proc split_net {net far boxes} {
+  global split_index
+  set block [ord::get_db_block]
+  set driver [net_driver_iterm $net]
+  if {[$net getSigType] ne "SIGNAL"} {
+    puts "eco split: [$net getName] is a clock net, left as it is"
+    return 0
+  }
+  if {$driver eq ""} {
+    puts "eco split: [$net getName] has no driving cell, left as it is"
+    return 0
+  }
+  lassign [iterm_xy $driver] x0 y0
+  lassign [iterm_xy $far] x1 y1
+  set point [free_point $x0 $y0 $x1 $y1 $boxes]
+  if {$point eq ""} {
+    puts "eco split: [$net getName] has no free point between its driver and [[$far getInst] getName], left as it is"
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+      lappend loads $iterm
+    }
+  }
+  set master sky130_fd_sc_hd__buf_8
+  while {[$block findInst "eco_split_[incr split_index]"] ne "NULL"} {}
+  set name "eco_split_$split_index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign $point x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco split: [$net getName] at ([format %.1f [expr {$x / double([$block getDefUnits])}]], [format %.1f [expr {$y / double([$block getDefUnits])}]]) um by $name ($master), [llength $loads] loads moved"
+  return 1
+}
+set split_index 0
+
 set before [instance_state]
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt]
 puts "eco $round: antenna nets before the round: $antennas"
@@ -253,7 +384,7 @@ switch $round {
     # ratio is over twice its limit, and after the first antenna round every failing gate does; taking the old
     # diodes off and repairing again crashed the repair, and diodes by hand at all 243 failing gates of T23's
     # first round stalled its route at about 2,400 violations
-    set first [expr {![string match *antenna* $::env(ECO_INPUT)]}]
+    set first [string match *timing* $::env(ECO_INPUT)]
     set by_hand {}
     foreach {net iterm count} [failing_gates $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt] {
       if {!$first || [net_diodes $net] > 0} {
@@ -271,6 +402,26 @@ switch $round {
     puts "eco antenna: [expr {[llength $by_hand] / 2}] failing gates given diodes by hand"
     # the diodes load their nets: slew and capacitance again, on the extracted wires
     repair_design -slew_margin 10 -cap_margin 10
+  }
+  split {
+    # 0.9 ns, a tenth under the limit, as the resizer's margin elsewhere; a net over both limits is split once
+    set boxes [macro_boxes]
+    set split [dict create]
+    foreach {net iterm slew} [slow_nets 0.9] {
+      puts "eco split: [$net getName] [format %.3f $slew] ns at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      dict set split [$net getName] [list $net $iterm]
+    }
+    foreach {net iterm count} [failing_gates $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt] {
+      if {![dict exists $split [$net getName]]} {
+        dict set split [$net getName] [list $net $iterm]
+      }
+    }
+    set count 0
+    foreach name [dict keys $split] {
+      lassign [dict get $split $name] net iterm
+      incr count [split_net $net $iterm $boxes]
+    }
+    puts "eco split: [dict size $split] nets over the slew limit or the antenna ratio, $count split"
   }
 }
 legalize $before
