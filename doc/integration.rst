@@ -9,15 +9,13 @@ routes on met1 to met5 with its power grid on met4 and met5, and the partition r
 with power on met4. Function, ports and registers are given in the Tracklet trigger specification and
 the Tracklet trigger interface document.
 
-Every measured figure below names its run in the run records: T19 (routed top from a clean checkout,
-its sign-off run) and C3 (the project's flat scripts on the routed and extracted top with the routed
-partition) for the top, and P7 (sign-off of the routed partition) for the partition. A figure that
-the final runs do not report keeps the earlier run that measured it, T13 or C2. Figures that depend
-on the SRAM's typical-only view are estimates, as listed in section Estimates. The top of run T24,
-routed later with the partitions' columns closed to the global router, has not been written into
-these tables; its figures (clock arrival 5.642 ns mean and port skew 0.465 ns at ss, flat insertion
-6.254 ns and skew 0.823 ns, power 146.9 mW with each placement at 11.40 mW) are in the run records,
-runs T24, C5 and C6.
+Every measured figure below names its run in the run records: T27 (``make signoff`` from a clean
+checkout at commit 91b7b6c, the top's sign-off run in it) and C7 (the project's flat scripts in the
+same checkout, on the routed and extracted top with the routed partition) for the top, and P10 (the
+partition's sign-off run in the same checkout, whose database is P9's byte for byte) for the
+partition. A figure that the final runs do not report keeps the earlier run that measured it (T13,
+C2, C3, T19 or P7). Figures that depend on the SRAM's typical-only view are estimates, as listed in section
+Estimates.
 
 Outline
 =======
@@ -47,8 +45,8 @@ Pins
 ====
 
 Pins sit on the die edges, 0.14 x 1.0 um on met2 and 1.0 x 0.3 um on met3, each on a track of its
-layer (0.46 and 0.68 um pitch). The positions below are those of the final DEF of run T19 and are set
-by the floorplan script.
+layer (0.46 and 0.68 um pitch). The positions below are set by the floorplan script, unchanged since run T19, whose final DEF they
+were read from.
 
 .. list-table::
    :header-rows: 1
@@ -140,60 +138,60 @@ every flop and SRAM clock pin, timed flat on both levels with extracted parasiti
      - Insertion at ff (ns)
      - Skew at ff (ns)
    * - top's own flops, 4,431
-     - 5.325 to 6.929 (C3)
-     - 1.604 (C3)
-     - 1.923 to 2.445 (C3)
-     - 0.522 (C3)
+     - 5.427 to 6.257 (C7)
+     - 0.829 (C7)
+     - 1.958 to 2.226 (C7)
+     - 0.268 (C7)
    * - ``u_quadrant0``, 1,740 flops
-     - 5.699 to 6.060 (C3)
-     - 0.360 (C3)
-     - 2.063 to 2.195 (C3)
-     - 0.132 (C3)
+     - 5.702 to 6.062 (C7)
+     - 0.360 (C7)
+     - 2.055 to 2.186 (C7)
+     - 0.132 (C7)
    * - ``u_quadrant1``, 1,740 flops
-     - 5.759 to 6.120 (C3)
-     - 0.360 (C3)
-     - 2.077 to 2.209 (C3)
-     - 0.132 (C3)
+     - 5.780 to 6.141 (C7)
+     - 0.360 (C7)
+     - 2.077 to 2.209 (C7)
+     - 0.132 (C7)
    * - ``u_quadrant2``, 1,740 flops
-     - 5.778 to 6.138 (C3)
-     - 0.360 (C3)
-     - 2.078 to 2.209 (C3)
-     - 0.132 (C3)
+     - 5.850 to 6.210 (C7)
+     - 0.360 (C7)
+     - 2.098 to 2.230 (C7)
+     - 0.132 (C7)
    * - ``u_quadrant3``, 1,740 flops
-     - 5.619 to 5.979 (C3)
-     - 0.360 (C3)
-     - 2.032 to 2.164 (C3)
-     - 0.132 (C3)
+     - 5.666 to 6.026 (C7)
+     - 0.360 (C7)
+     - 2.044 to 2.176 (C7)
+     - 0.132 (C7)
    * - SRAM clock pins, 16
-     - 5.448 to 6.070 (C3)
-     - 0.622 (C3)
-     - 1.897 to 2.160 (C3)
-     - 0.263 (C3)
+     - 5.439 to 5.985 (C7)
+     - 0.546 (C7)
+     - 1.908 to 2.143 (C7)
+     - 0.235 (C7)
    * - all 11,407 sinks
-     - 6.929 at most (C3)
-     - 1.604 (C3)
-     - 2.445 at most (C3)
-     - 0.547 (C3)
+     - 6.257 at most (C7)
+     - 0.829 (C7)
+     - 2.230 at most (C7)
+     - 0.322 (C7)
 
-At ss the insertion delay misses the limit by 0.929 ns and the skew by 0.804 ns (C3), both on the
-top's own leaves. The earliest sink is ``u_map_sram3/address1[7]`` and the latest
-``u_boundary_merge/held_inner[5]``, one of the boundary-merge registers above the partitions. At ff
-both are within their limits (C3).
+At ss the insertion delay misses the limit by 0.257 ns and the skew by 0.029 ns (C7), both on the
+top's own leaves. The earliest sink is ``u_map_sram7/address1[7]``, one of the SRAM input registers
+beside their pins, and the latest ``u_map_sequencer/gen_spine[2].output_code[4]``, behind a gated
+branch of the spine. At ff both are within their limits (C7).
 
 ======  ==================  =============  ==================  =============
 SRAM    Insertion at ss     Skew at ss     Insertion at ff     Skew at ff
 ======  ==================  =============  ==================  =============
-0       5.592 to 5.967      0.375          1.959 to 2.124      0.165
-1       5.580 to 6.018      0.438          1.947 to 2.137      0.189
-2       5.448 to 5.876      0.428          1.897 to 2.094      0.196
-3       5.676 to 5.918      0.242          1.979 to 2.086      0.107
-4       5.779 to 5.793      0.014          2.031 to 2.038      0.007
-5       5.912 to 6.070      0.158          2.102 to 2.160      0.059
-6       5.538 to 5.928      0.390          1.995 to 2.118      0.123
-7       5.505 to 5.701      0.196          1.983 to 2.040      0.057
+0       5.598 to 5.820      0.222          1.975 to 2.078      0.103
+1       5.650 to 5.748      0.098          1.989 to 2.043      0.053
+2       5.439 to 5.899      0.459          1.908 to 2.099      0.191
+3       5.669 to 5.930      0.262          1.989 to 2.098      0.110
+4       5.858 to 5.874      0.016          2.083 to 2.092      0.009
+5       5.838 to 5.985      0.147          2.090 to 2.143      0.052
+6       5.605 to 5.973      0.368          2.020 to 2.129      0.109
+7       5.591 to 5.688      0.097          2.016 to 2.033      0.017
 ======  ==================  =============  ==================  =============
 
-All SRAM figures are in ns, over the SRAM's two clock pins, from run C3. Each SRAM clock pin has a driver of its own on the clock net of its
+All SRAM figures are in ns, over the SRAM's two clock pins, from run C7. Each SRAM clock pin has a driver of its own on the clock net of its
 capture registers (port 0 on the south face, port 1 on the north face), padded to the mean arrival of
 the top's leaves at the tree stage.
 
@@ -212,37 +210,37 @@ mean arrival at the registers, to which the port budgets are referred.
      - tt
      - ff
    * - top, ``core_clk`` mean arrival (ns)
-     - 5.655 (T19)
-     - 3.089 (T19)
-     - 2.000 (T19)
+     - 5.637 (T27)
+     - 3.082 (T27)
+     - 1.998 (T27)
    * - top, ``hclk`` mean arrival (ns)
-     - 1.593 (T13)
-     - 0.867 (T13)
-     - 0.577 (T13)
+     - 1.564 (T27)
+     - 0.852 (T27)
+     - 0.568 (T27)
    * - top, skew over its own sinks (ns)
-     - 1.527 (T19)
+     - 0.790 (T27)
      -
      -
    * - top, port-register skew of ``core_clk`` and ``hclk`` (ns), limits 0.5 and 0.6
-     - 0.781 (T19) and 0.052 (T13)
-     - 0.184 and 0.031 (T13)
-     - 0.113 and 0.023 (T13)
+     - 0.463 and 0.023 (T27)
+     - 0.227 and 0.035 (T27)
+     - 0.132 and 0.030 (T27)
    * - partition alone, ``core_clk`` mean arrival (ns)
-     - 2.063 (P7)
-     - 1.141 (P7)
-     - 0.763 (P7)
+     - 2.063 (P10)
+     - 1.141 (P10)
+     - 0.763 (P10)
    * - partition alone, skew (ns)
-     - 0.342 (P7)
+     - 0.342 (P10)
      -
      -
    * - partition alone, port-register skew (ns), limit 0.3
-     - 0.161 (P7)
-     - 0.068 (P7)
-     - 0.037 (P7)
+     - 0.161 (P10)
+     - 0.068 (P10)
+     - 0.037 (P10)
 
-The clock slew at tt reaches 121 ps against 150 ps in the top (T19), and 119 ps in the partition
-(P7). The port-register skew of ``core_clk`` misses its limit at ss on 4 of the top's 218 port
-registers, worst ``u_boundary_merge/held_inner[49]`` at 6.437 ns against the mean 5.655 ns (T19).
+The clock slew at tt reaches 122 ps against 150 ps in the top (T27), and 119 ps in the partition
+(P10). The port-register skew of ``core_clk`` meets its limit at every corner, worst at ss on
+``u_frame_input/data_in[173]`` at 5.175 ns against the mean 5.637 ns (T27).
 
 Resets
 ======
@@ -344,58 +342,61 @@ Worst slack measured flat across the boundary of each placement, func mode, in n
      - Hold out of
    * - ``u_quadrant0``
      - ss
-     - 6.479 (C3)
-     - 1.412 (C3)
-     - 6.064 (C3)
-     - -0.338 (C3)
+     - 6.358 (C7)
+     - 1.455 (C7)
+     - 6.021 (C7)
+     - 0.463 (C7)
    * - ``u_quadrant1``
      - ss
-     - 7.506 (C3)
-     - 1.509 (C3)
-     - 6.569 (C3)
-     - -0.331 (C3)
+     - 7.383 (C7)
+     - 1.354 (C7)
+     - 6.482 (C7)
+     - 0.461 (C7)
    * - ``u_quadrant2``
      - ss
-     - 6.726 (C3)
-     - 1.341 (C3)
-     - 6.570 (C3)
-     - -0.237 (C3)
+     - 6.826 (C7)
+     - 1.351 (C7)
+     - 6.369 (C7)
+     - 0.469 (C7)
    * - ``u_quadrant3``
      - ss
-     - 6.622 (C3)
-     - 1.299 (C3)
-     - 6.166 (C3)
-     - 0.125 (C3)
+     - 7.088 (C7)
+     - 1.352 (C7)
+     - 5.984 (C7)
+     - 0.386 (C7)
    * - ``u_quadrant0``
      - ff
-     - 10.318 (C3)
-     - 0.345 (C3)
-     - 10.034 (C3)
-     - -0.136 (C3)
+     - 10.275 (C7)
+     - 0.347 (C7)
+     - 10.024 (C7)
+     - 0.137 (C7)
    * - ``u_quadrant1``
      - ff
-     - 10.613 (C3)
-     - 0.343 (C3)
-     - 10.201 (C3)
-     - -0.150 (C3)
+     - 10.583 (C7)
+     - 0.319 (C7)
+     - 10.176 (C7)
+     - 0.120 (C7)
    * - ``u_quadrant2``
      - ff
-     - 10.456 (C3)
-     - 0.326 (C3)
-     - 10.257 (C3)
-     - -0.129 (C3)
+     - 10.479 (C7)
+     - 0.333 (C7)
+     - 10.203 (C7)
+     - 0.118 (C7)
    * - ``u_quadrant3``
      - ff
-     - 10.392 (C3)
-     - 0.329 (C3)
-     - 10.111 (C3)
-     - 0.022 (C3)
+     - 10.494 (C7)
+     - 0.349 (C7)
+     - 10.066 (C7)
+     - 0.099 (C7)
 
-Setup meets across every boundary, worst +6.064 ns at ss out of ``u_quadrant0`` (C3). Hold out of
-``u_quadrant0`` to ``u_quadrant2`` misses at both corners, worst -0.338 ns at ss (C3), on the path
-from the partition's ``inner_count`` result register (``u_quadrant0/u_class_counter/inner_count[4]``)
-to ``u_boundary_merge/held_inner[4]``, whose clock leaf is among the latest of the top. The partition
-alone meets its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff (P7).
+Setup and hold meet across every boundary at both corners (C7). The worst setup is +5.984 ns at ss
+out of ``u_quadrant3``, on the partition's ``result_valid`` register into the boundary merge's result
+clock gate. The worst hold is +0.386 ns at ss and +0.099 ns at ff out of ``u_quadrant3``, on the
+result registers into the boundary merge's held copies (``u_quadrant3/u_class_counter/edge_high[4]``
+to ``u_boundary_merge/held_edge_high[52]`` at ss). Before the partitions' columns were closed to the
+global router, hold out of ``u_quadrant0`` to ``u_quadrant2`` missed by up to 0.338 ns (C3 on T19).
+The partition alone meets its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff
+(P7).
 
 Power
 =====
@@ -432,15 +433,15 @@ of the workload run at tt.
 ===================  =====  ===============================  ===============================
 Level                Share  VDD                              VSS
 ===================  =====  ===============================  ===============================
-top                  2%     0.257%, 4.62 mV (T19)            0.256% (C3)
-partition            1%     0.0071%, 0.128 mV (P7)           0.0071%, 0.128 mV (P7)
-both, per rail       3%     0.264% (C3)                      0.263% (C3)
+top                  2%     0.321%, 5.78 mV (T27)            0.311%, 5.59 mV (T27)
+partition            1%     0.0077%, 0.139 mV (P10)          0.0079%, 0.142 mV (P10)
+both, per rail       3%     0.329% (C7)                      0.318% (C7)
 ===================  =====  ===============================  ===============================
 
-The worst top drop is at ``u_map_sram2`` (839.73, 981.95) on both rails (T13). The top's analysis
+The worst top drop is at ``u_quadrant1`` (889.18, 232.56) on both rails (T27). The top's analysis
 counts every SRAM at 5 mW with both ports reading every cycle, 40 mW for the eight, and loads each
-partition with the 7.117 mW of its own workload run (P7). The top draws 129.8 mW, 93.3 mW of it in the
-macros (T19).
+partition with the 11.40 mW of its own workload run (P10). The top draws 146.9 mW, 110.4 mW of it in
+the macros (T27).
 
 Scan
 ====
@@ -458,19 +459,19 @@ Full scan covers both domains with 25 chains of at most 600 flops.
    * - partition q, four chains
      - 4q to 4q+3
      - ``core_clk``
-     - 435 (C3)
+     - 435 (C7)
    * - top core domain, seven chains
      - 16 to 22
      - ``core_clk``
-     - 554 (C3)
+     - 554 (C7)
    * - top core domain, one chain
      - 23
      - ``core_clk``
-     - 553 (C3)
+     - 553 (C7)
    * - top fabric domain, one chain
      - 24
      - ``hclk``
-     - 96 (C3)
+     - 96 (C7)
 
 ======  ===============  =============  =================  =================  =====================
 Mode    ``test_mode``    ``scan_en``    ``core_clk``       ``hclk``           Reset pins
@@ -485,7 +486,7 @@ pin around its synchronizer, so the synchronizer flops shift without resetting t
 have 20 ns input and output budgets of the shift clock, chain 24 against ``hclk`` and the rest against
 ``core_clk``. The longest chain needs 554 shift cycles, 27.7 us at 20 MHz. The scan shift simulation
 on the final netlists shifted 34,163 bits through all 25 chains of the top in 1,826 cycles, and
-4,136 bits through the partition's four chains in 1,469 cycles, with no mismatch and no unknown (C3).
+4,136 bits through the partition's four chains in 1,469 cycles, with no mismatch and no unknown (C7).
 
 Hold buffers
 ============
@@ -502,20 +503,20 @@ The limit is under 8% of the standard-cell area of both levels, the partition co
      - Standard cells (um²)
      - Share
    * - top
-     - 1,175 (C3)
-     - 11,817.6 (C3)
-     - 317,069.1 (C3)
+     - 1,248 (C7)
+     - 12,570.8 (C7)
+     - 319,367.5 (C7)
      -
    * - partition, each
-     - none, and 333 input delay cells (C3)
-     - 3,333.2 in the delay cells (C3)
-     - 104,930.6 (C3)
+     - none, and 333 input delay cells (C7)
+     - 3,333.2 in the delay cells (C7)
+     - 104,930.6 (C7)
      -
    * - both levels
-     - 1,175 (C3)
-     - 11,817.6 (C3)
-     - 736,791.6 (C3)
-     - 1.60%, 3.41% with the delay cells (C3)
+     - 1,248 (C7)
+     - 12,570.8 (C7)
+     - 739,090.1 (C7)
+     - 1.70%, 3.50% with the delay cells (C7)
 
 The partition's input delay cells (``dlygate4sd3_1``) buffer its input pins and serve as their hold
 delay as well.
@@ -524,8 +525,8 @@ Timing exceptions
 =================
 
 Both modes of the top carry the same six exceptions. The partition has none beyond its case analysis
-on ``scan_en``. Sign-off counts 16 exceptions over both modes of the top (T13), with 6,888
-excepted endpoints (T19), and 2 in the partition, with no excepted endpoint (P7).
+on ``scan_en``. Sign-off counts 16 exceptions over both modes of the top, each with its reason and each matching a
+path, with 6,852 excepted endpoints (T27), and 2 in the partition (P10).
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +553,7 @@ excepted endpoints (T19), and 2 in the partition, with no excepted endpoint (P7)
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en`` (top), ``scan_en`` (partition)
      - They fix the mode, 0 in func and 1 in shift.
 
-Setup meets on the top, +0.301 ns at ss (T19 and C3). The one failing setup endpoint of the earlier
+Setup meets on the top, +0.276 ns at ss (T27 and C7). The one failing setup endpoint of the earlier
 database lay under the ``hclk`` to ``core_clk`` bound: from ``u_ahb_bridge/request_address[5]``
 through the register read multiplexer to ``u_ahb_bridge/core_held_data[0]``, 12.687 ns against
 12.112 ns required, slack -0.575 ns at ss (T13 and C2).
@@ -579,6 +580,6 @@ corner. The following figures of this document are estimates for that reason:
   states.
 
 The flat scripts find 1,900 drivers in each session that reach no load and so carry no parasitics
-(C3). None of them has a net (unused ``Q_N`` outputs, the outputs of the clock tree's load cells,
+(C7). None of them has a net (unused ``Q_N`` outputs, the outputs of the clock tree's load cells,
 tie outputs and the unread AHB-Lite inputs). The scripts fail on any driver that reaches a load
-without parasitics or with part of them, and found none (C3).
+without parasitics or with part of them, and found none (C7).

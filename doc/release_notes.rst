@@ -7,19 +7,18 @@ Release notes
 
 Release 1.0 hands off ``tracklet_trigger``, the top level with its eight map SRAMs and four placements
 of the hardened partition ``quadrant_matcher``, built from the frozen RTL. The partition is signed
-off and the top is not, so the release goes on from the top's best routed database. A ``make
-signoff`` from a clean checkout did not finish at the release commit (run T23): its ECO stage was
-stopped in its first antenna round. The partition's figures are those of its sign-off and release
-runs in that clean checkout (run P9, commit 5f3008e), and the top's are those of T23's databases
-taken on by hand with the committed scripts of e5ff882 (run T24, its scripts C6, and C5 on T23t).
+off and the top is not, so the release goes out from the top's routed database with its open items
+named below. Every figure comes from one ``make signoff`` from a clean checkout at commit 91b7b6c
+(run T27, with the partition's run P10 and the project's scripts C7), and from ``make views``,
+``signoff run --record`` and ``signoff run --release`` at both levels in the same checkout after
+it. The commits after 91b7b6c change only documents and records.
 
 Contents
 --------
 
 ``make views`` writes the hand-off views of both levels from their final databases into
 ``build/views/quadrant_matcher`` and ``build/views/tracklet_trigger``, and checks that none is
-missing or empty. It last ran on T19's top and P8's partition (whose database P9 repeats byte for
-byte); the top's views have not been written from T23's databases.
+missing or empty. It ran after T27's ``make signoff`` in the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +75,9 @@ reach the typical-only view inside it.
 Verdicts
 --------
 
-The design is not signed off. The partition passes its sign-off and release runs, and the top fails
-its sign-off run.
+The design is not signed off. The partition passes its sign-off and release runs. The top's
+sign-off run reads SIGNOFF OPEN, since all that fails is on the pending list, and its release run
+fails on those items.
 
 .. list-table::
    :header-rows: 1
@@ -87,26 +87,27 @@ its sign-off run.
      - Verdict
      - Failing checks
    * - ``quadrant_matcher``
-     - SIGNOFF PASS (P9)
-     - none, 28 checks passed, with its own bench as the design bench
+     - SIGNOFF PASS (P10)
+     - none, 29 checks passed, with its own bench as the design bench
    * - ``quadrant_matcher``, release run
-     - SIGNOFF PASS (P9)
+     - SIGNOFF PASS (P10)
      - none, 29 checks passed; control mutants 15 of 20
    * - ``tracklet_trigger``
-     - SIGNOFF FAIL (T24)
-     - antenna (2 nets) and electrical (29 slew pins at ss, worst 1.33 ns on diodes). Slack passes
-       at ss, tt and ff (setup +0.276 ns, hold +0.062 ns), and so do clocks (port skew 0.465 ns,
-       clock slew 122 ps), drc, lvs and levels. The run wrote its figures to the record.
+     - SIGNOFF OPEN (T27)
+     - antenna (2 nets) and electrical (20 slew pins at ss, 15 of them on clock nets of the tree
+       builder's upper levels), both on the pending list. Slack passes at ss, tt and ff (setup
+       +0.276 ns, hold +0.061 ns), and so do clocks (port skew 0.463 ns, clock slew 122 ps), drc,
+       lvs and levels. The record holds this run's figures.
    * - ``tracklet_trigger``, release run
-     - not run
-     - the normal run fails, and no release run was made at this commit
+     - SIGNOFF FAIL (T27)
+     - antenna and electrical, the two open items
 
-The project's scripts pass for flat timing in both modes (run C6 on T24: setup +0.276 ns at ss,
-hold +0.224 ns at ss and +0.057 ns at ff) and the hold-buffer share (1.70%), and on T23t (run C5)
-for the IR budget (0.329% per rail), the scan shift through every chain (38,299 bits, 0
-mismatches), the four-state reset simulation (0 unknown outputs) and the check that the four
-placements are identical. They fail for the flat clock tree, whose insertion delay of 6.254 ns and
-skew of 0.823 ns miss at ss while ff meets (C6).
+The project's scripts (run C7 on T27) pass for flat timing in both modes (setup +0.276 ns at ss,
+hold +0.233 ns at ss and +0.057 ns at ff), the hold-buffer share (1.70%), the IR budget (0.329%
+per rail), the scan shift through every chain (38,299 bits, 0 mismatches), the four-state reset
+simulation (0 unknown outputs) and the check that the four placements are identical. They fail for
+the flat clock tree, whose insertion delay of 6.257 ns and skew of 0.829 ns miss at ss while ff
+meets.
 
 Open items
 ----------
@@ -120,24 +121,21 @@ does the flat clock tree.
 
    * - Item
      - Figure and cause
-   * - Clean-checkout run
-     - ``make signoff`` from a clean checkout at one commit has not been completed (T23). The ECO
-       stage's first antenna round, with diodes by hand at all 243 failing gates, stalled its route
-       at about 2,400 violations. The antenna rounds now run the repair first and place diodes by
-       hand only where it passes over a net (adf043d), as run T24 did by hand.
    * - ``tracklet_trigger:antenna``
-     - 2 nets after three antenna rounds (T24), on met5 and met4. The repair passes over a net that
-       has diodes already (GRT-0243), and taking the diodes off and repairing again crashed it.
+     - 2 nets after the ECO's rounds (T27), both on met3, at ``u_boundary_merge/held_outer[54]``
+       and ``u_quadrant2/map_code[39]``. Each round's route disturbs neighbouring nets, a few of
+       which the next round finds over the ratio (243, 27, 6, 2, then 9, 6 and 2).
    * - ``tracklet_trigger:electrical``
-     - 29 pins over the 1 ns slew limit at ss, worst 1.33 ns on the diodes of one net into
-       ``u_boundary_merge/held_inner[18]`` (T24). The resizer on extracted wires mostly resizes.
+     - 20 pins over the 1 ns slew limit at ss (T27): 15 on four clock nets of the tree builder's
+       upper levels, worst 1.29 ns, and 5 on one data net that the last antenna rounds gave diodes
+       (1.05 ns). Splitting those clock nets after the hold repair moved leaves by up to 0.7 ns
+       (T25a), and repeaters at the tree stage made every group later (T26).
    * - ``clock-skew``
-     - Flat insertion delay 6.254 ns against 6.0 ns and skew 0.823 ns against 0.8 ns at ss (C6). Five
-       methods were tried (runs T5, T11, T12, T19 and T22). The partitions' own insertion of 1.98 ns
-       on top of their clock pins at 3.90 to 4.07 ns, and the padded gated spine branches, set the
-       latest arrivals.
+     - Flat insertion delay 6.257 ns against 6.0 ns and skew 0.829 ns against 0.8 ns at ss (C7). Six
+       methods were tried (runs T5, T11, T12, T19, T22 and T26). The top's leaves set the target to
+       which the partitions are padded, and the gated spine branches are the latest.
    * - Top release run
-     - Not run at this commit.
+     - SIGNOFF FAIL on the two open items above.
    * - Counter wraps
      - The 32-bit wraps of ``SAMPLE_COUNT`` and ``TRIG_RATE`` are not simulated (2^32 events
        each).

@@ -329,7 +329,7 @@ Edge      Stage
 ========  ======================================================================
 
 The latency is 18 cycles against the limit of 20, a margin of two cycles, and the workload run of the
-testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T24). The map input register
+testbench measures 18 cycles and 8.0 cycles per sample (runs B2 and T27). The map input register
 loads at edges 3 to 10 feed the matches accumulated at edges 4 to 11. The read buffer does not
 change during edges 4 to 11, and the next sample can load it at edge 11 at the earliest, which is
 exactly the back to back case. One sample is therefore accepted every eight cycles with no gap,
@@ -790,8 +790,8 @@ the halos are 15 um. The planned partition, 16,000 cells at 50% in 560 x 560 um,
 
 On the built outline the core L covers 3,990,940 um². Less the SRAMs with halos it leaves
 2,247,490 um². The four partitions take 4 x 443.44 x 443.36 = 786,400 um², and with 218,070 um² of
-placed top cells the utilization is 44.7% (run T2). Routed, the top holds 317,069 um² of standard
-cells, 49.1% by the same formula (T19). The partition holds 98,837 um² placed, 53% of its
+placed top cells the utilization is 44.7% (run T2). Routed, the top holds 319,368 um² of standard
+cells, 49.2% by the same formula (T27). The partition holds 98,837 um² placed, 53% of its
 187,004 um² core (P2), and 104,931 um² routed, 56.1% (P7).
 
 Clock tree
@@ -817,17 +817,17 @@ Hold is fixed by balancing first and buffers second. The paths that decide hold 
 bits, the frame feed and the results crossing between the top's registers and the partitions'.
 
 Measured flat on the extracted databases of both levels, the top's own flops and SRAM clock pins
-arrive at 5.430 to 6.254 ns at ss and the flops of the four placements at 5.660 to 6.200 ns (run C6 on
-the top of run T24). The insertion delay is therefore 6.254 ns and the skew 0.823 ns at ss, over the
-limits by 0.254 and 0.023 ns, and 2.226 and 0.319 ns at ff (C6). The clock pins of the four placements
-lie within 0.176 ns of each other (C5), so the trunk balance holds. The latest are the gated output
+arrive at 5.427 to 6.257 ns at ss and the flops of the four placements at 5.666 to 6.210 ns (run C7 on
+the top of run T27). The insertion delay is therefore 6.257 ns and the skew 0.829 ns at ss, over the
+limits by 0.257 and 0.029 ns, and 2.230 and 0.322 ns at ff (C7). The clock pins of the four placements
+lie within 0.183 ns of each other (C7), so the trunk balance holds. The latest are the gated output
 registers of the spine, which the tree pads by up to five buffers ahead of their gate, and the partitions'
 latest flops, 1.98 ns inside their clock pins. Before the global router was kept out of the partitions'
-columns the boundary-merge leaves reached 6.929 ns (C3 on run T19). Five balance methods were tried
-(runs T5, T11, T12, T19 and T22). The arrivals per placement and per SRAM are listed in the Tracklet
-trigger integration notes, section Clocks, from run C3. Hold buffers take 1.70% of the standard-cell area
-of both levels (C6), and hold across every partition boundary meets, worst +0.441 ns at ss out of
-``u_quadrant0`` (C5).
+columns the boundary-merge leaves reached 6.929 ns (C3 on run T19). Six methods were tried (runs T5, T11,
+T12, T19, T22 and T26). The arrivals per placement and per SRAM are listed in the Tracklet trigger
+integration notes, section Clocks, from run C7. Hold buffers take 1.70% of the standard-cell area of both
+levels (C7), and hold across every partition boundary meets, worst +0.386 ns at ss and +0.099 ns at ff
+out of ``u_quadrant3`` (C7).
 
 Power
 =====
@@ -842,9 +842,9 @@ partition's supply pins with that partition's own power on the workload activity
 without that load would show no drop at the top. The sum of the top's drop at a partition's supply
 pins and the partition's own drop must stay within 3% on each rail.
 
-The top drops 0.321% at most (runs T23t and T24), with each partition loaded with the 11.40 mW of its own
-workload run (P9). Its worst point lay at SRAM 2 in run T13. The partition drops 0.0071% on each rail
-(P9), so the two levels together drop 0.329% on VDD and 0.318% on VSS (C5), a margin of 2.67% on the
+The top drops 0.321% at most (run T27), with each partition loaded with the 11.40 mW of its own
+workload run (P10). Its worst point lay at SRAM 2 in run T13. The partition drops 0.008% on each rail
+(P10), so the two levels together drop 0.329% on VDD and 0.318% on VSS (C7), a margin of 2.67% on the
 3% limit. Both drops rest on the SRAM power assumed above and are estimates.
 
 Constraints

@@ -163,3 +163,12 @@ setup +1.656 ns at ss, hold +0.057 ns at ff, IR 0.007%, coverage 100% and 100%, 
 Power is now 11.40 mW, from the partition's own workload run (256 samples back to back), in place of 7.12 mW from
 the top's workload run as ``u_quadrant0`` saw it; the top counts each placement with this figure. The latency figure
 is 11 cycles, the partition's own.
+
+Run P10, the partition in T27's clean checkout (commit 91b7b6c)
+-----------------------------------------------------------------
+
+The fresh clone of run T27 built the partition from synthesis with ``make qm-gds qm-views`` at e6da348; its final
+database is P9's byte for byte (the GDS differs only in its time stamp). ``make signoff`` at 91b7b6c ran
+``signoff run signoff/quadrant_matcher.toml`` on it, and ``signoff run --release`` ran after it in the same
+checkout; both give SIGNOFF PASS, with the figures of P9 (setup +1.656 ns at ss, hold +0.057 ns at ff, 11.40 mW,
+IR 0.008%, coverage 100% and 100%, mutants 30 of 30 and 15 of 20).

@@ -326,3 +326,49 @@ fails at ss by 0.254 ns of insertion and 0.023 ns of skew::
 
 Scan shift, reset simulation, IR budget and the placement check were not rerun on T24; C5 ran them on T23t, whose
 netlist differs from T24's only by the diodes and the resized cells of the antenna rounds.
+
+Run C7, every project script on T27 and P10 (commit 91b7b6c)
+------------------------------------------------------------
+
+``make signoff`` in T27's clean checkout ends with ``make signoff-scripts`` on the final databases, the final
+netlists and the sign-off run's parasitics. Every script passes but the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figure
+     - verdict
+   * - flat timing, func and shift, ss and ff
+     - setup +0.276 ns at ss and +2.392 ns at ff, hold +0.233 ns at ss and +0.057 ns at ff; across the
+       boundaries worst setup +5.984 ns and hold +0.386 ns (ss) and +0.099 ns (ff), out of ``u_quadrant3``;
+       0 drivers without parasitics
+     - pass
+   * - clock tree, ss and ff
+     - insertion 6.257 ns and skew 0.829 ns at ss (top's own sinks 5.427 to 6.257 ns, placements' flops 5.666 to
+       6.210 ns), 2.230 and 0.322 ns at ff
+     - fail at ss
+   * - placements
+     - one cell placed four times at R0 in the GDS, one master at R0 in the database; clock pins at 3.896 to
+       4.079 ns at ss (0.183 ns) and within 0.053 ns at ff
+     - pass
+   * - hold buffers
+     - 1,248 buffers, 12,570.8 um2 of 739,090.1 um2, 1.70%
+     - pass
+   * - scan shift
+     - partition 4,136 bits through 4 chains, top 34,163 bits through 25 chains, 0 mismatches, 0 unknown
+     - pass
+   * - reset simulation
+     - 0 unknown outputs after the core, fabric and both resets
+     - pass
+   * - IR budget
+     - top 0.321% and 0.311%, partition 0.008%, together 0.329% on VDD and 0.318% on VSS
+     - pass
+
+::
+
+    clock tree: ss all 11407 sinks  insertion 6.257 ns (limit 6.0)  skew 0.829 ns (limit 0.8), late arrivals with derates
+    clock tree: ss skew 0.829 ns over 0.8 ns, u_map_sram7/address1[7]$_DFF_P_/CLK to u_map_sequencer/gen_spine[2].output_code[4]$_DFF_P_/CLK
+    clock tree: ff all 11407 sinks  insertion 2.230 ns (limit 6.0)  skew 0.322 ns (limit 0.8), late arrivals with derates
+
+The split round's buffers moved the latest top sink by 3 ps and the earliest by -3 ps against C6 on T24.

@@ -525,3 +525,61 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.254 ns, skew 0.823 ns at ss; hold buffers 1.70%
      - project_scripts
+   * - T25
+     - 91b7b6c
+     - top
+     - T24's last antenna round through a split round, by hand: with clock nets split (T25a) hold -0.54 ns; data
+       nets only (T25b), then two more antenna rounds, final, GDS and sign-off: SIGNOFF OPEN
+     - +0.276
+     - 0
+     - +0.061 (ff), +0.097 (tt)
+     - 0
+     - 0 (drc, lvs and levels pass)
+     - T25b: 319,368 um2; 2 antenna nets, 20 slew pins (15 on clock nets)
+     - top_backend
+   * - T26
+     - not committed
+     - top
+     - tree stage on T23's placement with repeaters on the builder's upper-level nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top leaves 6.756 and 6.856 ns at the leaf balance (5.585 ns as committed); dropped
+     - top_backend
+   * - P10
+     - 91b7b6c
+     - partition
+     - ``make signoff`` in a clean checkout (run T27): database P9's byte for byte, ``signoff run`` and
+       ``--release``: SIGNOFF PASS
+     - +1.656
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 104,931 um2; 11.40 mW; IR 0.008%
+     - partition_backend
+   * - T27
+     - 91b7b6c
+     - top
+     - ``make signoff`` from a clean checkout, both levels to GDS, sign-off and scripts; then ``make views``,
+       ``signoff run --record`` and ``--release``: SIGNOFF OPEN, release SIGNOFF FAIL
+     - +0.276
+     - 0
+     - +0.061 (ff), +0.097 (tt)
+     - 0
+     - 0 (drc, lvs and levels pass)
+     - 319,368 um2, 55.7%; 2 antenna nets, 20 slew pins; port skew 0.463 ns, clock slew 122 ps
+     - top_backend
+   * - C7
+     - 91b7b6c
+     - both
+     - every project script on T27 and P10, extracted, in T27's checkout
+     - +0.276 (flat)
+     - 0
+     - +0.057 (flat, ff)
+     - 0
+     - 0
+     - insertion 6.257 ns, skew 0.829 ns at ss; hold buffers 1.70%; IR 0.329%; scan 38,299 bits, 0 mismatches
+     - project_scripts

@@ -136,7 +136,7 @@ The antenna repair moves to the ECO stage, where every other cell is locked whil
 shares one detailed route with the timing repair (run T13).
 
 Run T13, ECO attempt, final stage, GDS and sign-off (commits bca99d1 and e7b8fe8)
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 The detailed route without antenna rounds ran again on six threads and gave the same passes as T12, ending at 0
 violations, with 381 antenna nets (416 pins). The ECO stage then read its extracted wires: setup -0.57 ns at ss on one
@@ -190,7 +190,7 @@ threads each): the same slack at every stage (placement +2.00 and -0.72 ns, tree
 +0.75 and -0.02 ns, 0 overflow), and the ECO stage reads the same -0.57 and -0.02 ns and 381 antenna nets.
 
 Runs T14 to T19, electrical repair ahead of the diodes, tree slew and leaf padding (commits 19d3a3d to 0cfd9ba)
--------------------------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------------------------
 
 Run T13's misses were read from its sign-off reports and a timer session on its final database at tt. The 321
 clock pins over 150 ps sat on four kinds of net: a flop buffer split from a root-tree net that was left beside its
@@ -258,7 +258,7 @@ but the router again started over on the whole top (31,774 violations at its fir
 repair after the diodes moved into the global route (run T19).
 
 Run T19, the whole sign-off from a clean checkout (commit 52f0974, partition from 07da1d2)
------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------
 
 A fresh clone of the repository built both levels. The partition was built first, at commit 19d3a3d, with
 ``make qm-gds qm-views``; its final database is byte for byte that of P6 and P7. ``make signoff`` at 07da1d2 then
@@ -367,7 +367,7 @@ electrical, since at a release pending items count as failures, and the partitio
 (12 of 20 by the design's own bench).
 
 Run T21, the ECO in rounds on T19's routed database (scripts of 03a4981, by hand)
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 The ECO now runs as rounds, each an openroad session of its own that reads the parasitics extracted from the round
 before: a timing round (slew, capacitance, setup, hold, clock slew), then antenna rounds. On T19's ``6_3_route.odb``
@@ -565,3 +565,194 @@ Sign-off reads SIGNOFF FAIL: antenna and electrical are open, and clocks and rec
 since nothing fails under them any more; both rows are gone. The run wrote T24's figures to runs/signoff.csv. The
 resizer in each antenna round found 13 or 14 slew misses on the extracted wires and resized one cell, so the slew
 misses on diode-loaded nets stay.
+
+Run T25, a split round on T24's database (scripts of 91b7b6c, by hand)
+-----------------------------------------------------------------------
+
+T24's last antenna round left 29 pins over the 1 ns slew limit at ss. Read on its extraction, they sit on eleven data
+nets of 500 to 1,100 um, whose drivers the resizer had already sized to ``buf_12`` or ``clkbuf_8`` (0.25 to 0.43 pF of
+wire each; ``u_boundary_merge/net6974``, 587 um between pins, seven diodes, 1.33 ns), and on four clock nets of the
+tree builder's upper levels, driven by ``clkbuf_16`` (``clknet_3_0_0_core_clk_regs``: nine leaf buffers over
+550 x 724 um, 0.54 pF, 1.29 ns). A wire of that length is slow through its own resistance, so no driver size
+reaches 1 ns. The split round puts a buffer at the free point nearest the middle of the line from the driver to the
+worst pin, and moves to it every load nearer that pin than the driver; it treats the nets still over the antenna
+ratio the same way.
+
+Both variants ran on T24's ``6_4_eco_antenna3.odb`` and its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T24
+     - T25a (data and clock nets split)
+     - T25b (data nets only, as committed)
+   * - nets split
+     - n/a
+     - 17 (13 data, 4 clock)
+     - 13
+   * - pins over 1 ns at ss on the next extraction
+     - 29
+     - 9, all on clock nets
+     - 15, all on the four clock nets
+   * - hold, worst of ss and ff
+     - +0.06 ns
+     - -0.54 ns: leaves under the split clock nets moved by -0.36 to +0.73 ns
+     - unchanged (data nets only)
+   * - antenna nets after the round
+     - 2
+     - 15 (the route disturbed neighbours)
+     - 9, then a fourth antenna round (diodes by hand at 11 gates)
+   * - route of the round
+     - n/a
+     - 34 nets, 0 violations after 10 optimization iterations
+     - 26 nets, 0 violations after 19 optimization iterations (54 minutes at 6 threads, beside two other runs)
+
+Splitting clock nets after the hold repair moves whole subtrees, so the round splits data nets only. The four clock
+nets stay over the limit; their cause is in the tree stage (run T26). T25b went on in its folder through the two later
+antenna rounds (6 and then 2 nets), the final stage, GDS and a sign-off run: SIGNOFF OPEN, with antenna (2 nets)
+and electrical (20 pins, 15 of them on the four clock nets) open. T27 then made the same ECO database byte for byte
+from a clean checkout.
+
+Run T26, repeaters on the tree builder's upper levels (tree stage only, not committed)
+--------------------------------------------------------------------------------------
+
+On T23's placement, the tree stage with one more repair after the builder: each clock net whose loads are clock
+buffers rather than flops, and whose slew at those loads is over a limit on the placement estimate (the four nets of
+T25 read 0.55 to 0.62 ns there, and 1.0 to 1.29 ns once routed), gets its loads halved behind two buffers when they
+spread over 300 um, or one buffer halfway otherwise. The rest of the stage (trunk, padding, balance) ran unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T23 (as committed)
+     - T26a (0.35 ns, up to six rounds)
+     - T26b (0.45 ns, one round)
+   * - nets given repeaters
+     - 0
+     - 15, then 4 to 6 a round
+     - 9
+   * - routed offset of the top's leaves
+     - 0.620 ns
+     - not read
+     - 0.728 ns
+   * - latest group at the first group padding
+     - 5.382 ns
+     - not read
+     - 6.478 ns
+   * - top leaves at the leaf balance
+     - 5.585 ns
+     - 6.856 ns
+     - 6.756 ns
+
+T26a did not converge: on the boundary merge's result-clock nets the slew stayed at 0.388 and 0.373 ns whatever was
+split, and each round added one more repeater to their chains. T26b put every group about 1.1 ns later on the
+estimate, and the padding then moved every other leaf and the partitions with it. Neither went on to routing. A
+repair here has to keep the levels of the builder's tree equal, which neither variant does.
+
+Run T27, ``make signoff`` from a clean checkout (commit 91b7b6c)
+----------------------------------------------------------------
+
+A fresh clone with an empty build folder ran ``make THREADS=8 qm-gds qm-views top-route`` at e6da348 (08:22 to
+09:27): the partition's final database is P9's byte for byte, and the top's databases up to the detailed route are
+T23's byte for byte. The clone then moved to 91b7b6c, whose only change to the flow is the ECO's split round and its
+two later antenna rounds, and ran ``make THREADS=8 signoff``; make rebuilt nothing before the ECO stage, since no
+input of those stages had changed. The ECO rounds, each with its extraction before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - ended
+     - cells new, resized or moved
+     - nets routed again
+     - optimization iterations
+     - antenna nets after
+   * - timing
+     - 10:07
+     - 58
+     - 116
+     - 14
+     - 243
+   * - antenna 1 (repair, and diodes by hand at 38 gates)
+     - 10:38
+     - 701
+     - 282
+     - 12
+     - 27
+   * - antenna 2 (diodes by hand at 31 gates)
+     - 11:00
+     - 36
+     - 32
+     - 9
+     - 6
+   * - antenna 3 (7 gates)
+     - 11:03
+     - 10
+     - 6
+     - 3
+     - 2
+   * - split (13 data nets)
+     - 12:07
+     - 13
+     - 26
+     - 19
+     - 9
+   * - antenna 4 (11 gates)
+     - 12:20
+     - 15
+     - 11
+     - 6
+     - 6
+   * - antenna 5 (7 gates)
+     - 12:25
+     - 9
+     - 6
+     - 4
+     - 2
+
+The ECO's database is T25b's byte for byte. The rounds up to the third antenna round repeat T23 and T24, and the
+split round took an hour of the stage: its route's violation count went from 3,966 to 0 over 33 reports, and held
+at 193 three times and at 4 five times on the way.
+
+The final stage, GDS and the sign-off runs followed in the same checkout. ``signoff run`` (from ``make signoff``)
+reads SIGNOFF OPEN with 29 checks passed: all that fails, antenna and electrical, is on the pending list.
+``signoff run --record`` gives the same (28 passed, record not applicable) and wrote these figures to
+runs/signoff.csv; ``signoff run --release`` gives SIGNOFF FAIL on antenna and electrical, with the same 29 checks
+passed. Every figure equals T25b's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T24
+     - T27
+   * - setup at ss
+     - +0.276 ns
+     - +0.276 ns
+   * - hold at ss, tt, ff
+     - +0.224, +0.098, +0.062 ns
+     - +0.233, +0.097, +0.061 ns
+   * - antenna
+     - 2 nets
+     - 2 nets (``outer_count[54]`` on met3 at ``u_boundary_merge/held_outer[54]``, 2,062 against 400;
+       ``net6079`` on met3 at ``u_quadrant2/map_code[39]``, 578 against 400)
+   * - slew / capacitance at ss
+     - 29 / 0 pins
+     - 20 / 0 pins: 15 on four clock nets (worst ``clkbuf_leaf_6_core_clk_regs_padgroup0.0/A``, 1.29 ns), 5 on
+       the net into ``u_quadrant2/map_code[9]`` (1.05 ns)
+   * - port skew at ss, clock slew at tt
+     - 0.465 ns, 122 ps
+     - 0.463 ns (``u_frame_input/data_in[173]`` at 5.175 ns against the mean 5.637 ns), 122 ps
+   * - drc, lvs, levels, router violations
+     - pass, pass, pass, 0
+     - pass, pass, pass, 0
+   * - standard-cell area, power, IR drop
+     - 319,112 um2, 146.9 mW, 0.321%
+     - 319,368 um2, 146.9 mW, 0.321%
+
+``make views`` in the same checkout wrote 35 views under build/views and its check passed; ``make
+top-routed-picture`` drew doc/images/top_routed.png from T27's final DEF. The project's scripts that ``make
+signoff`` runs last are run C7; the clock tree fails there, so ``make signoff`` ends with ``signoff: FAIL:
+scripts``.
