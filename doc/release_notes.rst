@@ -11,7 +11,9 @@ off and the top is not, so the release goes out from the top's routed database w
 named below. Every figure comes from one ``make signoff`` from a clean checkout at commit 91b7b6c
 (run T27, with the partition's run P10 and the project's scripts C7), and from ``make views``,
 ``signoff run --record`` and ``signoff run --release`` at both levels in the same checkout after
-it. The commits after 91b7b6c change only documents and records.
+it. In that checkout make had built both levels up to the top's detailed route at e6da348, whose
+inputs to those stages 91b7b6c does not change, so ``make signoff`` rebuilt nothing before the top's
+ECO stage. The commits after 91b7b6c change only documents and records.
 
 Contents
 --------

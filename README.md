@@ -30,6 +30,10 @@ the partition is, and the top is not.
 - The project's scripts (run C7 on T27): flat timing passes (setup +0.276 ns, hold +0.233 ns at ss and +0.057 ns at
   ff), hold buffers take 1.70%, IR, scan shift, the reset simulation and the placement check pass, and the flat
   clock tree misses at ss (insertion 6.257 ns, skew 0.829 ns) and meets at ff.
+- In T27's checkout, make built both levels up to the top's detailed route at e6da348 (08:22 to 09:27 UTC); 91b7b6c
+  changes none of those stages' inputs, and `make signoff` there ran every later step to the end (09:32 to 13:06)
+  and ends with `signoff: FAIL: scripts`, the flat clock tree being the one failing script. `make views` then wrote
+  35 views and its check passed.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
