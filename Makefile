@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 4
+# every recorded figure comes from runs at eight threads, and a run repeats exactly only at the thread count it ran at
+THREADS ?= 8
 export THREADS
 
 .PHONY: ci lock model-test bench-top bench-partition mutants-top

@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 QM_BUILD ?= build/quadrant_matcher
 QM_SDC ?= constraints/quadrant_matcher.func.sdc
 # the partition's own sources, as the synthesis configuration lists them, so that edits of the top's RTL leave it alone
@@ -100,12 +100,12 @@ $(QM_BUILD)/5_2_scan_stitch.odb: $(QM_BUILD)/5_1_global_place.odb $(call stamp,f
 
 $(QM_BUILD)/chains.txt: $(QM_BUILD)/5_2_scan_stitch.odb
 
-$(QM_BUILD)/5_place.odb: $(QM_BUILD)/5_2_scan_stitch.odb $(call stamp,flow/partition/place.tcl flow/partition/padding.tcl $(QM_STAGE_TCL))
+$(QM_BUILD)/5_place.odb: $(QM_BUILD)/5_2_scan_stitch.odb $(call stamp,flow/partition/place.tcl flow/partition/input_diode.tcl flow/partition/padding.tcl $(QM_STAGE_TCL))
 	$(call qm_openroad,5_place,,flow/partition/place.tcl)
 
 QM_REPORT_TCL = flow/partition/reports.tcl
 
-$(QM_BUILD)/6_1_cts.odb: $(QM_BUILD)/5_place.odb $(call stamp,flow/partition/clock_tree.tcl flow/partition/padding.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
+$(QM_BUILD)/6_1_cts.odb: $(QM_BUILD)/5_place.odb $(call stamp,flow/partition/clock_tree.tcl flow/partition/input_diode.tcl flow/partition/padding.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
 	$(call qm_openroad,6_1_cts,,flow/partition/clock_tree.tcl)
 
 $(QM_BUILD)/6_2_global_route.odb: $(QM_BUILD)/6_1_cts.odb $(call stamp,flow/partition/global_route.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
@@ -133,6 +133,7 @@ $(QM_BUILD)/6_final.def $(QM_BUILD)/6_final.v: $(QM_BUILD)/6_final.odb ;
 QM_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 
 $(QM_BUILD)/klayout.lyt: $(QM_PLATFORM)/sky130hd.lyt
+	mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(QM_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(QM_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	  --reference-dir $(CURDIR)/$(QM_BUILD)

@@ -12,6 +12,8 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+source flow/partition/input_diode.tcl
+input_diode core_clk
 
 # registers on trunk nets
 # the tree builder can leave a register on a net that drives leaf buffers, where its clock came

@@ -17,6 +17,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# input diodes
+# a diode beside every input pin raises the ratio that a top route into the pin may reach about
+# sevenfold, and the abstract declares its diffusion area. core_clk gets its own after the tree.
+source flow/partition/input_diode.tcl
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ne "core_clk"} {
+    input_diode [get_full_name $port]
+  }
+}
+
 # electrical repair
 # the margins cover the sign-off extraction, whose wires at ss are slower than the placement
 # estimate: the long scan_in and scan_en nets missed the 1.5 ns slew limit by up to 18% without them
