@@ -80,14 +80,16 @@ $(TOP_BUILD)/chains.txt: $(TOP_BUILD)/5_2_scan_chains.odb
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_2_scan_chains.odb $(call stamp,$(TOP_FLOW)/place.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/5_place.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/5_place.log; exit 1)
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/6_1_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_1_cts.log; exit 1)
 
-$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/6_2_global_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_2_global_route.log; exit 1)
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(call stamp,$(TOP_FLOW)/detail_route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/6_3_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_3_route.log; exit 1)
+	-ANTENNA_DATABASE=$@ ANTENNA_REPORT=$(TOP_BUILD)/reports/6_3_antenna_runs.rpt openroad -threads $(TOP_THREADS) -no_init -no_splash \
+	  -exit scripts/antenna_runs.tcl > $(TOP_BUILD)/logs/6_3_antenna_runs.log 2>&1; grep '^antenna runs:' $(TOP_BUILD)/logs/6_3_antenna_runs.log
 
 # repair on the extracted wires: a timing round, then antenna rounds until no net is over the ratio, three at most,
 # then a round that splits the long wires still over the slew limit or the ratio, and up to two antenna rounds more
@@ -131,6 +133,7 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
 # layout from the DEF, the kit's cells, the SRAM and one cell of the partition for its four placements
 $(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF) $(PARTITION_RUN_LEF)
+	mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(TOP_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  $(CURDIR)/$(SRAM_LEF) $(CURDIR)/$(PARTITION_RUN_LEF) --reference-dir $(CURDIR)/$(TOP_BUILD)

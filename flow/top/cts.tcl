@@ -6,508 +6,402 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_wire_rc -clock -layer met4
 
 read_flow_constraints
+source $::env(FLOW_DIR)/local_tree.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
+source $::env(FLOW_DIR)/routing_resources.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set pad_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
 }
 
-proc inst_box {name} {
-  global block
-  set box [[$block findInst $name] getBBox]
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
 }
 
-# a clock buffer at a point, driven from a net, driving a new net
-proc clock_buffer {master name x y input} {
-  global block dbu
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block "${name}_out"]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+# macro outlines with their halos, which no clock buffer may sit in
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - 15000}] [expr {[$box yMin] - 15000}] \
+      [expr {[$box xMax] + 15000}] [expr {[$box yMax] + 15000}]]
+  }
+}
+
+# a point moved to the nearest edge of any keep-out that holds it
+proc outside_macros {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# sinks of the core clock
+set clock_port_net [[$block findBTerm core_clk] getNet]
+set partitions {}
+set sram_pins {}
+set gates {}
+set flops {}
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "quadrant_matcher"} {
+    lappend partitions $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[is_clock_gate $inst]} {
+    lappend gates $inst
+  } else {
+    lappend flops $iterm
+  }
+  $iterm disconnect
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+puts "core clock sinks: [llength $partitions] partitions, [llength $sram_pins] SRAM pins, [llength $gates] clock gates, [llength $flops] registers"
+
+# clock gate clones
+# a gated bank whose registers spread wider than a region is split, and each part gets a copy of the gate beside it
+# with the same enables: the boundary merge's result bank runs 1,350 um above all four partitions, and the spine's
+# map stage of q2 1,200 um from SRAMs 4 and 5 down to the spine
+set clones 0
+set units {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[pin_point $iterm] $iterm]
+    }
+  }
+  set parts [split_points $sinks 100000 [dbu 300]]
+  set copy 0
+  foreach part $parts {
+    lassign [point_centroid $part] x y
+    lassign [outside_macros $x $y] x y
+    if {$copy == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+      foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block "[$net getName]_copy$copy"]
+      $gated setSigType CLOCK
+      [$inst findITerm GCLK] connect $gated
+      foreach point $part {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $gated
+      }
+      incr clones
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend units [list $x $y [$inst findITerm CLK] [llength $part]]
+    incr copy
+  }
+}
+puts "clock gate copies: $clones"
+foreach iterm [concat $flops $sram_pins] {
+  lappend units [list {*}[pin_point $iterm] $iterm 1]
+}
+
+# clock regions
+# each SRAM port is a region with the registers of its wrapper on that port within 300 um of its pin, since the two
+# clock pins are 420 um apart; the rest is halved along its longer side until no region spans more than 400 um
+proc sram_port {iterm} {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_map_sram(\d)/u_sram$} $name -> index]} {
+    regexp {(\d)$} [[$iterm getMTerm] getName] -> port
+    return sram${index}_port$port
+  }
+  if {[regexp {^u_map_sram(\d)/(.*)$} $name -> index rest]} {
+    set port [expr {[regexp {^(select1_n|address1|read1_in_macro|u_capture1_gate|port1_data|dout1)} $rest] ? 1 : 0}]
+    return sram${index}_port$port
+  }
+  return ""
+}
+set sram_points {}
+foreach iterm $sram_pins {
+  dict set sram_points [sram_port $iterm] [pin_point $iterm]
+}
+set regions {}
+set others {}
+foreach unit $units {
+  set key [sram_port [lindex $unit 2]]
+  if {$key ne ""} {
+    lassign [dict get $sram_points $key] pin_x pin_y
+    if {max(abs([lindex $unit 0] - $pin_x), abs([lindex $unit 1] - $pin_y)) > [dbu 300]} {
+      set key ""
+    }
+  }
+  if {$key ne ""} {
+    dict lappend regions $key $unit
+  } else {
+    lappend others $unit
+  }
+}
+set count 0
+foreach part [split_points $others 100000 [dbu 400] middle] {
+  dict set regions region$count $part
+  incr count
+}
+
+# taps
+# one clkbuf_16 a region at the middle of its sinks, each region's tree built behind it alone
+set taps {}
+dict for {name members} $regions {
+  set sum_x 0.0
+  set sum_y 0.0
+  set weight 0
+  foreach unit $members {
+    lassign $unit x y iterm sinks
+    set sum_x [expr {$sum_x + $x * $sinks}]
+    set sum_y [expr {$sum_y + $y * $sinks}]
+    incr weight $sinks
+  }
+  lassign [outside_macros [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]] x y
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_${name}_out]
+  $tap_net setSigType CLOCK
+  [$inst findITerm X] connect $tap_net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  return $output
+  foreach unit $members {
+    [lindex $unit 2] connect $tap_net
+  }
+  lassign [local_tree $tap_net tap_$name 30 [dbu 100] 6 [dbu 300]] gate_count free_count leaves
+  dict set taps $name [list $inst $weight]
+  puts [format "tap %s at %.0f %.0f um: %d sinks, %d gates, %d free, %d leaves" $name [um $x] [um $y] $weight $gate_count \
+    $free_count $leaves]
 }
 
-# buffers every step along a path of points, the last one on its final point
-proc clock_path {prefix input points step} {
-  global trunk_master
+# trunk
+# from the root at the notch's inner corner west along the strip, down the corridor between the west bank and SRAM 6
+# to the spine, and along the spine both ways; the strip's two edges of the notch have chains of their own, whose
+# first repeaters stand 150 um from the root so that its net stays short. a repeater drives 450 um of trunk: at 250 um
+# the extra stages put q0's flops 0.4 ns later. every tap
+# branches from the trunk repeater that gives it the shortest path, through a driver of its own beside that repeater.
+set trunk_step [dbu 450]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+proc macro_box {name} {
+  global block
+  return [[$block findInst $name] getBBox]
+}
+set core [$block getCoreArea]
+set root_x [$pin_box xMin]
+set root_y [expr {[$pin_box yMin] - [dbu 15]}]
+set corridor_x [expr {([[macro_box u_map_sram3/u_sram] xMax] + [[macro_box u_map_sram6/u_sram] xMin]) / 2}]
+set spine_y [expr {([[macro_box u_quadrant0] yMax] + [[macro_box u_map_sram0/u_sram] yMin]) / 2}]
+set strip_y [expr {([[macro_box u_map_sram6/u_sram] yMax] + [$pin_box yMin]) / 2 + [dbu 10]}]
+set strip_x [expr {$root_x - [dbu 15]}]
+
+set trunk_nodes {}
+set trunk_nets {}
+proc trunk_node {name x y input length} {
+  global trunk_nodes trunk_nets
+  lassign [outside_macros $x $y] x y
+  set net [clock_buffer sky130_fd_sc_hd__clkbuf_16 $name $x $y $input]
+  lappend trunk_nets $net
+  lappend trunk_nodes [list $x $y $net $length $name]
+  return $net
+}
+# repeaters along a path of corners, a step apart at most, the last on the last corner
+proc trunk_chain {prefix input length points} {
+  global trunk_step
   set net $input
   set count 0
   for {set index 1} {$index < [llength $points]} {incr index} {
     lassign [lindex $points [expr {$index - 1}]] x0 y0
     lassign [lindex $points $index] x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set stages [expr {max(1, int(ceil($length / $step)))}]
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($span / double($trunk_step))))}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
-      set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
-      set net [clock_buffer $trunk_master "${prefix}_$count" $x $y $net]
+      set length [expr {$length + $span / double($stages)}]
+      set net [trunk_node ${prefix}_$count [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}] \
+        [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}] $net $length]
       incr count
     }
   }
   return $net
 }
+set root_net [trunk_node clock_root $root_x $root_y $clock_port_net 0.0]
+set junction_net [trunk_chain clock_corridor $root_net 0.0 [list [list $root_x $root_y] [list $corridor_x $strip_y] [list $corridor_x $spine_y]]]
+set junction_length [lindex $trunk_nodes end 3]
+trunk_chain clock_spine_west $junction_net $junction_length [list [list $corridor_x $spine_y] [list [expr {[$core xMin] + [dbu 40]}] $spine_y]]
+trunk_chain clock_spine_east $junction_net $junction_length [list [list $corridor_x $spine_y] [list [expr {[$core xMax] - [dbu 40]}] $spine_y]]
+trunk_chain clock_strip_east $root_net 0.0 [list [list $root_x $root_y] [list [expr {$root_x + [dbu 150]}] $strip_y] \
+  [list [expr {[$core xMax] - [dbu 40]}] $strip_y]]
+trunk_chain clock_strip_north $root_net 0.0 [list [list $root_x $root_y] [list $strip_x [expr {$root_y + [dbu 150]}]] \
+  [list $strip_x [expr {[$core yMax] - [dbu 40]}]]]
+puts "trunk repeaters: [llength $trunk_nodes]"
 
-# one more buffer in front of a clock pin, beside its cell
-proc pad_before {inst_name tag {pin A}} {
-  global block pad_master dbu
-  set inst [$block findInst $inst_name]
-  set input [$inst findITerm $pin]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  $input disconnect
-  set output [clock_buffer $pad_master "${inst_name}_pad$tag" [expr {$x / double($dbu) - 4.0}] [expr {$y / double($dbu)}] $net]
-  $input connect $output
-}
-
-# balancing reads the placement estimate with two offsets from one global route
-# on the first routed top the clock wires' detours put the top's leaves 0.45 ns and the partitions' clock pins 0.26 ns
-# later than the placement estimate, so a balance on placement left the partitions' flops early. The built tree is
-# routed once, and the mean difference between the two estimates, over the top's leaves and over the partitions' clock
-# pins, is added to every arrival of each kind. Offsets per sink were tried and dropped: on a global route of the
-# unlegalized tree some gated nets read 1.3 ns late, and padding the rest to them put every leaf past 6 ns.
-source $::env(FLOW_DIR)/routing_resources.tcl
-set leaf_offset ""
-set partition_offset ""
-proc clock_estimate {} {
-  estimate_parasitics -placement
-}
-proc mean_difference {pins routed} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [dict get $routed [get_full_name $pin]] - [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc measure_offsets {leaf_pins partition_pins} {
-  global leaf_offset partition_offset
-  clear_clock_rules
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
-  set routed {}
-  foreach pin [concat $leaf_pins $partition_pins] {
-    dict set routed [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-  estimate_parasitics -placement
-  set leaf_offset [mean_difference $leaf_pins $routed]
-  set partition_offset [mean_difference $partition_pins $routed]
-}
-proc sink_arrival {pin} {
-  global leaf_offset partition_offset
-  if {$leaf_offset eq ""} {
-    error "clock arrivals read before the routed offsets were measured"
-  }
-  set offset [expr {[string match u_quadrant*/core_clk [get_full_name $pin]] ? $partition_offset : $leaf_offset}]
-  return [expr {[get_property $pin arrival_max_rise] + $offset}]
-}
-
-proc arrival {pin_name} {
-  return [sink_arrival [get_pins $pin_name]]
-}
-
-# the partition's insertion delay from its slow view
-# a view written before the partition's tree has a zero minimum, and its arcs then carry no insertion delay
-proc view_insertion_delay {liberty} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
-    if {[regexp $pattern $text -> value]} {
-      lappend values $value
+# branches
+# an L from the repeater to the tap, with its corner on the side that keeps clear of the macros
+proc inside_macros {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
     }
   }
-  if {[llength $values] != 2 || [lindex $values 0] == 0.0} {
-    return 0.0
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return 0
 }
+proc branch {name node_index x y} {
+  global trunk_nodes trunk_step trunk_nets
+  lassign [lindex $trunk_nodes $node_index] node_x node_y node_net
+  set input [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${name}_branch [expr {$node_x + 2000}] $node_y $node_net]
+  lappend trunk_nets $input
+  set corners [list [list $x $node_y] [list $node_x $y]]
+  set corner [lindex $corners [expr {[inside_macros {*}[lindex $corners 0]] && ![inside_macros {*}[lindex $corners 1]] ? 1 : 0}]]
+  set net $input
+  set count 0
+  foreach {from to} [list [list $node_x $node_y] $corner $corner [list $x $y]] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($span / double($trunk_step))) - 1}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lassign [outside_macros [expr {$x0 + ($x1 - $x0) * $stage / double($stages + 1)}] \
+        [expr {$y0 + ($y1 - $y0) * $stage / double($stages + 1)}]] px py
+      set net [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${name}_repeater$count $px $py $net]
+      lappend trunk_nets $net
+      incr count
+    }
+  }
+  return $net
+}
+proc nearest_node {x y} {
+  global trunk_nodes
+  set best 1
+  set best_length ""
+  set index 0
+  foreach node $trunk_nodes {
+    if {$index == 0} {
+      incr index
+      continue
+    }
+    lassign $node node_x node_y net length
+    set total [expr {$length + 1.5 * (abs($x - $node_x) + abs($y - $node_y))}]
+    if {$best_length eq "" || $total < $best_length} {
+      set best $index
+      set best_length $total
+    }
+    incr index
+  }
+  return $best
+}
+
+# region taps hang on their branch; each partition's branch ends in a driver above its clock pin
+dict for {name entry} $taps {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  [$inst findITerm A] connect [branch clock_$name [nearest_node $x $y] $x $y]
+}
+foreach partition $partitions {
+  set box [[$partition findITerm core_clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] + [dbu 10]}]
+  set name [$partition getName]
+  set driver [clock_buffer sky130_fd_sc_hd__clkbuf_16 clock_${name}_driver $x $y [branch clock_$name [nearest_node $x $y] $x $y]]
+  [$partition findITerm core_clk] connect $driver
+  dict set taps $name [list [$block findInst clock_${name}_driver] 0]
+}
+# the fabric clock's registers sit together at the bridge, and the builder gives them one tree
+clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable
+set_propagated_clock [all_clocks]
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 set partition_delay [view_insertion_delay [lindex $::env(SLOW_LIB_FILES) end]]
 puts [format "partition insertion delay from its view: %.3f ns" $partition_delay]
 
-# sinks of the core clock
-# the partitions and the SRAMs leave the net before the tree is built: the partitions get the scripted trunk, and
-# each SRAM clock is hung on its capture registers' tree afterwards, since the builder would clock it early
-set clock_port_net [[$block findBTerm core_clk] getNet]
-set partitions {}
-set sram_pins {}
-foreach iterm [$clock_port_net getITerms] {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq "quadrant_matcher"} {
-    lappend partitions [$inst getName]
-    $iterm disconnect
-  } elseif {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
-    lappend sram_pins $iterm
-    $iterm disconnect
-  }
-}
-set partitions [lsort $partitions]
+# legal placement of the tree's cells before it is measured
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 
-# leaf trees of both clocks
-# repeaters 600 um apart put the builder's latest flop 0.28 ns earlier than its default spacing
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels -distance_between_buffers 600
-set_propagated_clock [all_clocks]
-
-# the builder leaves leaf nets of up to 600 um along rows of flops, whose clock pins then missed the slew limit
-source $::env(FLOW_DIR)/clock_slew.tcl
-repair_clock_slew builder -placement 0.120
-
-# trunk geometry
-# west along the strip under the notch, down the corridor between the west bank and SRAM 6, then along the spine
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root_x [um [$pin_box xMin]]
-set root_y [expr {[um [$pin_box yMin]] - 15.0}]
-set corridor_x [expr {([lindex [inst_box u_map_sram3/u_sram] 2] + [lindex [inst_box u_map_sram6/u_sram] 0]) / 2.0}]
-set partition_top [lindex [inst_box u_quadrant0] 3]
-set bank_bottom [lindex [inst_box u_map_sram0/u_sram] 1]
-set spine_y [expr {($partition_top + $bank_bottom) / 2.0}]
-set strip_y [expr {([lindex [inst_box u_map_sram6/u_sram] 3] + [um [$pin_box yMin]]) / 2.0 + 10.0}]
-
-set root_net [clock_buffer $trunk_master clock_root $root_x $root_y $clock_port_net]
-set junction_net [clock_path clock_trunk $root_net [list [list $root_x $root_y] [list $corridor_x $strip_y] [list $corridor_x $spine_y]] 600.0]
-set partition_root [clock_path clock_partition_root $junction_net [list [list $corridor_x $spine_y] [list [expr {$corridor_x + 10.0}] $spine_y]] 600.0]
-
-# one branch a partition, ending in a driver right above its clock pin
-foreach name $partitions {
-  regexp {(\d+)$} $name -> index
-  set pin_box [[[$block findInst $name] findITerm core_clk] getBBox]
-  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [um [$pin_box yMax]]
-  set branch_net [clock_path clock_branch$index $partition_root \
-    [list [list $corridor_x $spine_y] [list $pin_x $spine_y] [list $pin_x [expr {$pin_y + 10.0}]]] 600.0]
-  [[$block findInst $name] findITerm core_clk] connect $branch_net
-}
-
-# pad the short branches to the longest arrival, which is q0's
-proc branch_arrivals {} {
-  global partitions
-  clock_estimate
-  set arrivals {}
-  foreach name $partitions {
-    dict set arrivals $name [arrival $name/core_clk]
-  }
-  return $arrivals
-}
-
-# the latest branch sets the target and is never padded, so the rounds cannot chase each other
-set leaf_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![string match u_quadrant* [get_full_name $pin]]} {
-    lappend leaf_pins $pin
-  }
-}
-measure_offsets $leaf_pins [get_pins u_quadrant*/core_clk]
-puts [format "routed offsets: top leaves %.3f ns, partition clock pins %.3f ns" $leaf_offset $partition_offset]
-set arrivals [branch_arrivals]
-set latest_branch [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
-set pad_delay 0.2
-for {set round 0} {$round < 8} {incr round} {
-  set target [dict get $arrivals $latest_branch]
-  set padded 0
-  dict for {name value} $arrivals {
-    set missing [expr {$target - $value}]
-    if {$missing < $pad_delay / 2.0} continue
-    regexp {(\d+)$} $name -> index
-    set count [expr {max(1, int(floor($missing / $pad_delay + 0.5)))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      pad_before clock_branch${index}_0 $round.$pad
-    }
-    incr padded $count
-  }
-  puts "branch padding round $round: [join [lmap {name value} $arrivals {format "%s %.3f" $name $value}] {, }], $padded pads"
-  if {$padded == 0} break
-  set arrivals [branch_arrivals]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [sink_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# clock groups
-# the builder leaves the flops of shallow gated branches well ahead of the deep ones, so every clock gate, and every
-# buffer of the root tree that drives flops, is padded until its latest flop meets the latest group
-proc is_flop {inst} {
-  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
-}
-# a flop's clock pin on a clock net: repair also uses clock buffers on data nets, which are left alone
-proc is_clock_sink {iterm} {
-  return [expr {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-proc is_clock_net {net} {
-  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
-}
-proc is_clock_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match *clkbuf* $master] || [string match *clkinv* $master]}]
-}
-proc flop_pin_name {iterm} {
-  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
-proc fanout_flops {net buffers_name} {
-  upvar $buffers_name buffers
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_clock_sink $iterm]} {
-      lappend pins [flop_pin_name $iterm]
-    } elseif {[is_clock_buffer $inst]} {
-      dict set buffers [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[fanout_flops [$output getNet] buffers]
-        }
-      }
-    }
-  }
-  return $pins
-}
-proc clock_groups {} {
-  global block
-  set groups {}
-  set gated_buffers {}
-  foreach inst [$block getInsts] {
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      set pins [fanout_flops [[$inst findITerm GCLK] getNet] gated_buffers]
-      if {[llength $pins]} {
-        dict set groups [$inst getName] [list CLK $pins]
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![string match *clkbuf* [[$inst getMaster] getName]] || [dict exists $gated_buffers [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {![is_clock_net $net]} continue
-    set pins {}
-    set mixed 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      if {[is_clock_sink $iterm]} {
-        lappend pins [flop_pin_name $iterm]
-      } elseif {![dummy_load $load]} {
-        set mixed 1
-      }
-    }
-    if {[llength $pins] && !$mixed} {
-      dict set groups [$inst getName] [list A $pins]
-    }
-  }
-  return $groups
-}
-# the builder's balancing loads drive nothing
-proc dummy_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# flops that share a root-tree net with clock gates get a buffer of their own, so they can be padded apart
-# the buffer sits at the middle of its flops, since a flop of such a net lay 1.2 mm from the net's driver
-set gated_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    fanout_flops [[$inst findITerm GCLK] getNet] gated_buffers
-  }
-}
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]] || [dict exists $gated_buffers [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {![is_clock_net $net]} continue
-  set flop_pins {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[is_clock_sink $iterm]} {
-      lappend flop_pins $iterm
-    } elseif {![dummy_load [$iterm getInst]]} {
-      incr others
-    }
-  }
-  if {[llength $flop_pins] == 0 || $others == 0} continue
-  set x 0.0
-  set y 0.0
-  foreach iterm $flop_pins {
-    lassign [[$iterm getInst] getLocation] flop_x flop_y
-    set x [expr {$x + $flop_x / double($dbu) / [llength $flop_pins]}]
-    set y [expr {$y + $flop_y / double($dbu) / [llength $flop_pins]}]
-  }
-  set own [clock_buffer $pad_master "[$inst getName]_flops" $x $y $net]
-  foreach iterm $flop_pins {
-    $iterm disconnect
-    $iterm connect $own
-  }
-  incr split
-}
-puts "root-tree nets with flops split from their clock gates: $split"
-
-set core_flops {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  dict set core_flops [get_full_name $pin] 1
-}
+# balance inside each region
+# every group behind a tap, a clock gate or the free buffer, is padded at its input until its mean arrival meets the
+# latest group's of that tap
+set pad_count 0
 for {set round 0} {$round < 3} {incr round} {
-  clock_estimate
-  set latest {}
-  set groups [clock_groups]
-  dict for {name entry} $groups {
-    lassign $entry pin sinks
-    if {![dict exists $core_flops [lindex $sinks 0]]} continue
-    dict set latest $name [tcl::mathfunc::max {*}[lmap sink [get_pins $sinks] {sink_arrival $sink}]]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set earliest [tcl::mathfunc::min {*}[dict values $latest]]
+  estimate_parasitics -placement
   set padded 0
-  dict for {name value} $latest {
-    set count [expr {int(floor(($target - $value) / 0.2 + 0.3))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      pad_before $name group$round.$pad [lindex [dict get $groups $name] 0]
+  set spreads {}
+  dict for {name entry} $taps {
+    set driver [lindex $entry 0]
+    if {[lindex $entry 1] == 0} continue
+    set groups {}
+    set means {}
+    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+      set values [lsearch -all -inline -not -exact [lmap sink [clock_sinks_under [$output getNet]] {get_property [sta_pin $sink] arrival_max_rise}] {}]
+      lappend groups $iterm
+      lappend means [mean $values]
     }
-    incr padded $count
-  }
-  foreach {name value} [lrange [lsort -real -stride 2 -index 1 -decreasing $latest] 0 9] {
-    puts [format "  group %s latest flop %.3f ns" $name $value]
-  }
-  puts [format "group padding round %d: %d groups, latest flop of each from %.3f to %.3f ns, %d pads" \
-    $round [dict size $latest] $earliest $target $padded]
-  if {$padded == 0} break
-}
-
-# leaf padding
-# a gated branch spreads its flops by up to 0.9 ns, so every leaf driver is padded as well, until its latest flop
-# meets the latest leaf
-proc leaf_drivers {} {
-  global block
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![is_clock_net $net]} continue
-    set driver ""
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[is_clock_sink $iterm]} {
-        lappend pins [flop_pin_name $iterm]
+    set target [tcl::mathfunc::max {*}$means]
+    lappend spreads [expr {$target - [tcl::mathfunc::min {*}$means]}]
+    foreach iterm $groups value $means {
+      set count [expr {int(floor(($target - $value) / 0.22 + 0.3))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        pad_before $iterm clock_group_pad$pad_count sky130_fd_sc_hd__clkbuf_4
+        incr pad_count
+        incr padded
       }
     }
-    if {$driver ne "" && [llength $pins] && [is_clock_buffer $driver]} {
-      dict set leaves [$driver getName] $pins
-    }
   }
-  return $leaves
-}
-# a pad is rounded down, since each round's overshoot set a later target for the next
-for {set round 0} {$round < 3} {incr round} {
-  clock_estimate
-  set latest {}
-  dict for {name sinks} [leaf_drivers] {
-    if {![dict exists $core_flops [lindex $sinks 0]]} continue
-    dict set latest $name [tcl::mathfunc::max {*}[lmap sink [get_pins $sinks] {sink_arrival $sink}]]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set padded 0
-  dict for {name value} $latest {
-    set count [expr {int(floor(($target - $value) / 0.2))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      pad_before $name leaf$round.$pad
-    }
-    incr padded $count
-  }
-  puts [format "leaf padding round %d: %d leaf drivers, latest flop of each from %.3f to %.3f ns, %d pads" \
-    $round [dict size $latest] [tcl::mathfunc::min {*}[dict values $latest]] $target $padded]
+  puts [format "group balance round %d: widest spread of group means in a region %.3f ns, %d pads" $round \
+    [tcl::mathfunc::max {*}$spreads] $padded]
   if {$padded == 0} break
+  detailed_placement
 }
 
-# the top's own leaves: every core flop outside the partitions
-proc core_leaf_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_quadrant* $name]} continue
-    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    lappend pins $pin
-  }
-  return $pins
+# trunk balance
+# every tap's trunk path is matched to the latest by clkbuf_16 stages in front of the tap, on the placement estimate
+# with the clock wires at met4; the global route stage measures it again on the routed tree
+set match_count 0
+set unmatched [tap_totals -placement]
+set placed [match_taps -placement [tcl::mathfunc::max {*}[dict values $unmatched]] placement]
+# report per tap
+set report_dir $::env(TOP_BUILD)/reports
+file mkdir $report_dir
+set report [open $report_dir/6_1_cts_taps.txt w]
+puts $report [format "%-28s %6s %10s %8s %10s %10s %10s" tap sinks "span um" "tap ns" "local ns" "unmatched" "arrival ns"]
+dict for {name entry} $taps {
+  set driver [lindex $entry 0]
+  set sinks [tap_sinks $name]
+  set xs [lmap iterm $sinks {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_point $iterm] 1}]
+  set span [um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+  set tap_time [get_property [sta_pin [$driver findITerm A]] arrival_max_rise]
+  puts $report [format "%-28s %6d %10.0f %8.3f %10.3f %10.3f %10.3f" $name [llength $sinks] $span $tap_time \
+    [expr {[dict get $placed $name] - $tap_time}] [dict get $unmatched $name] [dict get $placed $name]]
 }
-set leaf_set [core_leaf_pins]
+close $report
+set report [open $report_dir/6_1_cts_taps.txt]
+puts [read $report]
+close $report
 
-# sram clocks
-# each clock pin gets a driver of its own on the clock net of its capture gate, padded to the mean of the top's leaves,
-# which the leaf balance below sets to the partitions' flops
-set sram_drivers {}
-foreach iterm $sram_pins {
-  set sram [$iterm getInst]
-  regexp {^(u_map_sram\d)/} [$sram getName] -> wrapper
-  regexp {clk(\d)} [[$iterm getMTerm] getName] -> port
-  set gate [$block findInst "$wrapper/u_capture${port}_gate/u_cell"]
-  set pin_box [$iterm getBBox]
-  set side [expr {$port == 0 ? -20.0 : 20.0}]
-  set driver [clock_buffer $pad_master "${wrapper}_clock$port" [um [$pin_box xMin]] [expr {[um [$pin_box yMin]] + $side}] \
-    [[$gate findITerm CLK] getNet]]
-  $iterm connect $driver
-  dict set sram_drivers "${wrapper}_clock$port" "$wrapper/u_sram/clk$port"
-}
-for {set round 0} {$round < 4} {incr round} {
-  clock_estimate
-  set padded 0
-  dict for {driver pin} $sram_drivers {
-    set early [expr {[mean_arrival $leaf_set] - [arrival $pin]}]
-    if {$early < 0.12} continue
-    set count [expr {max(1, int(floor($early / 0.2 + 0.4)))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      pad_before $driver sram$round.$pad
-    }
-    incr padded $count
-  }
-  puts "sram clock padding round $round: $padded pads"
-  if {$padded == 0} break
-}
-
-# balance the leaves against the partitions' own flops
-foreach iterm [$clock_port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clock_root"} {
-    set leaf_root [[$iterm getInst] getName]
-  }
-}
-for {set round 0} {$round < 12} {incr round} {
-  clock_estimate
-  set leaves [mean_arrival $leaf_set]
-  set flops [expr {[mean_arrival [get_pins u_quadrant*/core_clk]] + $partition_delay}]
-  set difference [expr {$leaves - $flops}]
-  puts [format "leaf balance round %d: top leaves %.3f ns, partition flops %.3f ns" $round $leaves $flops]
-  if {abs($difference) < 0.12} break
-  set count [expr {max(1, int(floor(abs($difference) / 0.21 + 0.5)))}]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    if {$difference > 0} {
-      pad_before clock_partition_root_0 leaf$round.$pad
-    } else {
-      pad_before $leaf_root leaf$round.$pad
-    }
-  }
-}
-
-# drivers that the padding left over the slew limit, sized up without new levels
-repair_clock_slew padded -placement 0.120 0
+estimate_parasitics -placement
+insertion_report "built tree, placement"
 
 # timing repair with the built tree
 set ::clock_tree_built 1
@@ -517,8 +411,6 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -526,21 +418,8 @@ write_db $::env(TOP_BUILD)/6_1_cts.odb
 
 # reports
 estimate_parasitics -placement
-set report_dir $::env(TOP_BUILD)/reports
 report_stage 6_1_cts
-report_clock_skew -scenes slow > $report_dir/6_1_cts_skew.rpt
-report_clock_skew -scenes fast >> $report_dir/6_1_cts_skew.rpt
-
-# arrivals with the routed offsets
-set leaf_arrivals [lmap pin $leaf_set {sink_arrival $pin}]
-puts [format "top leaves: insertion %.3f to %.3f ns, mean %.3f" [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals] [mean_arrival $leaf_set]]
-foreach pin [get_pins u_quadrant*/core_clk] {
-  puts [format "%s: %.3f ns, with the partition's own %.3f ns" [get_full_name $pin] [sink_arrival $pin] \
-    [expr {[sink_arrival $pin] + $partition_delay}]]
-}
-foreach pin [get_pins u_map_sram*/u_sram/clk*] {
-  puts [format "%s: %.3f ns" [get_full_name $pin] [sink_arrival $pin]]
-}
+insertion_report "after repair, placement"
 set hold_area 0.0
 set hold_count 0
 set cell_area 0.0

@@ -16,6 +16,23 @@ file mkdir $report_dir
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/6_2_congestion.rpt -verbose
 
+# trunk balance on the routed tree
+# the taps that the route made early get clkbuf_16 stages in front of them, up to the latest tap's arrival
+source $::env(FLOW_DIR)/local_tree.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
+set partition_delay [view_insertion_delay [lindex $::env(SLOW_LIB_FILES) end]]
+set taps [find_taps]
+set match_count 0
+set routed [tap_totals -global_routing]
+insertion_report "global route, before the trunk balance"
+global_route -start_incremental
+match_taps -global_routing [tcl::mathfunc::max {*}[dict values $routed]] routed
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+insertion_report "global route, after the trunk balance"
+
 # timing repair on the routed estimate
 # the antenna diodes below load their nets after this repair, and with a margin of 20 they broke the slew limit on
 # 4,748 pins of the first routed top, so the margins leave room for them
@@ -35,7 +52,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 
 # antennas
 # the SRAM and partition pins carry gate area in the run-time LEF copies, so nets into them are repaired too
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 50
 
 # repair again once the diodes are in
 # on the global-route estimate the resizer stopped with EST-0104 once the diodes were in, even with the antennas
@@ -69,5 +86,6 @@ write_db $::env(TOP_BUILD)/6_2_global_route.odb
 # reports
 estimate_parasitics -global_routing
 report_stage 6_2
+insertion_report "global route, after repair"
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/6_2_electrical.rpt
 report_design_area

@@ -7,10 +7,11 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 
-# the tree builder's double spacing on its upper nets costs those channels more tracks than it saves in coupling
+# the tree builder's double spacing on its upper nets costs those channels more tracks than it saves in coupling; the
+# scripted trunk keeps its rule
 proc clear_clock_rules {} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
       $net setNonDefaultRule NULL
     }
   }
