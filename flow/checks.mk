@@ -3,7 +3,7 @@
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECK_NAMES := flat-timing clock-tree placements hold-buffers scan-shift reset-sim ir-budget
+CHECK_NAMES := flat-timing clock-tree placements hold-buffers scan-shift reset-sim ir-budget antenna-runs
 
 CHECK_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CHECK_SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -222,6 +222,21 @@ $(CHECKS_BUILD)/ir_budget.pass: $(call check_inputs,$(PARTITION_SIGNOFF_REPORT) 
 	scripts/ir_budget $(PARTITION_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
 	@touch $@
 
+# the longest run of met3 or met4 on one net, joined only through its own layer, on the routed top; a run into a gate
+# of about 200 um of either layer reaches the ratio that a partition pin's diode allows
+ANTENNA_RUN_LIMIT_UM ?= 200
+check-antenna-runs: $(CHECKS_BUILD)/antenna_runs.pass
+$(CHECKS_BUILD)/antenna_runs.pass: $(call check_inputs,$(TOP_FINAL_ODB)) $(call stamp,scripts/antenna_runs.tcl)
+	@rm -f $@
+	@mkdir -p $(CHECKS_BUILD)/antenna
+	ANTENNA_DATABASE=$(TOP_FINAL_ODB) ANTENNA_REPORT=$(CHECKS_BUILD)/antenna/tracklet_trigger.rpt \
+	  ANTENNA_RUN_LIMIT_UM=$(ANTENNA_RUN_LIMIT_UM) openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit \
+	  scripts/antenna_runs.tcl > $(CHECKS_BUILD)/antenna/tracklet_trigger.log 2>&1 \
+	  || { grep '^antenna runs:' $(CHECKS_BUILD)/antenna/tracklet_trigger.log; exit 1; }
+	@grep '^antenna runs:' $(CHECKS_BUILD)/antenna/tracklet_trigger.log
+	@grep -q '^antenna runs: PASS' $(CHECKS_BUILD)/antenna/tracklet_trigger.log
+	@touch $@
+
 # every script, each run even when another fails
 signoff-scripts:
 	@failed=""; for name in $(CHECK_NAMES); do $(CHECKS_MAKE) check-$$name || failed="$$failed $$name"; done; \
@@ -305,6 +320,16 @@ bad-reset-sim: $(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIS
 # the partition's report missing
 bad-ir-budget:
 	$(call expect_failure,ir-budget,scripts/ir_budget $(BAD)/missing/report.json $(TOP_SIGNOFF_REPORT),missing report)
+
+# a met3 meander with 800 um of legs added to one net of a copy of the routed partition
+bad-antenna-runs: $(call check_inputs,$(PARTITION_FINAL_ODB))
+	@mkdir -p $(BAD)
+	ANTENNA_BAD_INPUT=$(PARTITION_FINAL_ODB) ANTENNA_BAD_OUTPUT=$(BAD)/long_met3_run.odb ANTENNA_BAD_NET=code_valid \
+	  ANTENNA_BAD_LENGTH_UM=800 openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit tests/bad/antenna_runs_long_wire.tcl \
+	  > $(BAD)/long_met3_run.log 2>&1
+	$(call expect_failure,antenna-runs,ANTENNA_DATABASE=$(BAD)/long_met3_run.odb ANTENNA_REPORT=$(BAD)/antenna_runs.rpt \
+	  ANTENNA_RUN_LIMIT_UM=500 openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
+	  -exit scripts/antenna_runs.tcl,antenna runs: FAIL .* um of met3 on net code_valid$$)
 
 check-scripts-fail:
 	@failed=""; for name in $(CHECK_NAMES); do $(CHECKS_MAKE) bad-$$name || failed="$$failed $$name"; done; \
