@@ -51,13 +51,16 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# the copy keeps its date while its content stays the same, so that a partition rebuilt to the same abstract leaves the
+# top's stages alone
 $(PARTITION_RUN_LEF): $(PARTITION_LEF) $(PARTITION_ANTENNA_DATABASE) $(call stamp,flow/views/abstract.tcl)
 	mkdir -p $(@D) $(TOP_BUILD)/logs
 	VIEWS_DATABASE=$(PARTITION_ANTENNA_DATABASE) VIEWS_ABSTRACT=$(PARTITION_LEF) \
-	  VIEWS_ANTENNA_LEFS=$(TOP_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef VIEWS_LEF=$@ \
+	  VIEWS_ANTENNA_LEFS=$(TOP_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef VIEWS_LEF=$@.new \
 	  VIEWS_POWER_NETLIST=$(TOP_BUILD)/views/quadrant_matcher.pwr.v \
 	  openroad -no_init -no_splash -exit flow/views/abstract.tcl > $(TOP_BUILD)/logs/partition_abstract.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/partition_abstract.log; exit 1)
+	$(call replace_if_changed,$@.new,$@)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(SRAM_LEF) $(PARTITION_RUN_LEF) $(SRAM_LIB) $(call stamp,$(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/floorplan.tcl)
 	mkdir -p $(TOP_BUILD)/logs

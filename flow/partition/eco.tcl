@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# the repair buffers these drivers' nets rather than resize the drivers. left free, it turned the
-# input delay cells into plain buffers, which drops their hold delay, and widened eight registers in
-# the packed band under the pins, where legalization then moved a cell 120 um.
+# the repair buffers the input delay cells' nets rather than resize the cells, since left free it
+# turned them into plain buffers, which drops their hold delay. registers may widen to sdfxtp_2 but
+# not to sdfxtp_4: with the input diodes in the top rows two of the input registers drove 110 and
+# 114 fF against 102.5, which the repair, reading no estimate of its own, did not buffer. widening
+# them mended both, and legalization moved one register of the packed band 207 um.
 set input_delay_cells {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -35,7 +37,7 @@ foreach port [$block getBTerms] {
   }
 }
 set_dont_touch $input_delay_cells
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdfxtp_2 */sky130_fd_sc_hd__sdfxtp_4}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdfxtp_4}]
 
 set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental

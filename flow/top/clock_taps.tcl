@@ -86,29 +86,34 @@ proc tap_totals {estimate} {
   }
   return $totals
 }
-# clkbuf_16 stages in front of every tap that arrives early, until each meets the target or one more stage would pass it
-proc match_taps {estimate target label} {
+# clkbuf_16 stages in front of every tap that arrives early, as many as fit under the target
+proc add_match_stages {totals target} {
   global taps match_count
-  set stage_delay 0.22
-  set totals [tap_totals $estimate]
-  for {set round 0} {$round < 3} {incr round} {
-    set stages 0
-    dict for {name value} $totals {
-      set count [expr {int(floor(($target - $value) / $stage_delay))}]
-      set driver [lindex [dict get $taps $name] 0]
-      for {set stage 0} {$stage < $count} {incr stage} {
-        while {[[ord::get_db_block] findInst clock_match$match_count] ne "NULL"} {
-          incr match_count
-        }
-        pad_before [$driver findITerm A] clock_match$match_count sky130_fd_sc_hd__clkbuf_16
-        incr stages
+  set stages 0
+  dict for {name value} $totals {
+    set count [expr {int(floor(($target - $value) / 0.22))}]
+    set driver [lindex [dict get $taps $name] 0]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      while {[[ord::get_db_block] findInst clock_match$match_count] ne "NULL"} {
+        incr match_count
       }
+      pad_before [$driver findITerm A] clock_match$match_count sky130_fd_sc_hd__clkbuf_16
+      incr stages
     }
-    puts [format "trunk balance %s round %d: tap arrivals %.3f to %.3f ns against %.3f ns, %d stages" $label $round \
+  }
+  return $stages
+}
+
+# stages on the placement estimate, round by round until each tap meets the target or one more stage would pass it
+proc match_taps {target} {
+  set totals [tap_totals -placement]
+  for {set round 0} {$round < 3} {incr round} {
+    set stages [add_match_stages $totals $target]
+    puts [format "trunk balance round %d: tap arrivals %.3f to %.3f ns against %.3f ns, %d stages" $round \
       [tcl::mathfunc::min {*}[dict values $totals]] [tcl::mathfunc::max {*}[dict values $totals]] $target $stages]
-    if {$stages == 0 || $estimate ne "-placement"} break
+    if {$stages == 0} break
     detailed_placement
-    set totals [tap_totals $estimate]
+    set totals [tap_totals -placement]
   }
   return $totals
 }

@@ -379,7 +379,7 @@ for {set round 0} {$round < 3} {incr round} {
 # with the clock wires at met4; the global route stage measures it again on the routed tree
 set match_count 0
 set unmatched [tap_totals -placement]
-set placed [match_taps -placement [tcl::mathfunc::max {*}[dict values $unmatched]] placement]
+set placed [match_taps [tcl::mathfunc::max {*}[dict values $unmatched]]]
 # report per tap
 set report_dir $::env(TOP_BUILD)/reports
 file mkdir $report_dir

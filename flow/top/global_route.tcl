@@ -16,23 +16,6 @@ file mkdir $report_dir
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/6_2_congestion.rpt -verbose
 
-# trunk balance on the routed tree
-# the taps that the route made early get clkbuf_16 stages in front of them, up to the latest tap's arrival
-source $::env(FLOW_DIR)/local_tree.tcl
-source $::env(FLOW_DIR)/clock_taps.tcl
-set partition_delay [view_insertion_delay [lindex $::env(SLOW_LIB_FILES) end]]
-set taps [find_taps]
-set match_count 0
-set routed [tap_totals -global_routing]
-insertion_report "global route, before the trunk balance"
-global_route -start_incremental
-match_taps -global_routing [tcl::mathfunc::max {*}[dict values $routed]] routed
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-insertion_report "global route, after the trunk balance"
-
 # timing repair on the routed estimate
 # the antenna diodes below load their nets after this repair, and with a margin of 20 they broke the slew limit on
 # 4,748 pins of the first routed top, so the margins leave room for them
@@ -40,12 +23,27 @@ insertion_report "global route, after the trunk balance"
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(FLOW_DIR)/clock_slew.tcl
-estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/local_tree.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
+set partition_delay [view_insertion_delay [lindex $::env(SLOW_LIB_FILES) end]]
+set taps [find_taps]
+set match_count 0
+set routed [tap_totals -global_routing]
+insertion_report "global route"
 repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 repair_clock_slew routed -global_routing 0.200 0
+
+# trunk balance on the routed tree
+# the taps that the route made early get clkbuf_16 stages in front of them, up to the latest tap's arrival; the
+# stages go in once the incremental route is open, since detailed placement crashed in the router's callback on
+# cells made before it
+set totals [tap_totals -global_routing]
 global_route -start_incremental
+puts [format "trunk balance on the global route: tap arrivals %.3f to %.3f ns against %.3f ns, %d stages" \
+  [tcl::mathfunc::min {*}[dict values $totals]] [tcl::mathfunc::max {*}[dict values $totals]] \
+  [tcl::mathfunc::max {*}[dict values $routed]] [add_match_stages $totals [tcl::mathfunc::max {*}[dict values $routed]]]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_repair.rpt
