@@ -309,6 +309,8 @@ module quadrant_matcher_tb;
     end
   endtask
 
+  localparam int IDLE_RESETS [5] = '{1, 2, 3, 6, 16};
+
   // resets from the last beat's edge to the result's, one to three edges long
   task automatic build_reset();
     int last_edge;
@@ -322,6 +324,18 @@ module quadrant_matcher_tb;
         place_sample(last_edge, 0.3);
         last_edge += 8 + LATENCY;
       end
+    end
+
+    // resets after the last result is out, so every gated bank is closed when reset_n falls, and
+    // a sample whose first beat comes at the release
+    foreach (IDLE_RESETS[i]) begin
+      int first;
+      place_sample(last_edge, 0.3);
+      first = last_edge + LATENCY + 2 + i;
+      place_reset(first, IDLE_RESETS[i]);
+      last_edge = first + IDLE_RESETS[i] + 7;
+      place_sample(last_edge, 0.3);
+      last_edge += 8 + LATENCY;
     end
   endtask
 
@@ -358,6 +372,12 @@ module quadrant_matcher_tb;
             fail($sformatf("result_valid at edge %0d with no result due", cycle - 1));
           if (held_known && seen != held)
             fail($sformatf("outputs changed to %h between results at edge %0d", seen, cycle - 1));
+
+          // after the last reset edge the fields may hold any value, but they hold it until the next result
+          if (!held_known && cycle > reset_edge_end + 1) begin
+            held = seen;
+            held_known = 1'b1;
+          end
         end
         if (result_valid) begin
           if (first_result_edge < 0)

@@ -1775,6 +1775,7 @@ module tracklet_trigger_tb;
     wait_resolved();
     check_counters();
     stop_running();
+    idle_core_reset();
 
     // core reset in each part of a register write, then at once an access, then one after recovery
     for (int k = 0; k < 36; k++) begin
@@ -1857,6 +1858,45 @@ module tracklet_trigger_tb;
       map_read_expect(2, phi + 1);
       map_read_expect(case_sets[0], phi);
     end
+  endtask
+
+  // A core reset while paused, with no sample in flight and no transfer, meets every gated bank
+  // closed. Counters, MAP_SET and the trigger registers are moved off their reset values first.
+  task automatic idle_core_reset();
+    bit any_rate;
+    breaks_allowed = 1'b1;
+    send_beats(0, 3);
+    frame_errors_expected++;
+    idle_beats(4);
+    breaks_allowed = 1'b0;
+    reg_write(MAP_SET, 4'(case_sets[0] + 7), TAG_SET);
+    reg_expect(MAP_SET, 4'(case_sets[0] + 7));
+    reg_write(trig_address(5, TRIG_PRESCALE), 32'h0000_ABCD);
+    check_counters();
+    check_trigger_registers();
+    any_rate = 1'b0;
+    for (int t = 0; t < 8; t++)
+      any_rate |= rate_expected[t] != 0;
+    check(sample_count_expected > 0 && frame_errors_expected > 0 && any_rate,
+          "idle core reset: a counter is already at its reset value");
+
+    repeat (12) @(negedge core_clk);
+    #4.1;
+    full_core_reset();
+    repeat (RECOVERY_HCLK) @(negedge hclk);
+    check_after_core_reset();
+    for (int p = 3; p < 128; p += 31)
+      map_read_expect(case_sets[0], p);
+
+    // first samples after the reset
+    restart_case(case_sets[0]);
+    file_fire_valid = 1'b1;
+    for (int i = 0; i < 8; i++)
+      send_sample(i);
+    idle_beats(1);
+    wait_resolved();
+    check_counters();
+    stop_running();
   endtask
 
   task automatic wait_core_reset_length();
