@@ -27,13 +27,27 @@ replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 -include flow/views.mk
 
 # continuous integration
-ci: lock model-test bench-top bench-partition qm-ci ci-top
+ci: lock model-test wrap-test bad-wrap-test bench-top bench-partition qm-ci ci-top
 
 lock:
 	signoff lock
 
 model-test:
 	python3 -m pytest -q tests
+
+# counter wraps, a bench of its own because the preset forces registers inside the design
+.PHONY: wrap-test bad-wrap-test
+WRAP_BUILD ?= build/wrap
+wrap-test:
+	tests/wrap/run.sh $(WRAP_BUILD)
+
+# every expected count one high, so the run must fail at the first read after the wrap
+bad-wrap-test:
+	@mkdir -p $(WRAP_BUILD)
+	@if tests/wrap/run.sh $(WRAP_BUILD) +wrap_bias=1 > $(WRAP_BUILD)/bad.log 2>&1; then \
+	  echo "bad-wrap-test: passed with every expectation one high"; exit 1; fi
+	@grep -F "SAMPLE_COUNT after the wrap read 00000008, expected 00000009" $(WRAP_BUILD)/bad.log
+	@tail -n 1 $(WRAP_BUILD)/bad.log | grep -x "WRAP FAIL 9 errors"
 
 bench-top:
 	signoff run signoff/tracklet_trigger.toml --only lock,design,bench,coverage,mutants --out build/ci/tracklet_trigger-bench -j $(THREADS)
