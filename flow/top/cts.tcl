@@ -319,8 +319,15 @@ foreach partition $partitions {
   [$partition findITerm core_clk] connect $driver
   dict set taps $name [list [$block findInst clock_${name}_driver] 0]
 }
-# the fabric clock's registers sit together at the bridge, and the builder gives them one tree
-clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+# the fabric clock's registers sit together at the bridge, and the builder gives them one tree, with the nets behind
+# its clock gates named too, since a net left off the list gets no tree
+set fabric_nets [list [[[$block findBTerm hclk] getNet] getName]]
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  if {[is_clock_gate [$iterm getInst]]} {
+    lappend fabric_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $fabric_nets " "] -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable
 set_propagated_clock [all_clocks]
 create_ndr -name clock_trunk -spacing {*2} -width {*2}

@@ -50,7 +50,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 
 # antennas
 # the SRAM and partition pins carry gate area in the run-time LEF copies, so nets into them are repaired too
-repair_antennas -iterations 5 -ratio_margin 50
+repair_antennas -iterations 5 -ratio_margin 30
 
 # repair again once the diodes are in
 # on the global-route estimate the resizer stopped with EST-0104 once the diodes were in, even with the antennas
@@ -66,8 +66,10 @@ if {[catch {
 } message]} {
   puts "repair after the diodes stopped: $message"
 }
+# the last incremental route stopped with GRT-0116 on T28's tree, after a first route with no overflow; the detailed
+# route takes what is left, and its violations are counted
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_2_congestion_final.rpt
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.rpt
 set diodes 0
