@@ -171,3 +171,51 @@ Three further cases came from a second reading of the corrected plan.
      - first IR run of the top
      - covered, the top's sign-off run loads each partition with its own run's 7.117 mW; drops are 0.252% (top) and
        0.007% (partition), 0.260% per rail together against 3%, and the IR budget script passes (runs T13 and C2)
+
+Clock tree and antennas
+=======================
+
+Three cases came from a reading of the revised sections Clock tree and Antennas of the plan against
+the figures of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R19
+     - A clock region of two or three SRAMs spreads its sinks over 930 x 400 um or more, since the two
+       clock pins of one SRAM are about 420 um apart, and one more tree level to hold 0.3 ns of slew
+       there costs about 0.5 ns, the whole skew aim. Trunk stages cannot make a late region earlier.
+     - serious
+     - Each SRAM port is a region of its own, with its wrapper's registers within 300 um of its pin;
+       the other sinks are split into regions of at most 400 um, and gated banks wider than 300 um get
+       a copy of their gate for each part.
+     - tree stage report of each tap (span, sinks, local insertion, arrival); flat insertion and skew
+       per SRAM pin
+     - tree stage covered (run T28): 16 SRAM-port taps of 35 to 80 sinks over 358 to 434 um, 19
+       more regions over up to 501 um (gated banks reach past the 400 um bound of their centroids),
+       local insertion 0.84 to 1.68 ns; flat figures per SRAM pin not yet run on T28
+   * - R20
+     - A diode at a partition pin raises the allowed ratio from 400 to about 2,774, and with the pin's
+       0.126 um2 of gate the pin fails again above about 218 um of met3 or met4 into it.
+     - serious
+     - Nets into partition pins stay in the top's repair and check; the diode is a margin.
+     - the top's antenna check with the partition's abstract carrying the diodes' diffusion area
+     - open: the abstract declares 0.4347 um2 of diffusion on every input (run P12); the top's
+       antenna check on T28 has not run yet
+   * - R21
+     - A limit on net length misses the failing net: 2,062 of ratio is about 162 um of met3 into
+       one pin, and a net under 500 um can carry a 300 um run into a gate.
+     - serious
+     - The longest single-layer run into any gate is reported and held to about 200 um of met3 or
+       met4, and the global route's antenna repair keeps a margin.
+     - antenna counts after the global route's repair and after the detailed route; the check
+       antenna-runs on the routed top
+     - open: the check exists and fails on a bad input; the global route's repair keeps its 30%
+       margin (50% did not change the route's stop, T28), and no layer change near the sink is made

@@ -326,3 +326,69 @@ counter, the outer accumulator's gate twice, and the sample buffer's read gate. 
 value is overwritten before it is read (at the next group, count or ``frame_last`` load), and the proof that would
 replace them does not end within its minute.
 
+
+Idle resets and the survivors, run B5 (commit 963c5cf)
+------------------------------------------------------
+
+Each survivor was answered with a test from the specification. The top's ``core_reset`` run now moves every register
+off its reset value (a broken sample for FRAME_ERRORS, MAP_SET, TRIG_PRESCALE_5, the counters), applies a core reset
+while paused with no sample in flight and every gated bank closed, and reads every register at its exact reset value,
+the map words unchanged, and eight exact decisions after the restart. The partition's ``reset`` run adds idle resets
+of 1, 2, 3, 6 and 16 edges after the last result, each followed by a sample whose first beat comes at the release, and
+checks that the result fields hold whatever value they have from the last reset edge to the next result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, before
+     - top, B5
+     - partition, before
+     - partition, B5
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 4 of 4
+     - 4 of 4
+   * - lines and branches
+     - 100% and 98.3%
+     - the same
+     - 100% and 100%
+     - the same
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - the same
+     - 30 of 30, 15 of 20
+     - the same
+   * - survivors
+     - 16, 17, 25, 98
+     - the same
+     - 90, 91, 95, 100, 110
+     - the same
+
+The runs were ``signoff run ... --only lock,design,bench,coverage,mutants`` at both levels. Each new check was seen to
+fail on a scratch copy with a wrong expectation: a reset that the bench assumed but did not apply (``read of 0004 gave
+00000007, expected 00000000``), one flipped bit in the result after an idle reset, and a perturbed held value in the
+partition (``outputs changed ... between results``).
+
+No survivor was killed. The top's four are equivalent at its ports: 16 and 25 add loads of a partition's accumulator
+or inner count after its result load, which the next sample's first group reloads; 17 reloads boundary-merge registers
+whose inputs change only at a result load, which the load on all four ``result_valid`` follows anyway; 98 shows only
+under a partition reset shorter than the 16 cycles that a core reset must last. The partition's five change only the
+six result fields after a reset and before the next result, which the interface leaves undefined.
+
+A weakness found on the way: after an idle reset the partition's result fields keep their old values, and so do the
+outer accumulator and the inner counter, since those banks have no reset value, while the Tracklet trigger
+specification, section Resets, says that every gated bank is cleared. The bench does not check that sentence, since
+the frozen RTL fails it; the sentence or those banks need a decision.
+
+The counter wraps, run W1 (commit 7710c79)
+------------------------------------------
+
+The sign-off bench may not reach inside the design, so the wraps of SAMPLE_COUNT and TRIG_RATE_t have a bench of their
+own, ``tests/wrap/counter_wrap_tb.sv``, which ``make ci`` runs with ``tests/wrap/run.sh``. It forces SAMPLE_COUNT to
+0xFFFF_FFFE and TRIG_RATE_t to 0xFFFF_FFF8 + t for one cycle while paused, reads all nine back, runs ten decisions with
+every trigger firing, and expects SAMPLE_COUNT = 8 and TRIG_RATE_t = 2 + t exactly: WRAP PASS, 0.02 s of simulation
+after a 22 s build. ``make bad-wrap-test`` expects every count one high and fails as it must (``SAMPLE_COUNT after the
+wrap read 00000008, expected 00000009``). The bench models the kit's ``sdlclkp_4`` itself, since the kit's model is
+built from primitives that Verilator does not take, and it names the counters by their RTL paths.

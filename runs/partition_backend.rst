@@ -172,3 +172,87 @@ database is P9's byte for byte (the GDS differs only in its time stamp). ``make 
 ``signoff run signoff/quadrant_matcher.toml`` on it, and ``signoff run --release`` ran after it in the same
 checkout; both give SIGNOFF PASS, with the figures of P9 (setup +1.656 ns at ss, hold +0.057 ns at ff, 11.40 mW,
 IR 0.008%, coverage 100% and 100%, mutants 30 of 30 and 15 of 20).
+
+Run P11, an antenna diode at every input pin (commit 3c339e9)
+-------------------------------------------------------------
+
+Every input pin, ``core_clk`` among them, gets a ``diode_2`` on its net inside the partition, so that a long top
+route into the pin keeps a margin, and the abstract that the top reads declares the diode's 0.4347 um2 of diffusion
+on each input. The place stage fixes each diode in the free pair of sites nearest its pin within the top four rows;
+``core_clk``'s goes in after the tree. Left to detailed placement among the port buffers, the first trial put some
+diodes 197 um from their pins; fixed, the farthest is 12.7 um away. 336 diodes went in. The partition was rebuilt from
+the place stage with ``make qm-gds qm-views``.
+
+``signoff run`` gave SIGNOFF FAIL on electrical alone: two input registers, ``beat_data[139]`` and ``beat_data[85]``,
+drove 113.9 and 109.5 fF against 102.5 fF, with 1.66 ns of slew at ss on ten pins of their nets. The diodes take
+sites in the band under the pins, the registers moved a little further off, and the ECO's repair, which reads no
+estimate of its own on the extracted database (EST-0027), did not buffer them. The ECO also barred the registers
+from widening.
+
+Run P12, registers may widen in the ECO (commit 6a34084)
+--------------------------------------------------------
+
+The ECO now bars only ``sdfxtp_4``, so a register may widen to ``sdfxtp_2``. Ten input registers widened, the two
+failing nets pass, and legalization moved two registers of the packed band about 200 um (``beat_data[148]`` 207 um,
+``beat_data[165]`` 198 um), with timing met. A second trial that kept the bar and gave the repair a maximum wire length of 350 um left both nets failing and
+took setup to +0.614 ns. The partition was rebuilt from the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P10 (release 1.0)
+     - P12
+   * - setup at ss, extracted (ns)
+     - +1.656
+     - +1.088
+   * - hold at ff, extracted (ns)
+     - +0.057
+     - +0.030
+   * - output budgets, setup at ss and hold at ff (ns)
+     - +3.402 and +0.217 (P7)
+     - +3.482 and +0.183
+   * - clock insertion at ss, flow's report (ns)
+     - 1.98 (mean)
+     - 1.897 to 2.248
+   * - input diodes
+     - 0
+     - 336, each within 12.7 um of its pin
+   * - slew and capacitance misses
+     - 0
+     - 0
+
+``signoff run`` on P12 passes every check but record, since its setup slack moved more than 0.25 ns from the recorded
++1.656 ns; ``signoff run --record`` then recorded P12's figures. The output-budget slacks come from OpenSTA on the
+final database with its extracted parasitics and the flow's SDC, paths to and from the ports only.
+
+A shorter tree for the partition (tree stage only, not committed)
+-----------------------------------------------------------------
+
+The partition's tree was built again with a root buffer under the pin driving every clock gate and one buffer for
+the free registers, each with branch and leaf buffers behind it, every register at the same depth, and pads in front
+of the early groups. On P11's placement at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion (ns)
+     - spread (ns)
+   * - the builder's, as committed
+     - 1.909 to 2.255
+     - 0.347
+   * - the builder under each gate's net alone, root buffer at the pin
+     - 1.363 to 2.075
+     - 0.712
+   * - equal depth, no pads
+     - 1.324 to 2.117
+     - 0.793
+   * - equal depth, groups padded to the latest
+     - 1.717 to 2.171
+     - 0.454
+
+The read buffer's bank of 416 registers and the outer accumulator's 288 set the latest arrival in every version:
+the gate's output slews 0.4 to 0.65 ns into its branch buffers, and each clkbuf_16 stage costs 0.3 to 0.45 ns at ss.
+No version shortened the latest arrival by more than 0.1 ns, and every one spread the registers wider, so the builder's
+tree stays. The top's local trees use the equal-depth structure, where banks are smaller.

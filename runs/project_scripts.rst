@@ -372,3 +372,40 @@ netlists and the sign-off run's parasitics. Every script passes but the clock tr
     clock tree: ff all 11407 sinks  insertion 2.230 ns (limit 6.0)  skew 0.322 ns (limit 0.8), late arrivals with derates
 
 The split round's buffers moved the latest top sink by 3 ps and the earliest by -3 ps against C6 on T24.
+
+Run C8, the flat clock tree on T28's detailed route (commit 07ef11d)
+--------------------------------------------------------------------
+
+``scripts/clock_tree_report.tcl`` ran by hand on T28's detailed route, before the ECO: the netlist written from
+``6_3_route.odb``, the parasitics that the ECO stage's first extraction wrote from it, and P12's final netlist and
+parasitics for each placement. No other script ran, since they need the final databases. The trunk and regions of
+T28 meet both limits at both corners for the first time, with 43 ps of skew to spare at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, at ss
+     - insertion (ns)
+     - skew (ns)
+   * - the top's 4,431 registers
+     - 4.640 to 5.323
+     - 0.684
+   * - each partition's 1,740 flops (u_quadrant0 to u_quadrant3)
+     - 5.028 to 5.397, 4.979 to 5.348, 4.941 to 5.310, 4.812 to 5.181
+     - 0.369 each
+   * - the SRAM clock pins, by SRAM
+     - 4.671 to 5.066
+     - 0.063 to 0.241
+   * - all 11,407
+     - 5.397 (limit 6.0)
+     - 0.757 (limit 0.8)
+
+::
+
+    clock tree: ss all 11407 sinks  insertion 5.397 ns (limit 6.0)  skew 0.757 ns (limit 0.8), late arrivals with derates
+    clock tree: ff all 11407 sinks  insertion 2.044 ns (limit 6.0)  skew 0.280 ns (limit 0.8), late arrivals with derates
+
+The earliest sink at ss is ``u_map_sram7/address1[0]`` and the latest ``u_quadrant0/beat_data[81]``. Against C7 on
+T27 the latest sink is 0.860 ns earlier and the skew 0.072 ns smaller. The top's own registers spread by 0.684 ns
+routed against 0.391 ns on the global route's estimate, so the routed detours cost most of the margin; the ECO that
+follows can move the figures again, and they count only on the final database.

@@ -583,3 +583,48 @@ area after the stage, utilization as the specification defines it.
      - 0
      - insertion 6.257 ns, skew 0.829 ns at ss; hold buffers 1.70%; IR 0.329%; scan 38,299 bits, 0 mismatches
      - project_scripts
+   * - P11
+     - 3c339e9
+     - partition
+     - an antenna diode at every input pin, rebuilt from placement; ``signoff run``: SIGNOFF FAIL on electrical
+     - +1.092
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - two register outputs over 102.5 fF (113.9 and 109.5 fF), ten pins over 1.5 ns of slew
+     - partition_backend
+   * - P12
+     - 6a34084
+     - partition
+     - registers may widen in the ECO; rebuilt from the ECO stage; ``signoff run --record``
+     - +1.088
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 336 input diodes, no slew or capacitance miss
+     - partition_backend
+   * - T28
+     - 724c4fe to 07ef11d
+     - top
+     - clock in two tiers (trunk, 35 regions and the partitions as taps, local trees of equal depth), floorplan to
+       the detailed route and the ECO, in the main build folder
+     - +0.27 (global route)
+     - 0
+     - +0.02 (global route)
+     - 0 at the first global route
+     - 0 after the detailed route
+     - tree stage 4.403 to 4.775 ns, skew 0.372 ns; 178 antenna nets after the detailed route
+     - top_backend
+   * - C8
+     - 07ef11d
+     - both
+     - the flat clock script on T28's detailed route before the ECO, extracted, with P12's final views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 5.397 ns, skew 0.757 ns at ss; 2.044 and 0.280 ns at ff
+     - project_scripts

@@ -756,3 +756,100 @@ passed. Every figure equals T25b's.
 top-routed-picture`` drew doc/images/top_routed.png from T27's final DEF. The project's scripts that ``make
 signoff`` runs last are run C7; the clock tree fails there, so ``make signoff`` ends with ``signoff: FAIL:
 scripts``.
+
+Run T28, a clock in two tiers (commits 724c4fe to 07ef11d)
+----------------------------------------------------------
+
+The six attempts of release 1.0 all built one tree across the L and padded every sink to its latest leaf, so the
+latest natural leaf set the insertion, and the builder's long upper-level nets set that leaf and the clock slew misses.
+T28 builds the distribution of the plan's section Clock tree instead, in the main build folder from the floorplan on,
+with the partition of run P11 up to placement and of run P12 from the tree stage on (the two abstracts are the same).
+
+The tree stage:
+
+- Sinks leave the clock net: 4 partitions, 16 SRAM pins, 94 clock gates and 449 free registers.
+- Gated banks wider than 300 um are split, each part with a copy of its gate on the same enables: 31 copies, among
+  them the boundary merge's result bank (1,352 um across) and the spine's map stage of q2 (1,194 um).
+- Regions: each SRAM port with its wrapper's registers within 300 um of its pin (16), and 19 more, each at most
+  400 um across by the centroids of its gates and registers.
+- A tap at each region's centroid, and behind it a tree of equal depth: the tap drives every gate of the region and
+  one buffer in the place of a gate for the free sinks, and each drives branch buffers beside it, which drive leaf
+  buffers over clusters of at most 30 sinks within 100 um.
+- The trunk: clkbuf_16 repeaters at most 450 um apart with double width and spacing, from the root at the notch's
+  inner corner along the strip, down the corridor and both ways along the spine, with chains along both notch edges.
+  Every tap hangs from the repeater that gives it the shortest path, the branch counted one and a half times, through
+  a driver of its own. Each partition's branch ends in a driver above its clock pin.
+- Balance: groups inside a region are padded at their inputs to the region's latest group (three rounds, the widest
+  spread of group means 0.200 ns after the last), and then every tap is matched to the latest, q0, by clkbuf_16 stages
+  in front of it (298 stages).
+- The fabric clock's tree is the builder's, with the nets behind its three gates named to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at ss
+     - tree stage, placement
+     - global route, before the routed balance
+     - global route, after repair
+     - aim of the tree stage
+   * - insertion over the top's registers, SRAM pins and partition flops by the view (ns)
+     - 4.403 to 4.775
+     - 4.641 to 5.179
+     - 4.749 to 5.141
+     - 5.0
+   * - skew (ns)
+     - 0.372
+     - 0.538
+     - 0.391
+     - 0.5
+   * - tap means (ns)
+     - 4.499 to 4.717
+     - 4.678 to 5.085
+     - 4.868 to 5.075
+     -
+   * - worst slew on a tree pin (ns)
+     - 0.291
+     - 0.367
+     - 0.362
+     - 0.3
+   * - setup and hold slack, estimate (ns)
+     - +0.35, +0.09
+     -
+     - +0.27, +0.02
+     -
+
+The builder's tree of T27 read 5.43 to 6.26 ns flat at ss on the extracted top. The partitions' flops count here at
+their clock pins' arrival plus the view's insertion of 1.834 ns, so the spread inside each partition (0.35 ns) is not
+in the skew above. The tap table (reports/6_1_cts_taps.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - sinks
+     - span (um)
+     - local insertion (ns)
+     - arrival before matching (ns)
+   * - 16 SRAM ports
+     - 35 to 80
+     - 358 to 434
+     - 1.096 to 1.225
+     - 2.219 to 3.867
+   * - 19 regions
+     - 1 to 562
+     - 0 to 501
+     - 0.842 to 1.678
+     - 2.014 to 4.219
+   * - 4 partitions
+     - 1
+     - 0
+     - 2.099 to 2.113 (driver and view)
+     - 3.976 to 4.739
+
+The routed balance put 9 stages in front of the taps that the route had made early. Three runs of the global route
+stage failed before this one: the first read the database before it was set (script error), the second crashed in
+detailed placement in the router's callback on the matching stages made before the incremental route was opened, and
+the third stopped with GRT-0116 at the last incremental route, after a first route with no overflow (also with an
+antenna margin of 50%). With that route allowed to leave congestion to the detailed route, the stage passed: 6,745
+diodes and 1,545 jumpers from the antenna repair, 14 nets over the ratio on the global route's estimate, and 80 pins
+over the slew or capacitance limit on that estimate before the ECO.
