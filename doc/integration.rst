@@ -14,7 +14,8 @@ checkout at commit 91b7b6c, the top's sign-off run in it) and C7 (the project's 
 same checkout, on the routed and extracted top with the routed partition) for the top, and P10 (the
 partition's sign-off run in the same checkout, whose database is P9's byte for byte) for the
 partition. A figure that the final runs do not report keeps the earlier run that measured it (T13,
-C2, C3, T19 or P7). Figures that depend on the SRAM's typical-only view are estimates, as listed in section
+C2, C3 or T19). The partition's output budgets come from P12, with the input diodes of the work
+after release 1.0, and the pin positions from T28's floorplan, where they are unchanged. Figures that depend on the SRAM's typical-only view are estimates, as listed in section
 Estimates.
 
 Outline
@@ -45,8 +46,8 @@ Pins
 ====
 
 Pins sit on the die edges, 0.14 x 1.0 um on met2 and 1.0 x 0.3 um on met3, each on a track of its
-layer (0.46 and 0.68 um pitch). The positions below are set by the floorplan script, unchanged since run T19, whose final DEF they
-were read from.
+layer (0.46 and 0.68 um pitch). The positions below are set by the floorplan script, and were read from run T28's floorplan
+database, where they are those of run T19's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +396,8 @@ clock gate. The worst hold is +0.386 ns at ss and +0.099 ns at ff out of ``u_qua
 result registers into the boundary merge's held copies (``u_quadrant3/u_class_counter/edge_high[4]``
 to ``u_boundary_merge/held_edge_high[52]`` at ss). Before the partitions' columns were closed to the
 global router, hold out of ``u_quadrant0`` to ``u_quadrant2`` missed by up to 0.338 ns (C3 on T19).
-The partition alone meets its output budgets with +3.402 ns of setup at ss and +0.217 ns of hold at ff
-(P7).
+The partition alone meets its output budgets with +3.482 ns of setup at ss and +0.183 ns of hold at ff
+(P12, paths to the output ports on its final database with extracted parasitics).
 
 Power
 =====

@@ -2,6 +2,52 @@
 Release notes
 =============
 
+Since 1.0 (not released)
+========================
+
+Release 1.1 is not out: its runs have not yet been one ``make signoff`` from a clean checkout, and
+the top has no final database with the changes below. The figures here name their runs in the run
+records.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Area
+     - Change
+     - Run
+   * - partition
+     - An antenna diode beside every input pin, fixed in the nearest free sites of the top four rows
+       (336 diodes, each within 12.7 um of its pin); the abstract declares 0.4347 um2 of diffusion on
+       every input. The ECO may widen registers to ``sdfxtp_2``.
+     - P11, P12: ``signoff run --record`` gives SIGNOFF PASS, setup +1.088 ns, hold +0.030 ns
+   * - top clock
+     - Two tiers: a scripted trunk of ``clkbuf_16`` repeaters with double width and spacing, a tap for
+       each partition, each SRAM port and 19 more regions, an equal-depth local tree behind each tap,
+       gate copies for banks wider than 300 um, and the balance set by ``clkbuf_16`` stages in front of
+       the early taps, on placement and again on the global route
+     - T28: 5.397 ns and 0.757 ns flat at ss on the detailed route before the ECO (C8)
+   * - checks
+     - antenna-runs, the longest single-layer run of met3 or met4 on the routed top against 200 um; the
+       counter-wrap bench in ``make ci``; a core reset with every gated bank closed at both levels
+     - T28 (792 um at most), W1, B5
+   * - flow
+     - ``THREADS`` is 8 by default, the count of every recorded run
+     -
+
+Open
+----
+
+The top's ECO, final stage and sign-off on the new clock had not ended when this entry was written,
+so the top's figures of 1.0 still stand. The limit of about 200 um on single-layer runs is not met
+(995 runs over it on T28's detailed route), the tree stage misses its aims of 5.0 ns on the global
+route (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns), and the partition's tree was not
+shortened. After an idle reset the partition's result fields keep their old values while the
+specification says every gated bank is cleared.
+
 1.0
 ===
 

@@ -14,26 +14,29 @@ notch, the spine, and the four placements of the partition along the south edge.
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
-Status: every figure below comes from run T27, one `make signoff` from a clean checkout at commit 91b7b6c, and the
-runs after it in the same checkout (`make views`, `signoff run --record` and `signoff run --release` at both
-levels), unless another run is named. Later commits change only documents and records. The design is not signed off:
-the partition is, and the top is not.
+Status: release 1.0 stands on runs T27 and P10 (one `make signoff` from a clean checkout at commit 91b7b6c), in which
+the partition is signed off and the top is at SIGNOFF OPEN. The work toward release 1.1 since then has changed both
+levels' flows, and its runs (P11, P12, T28, C8, B5, W1) are not yet one `make signoff` from a clean checkout, so 1.1
+is not released. Every run here and in the run records ran at eight threads, the Makefile's default `THREADS`, since a
+run repeats exactly only at the thread count it ran at.
 
-- The partition `quadrant_matcher` is signed off: `signoff run` gives SIGNOFF PASS with 29 checks (run P10, in T27),
-  and `signoff run --release` SIGNOFF PASS with 29. Its database is P9's byte for byte.
-- The top `tracklet_trigger` gives SIGNOFF OPEN: every check passes except antenna (2 nets) and electrical (20 slew
-  pins at ss, 15 of them on four clock nets of the tree builder's upper levels), both on the pending list. Slack
-  passes at every corner (setup +0.276 ns, hold +0.061 ns at ff), and so do clocks (port skew 0.463 ns, clock slew
-  122 ps), drc, lvs and levels. Its release run fails on those two items, as a release must while an item is open.
-- The ECO stage now ends with a split round (91b7b6c): a buffer halfway along each long data wire still over 0.9 ns
-  of slew, which took the data pins over the limit from 14 to 0 before two more antenna rounds added 5 (T25, T27).
-- The project's scripts (run C7 on T27): flat timing passes (setup +0.276 ns, hold +0.233 ns at ss and +0.057 ns at
-  ff), hold buffers take 1.70%, IR, scan shift, the reset simulation and the placement check pass, and the flat
-  clock tree misses at ss (insertion 6.257 ns, skew 0.829 ns) and meets at ff.
-- In T27's checkout, make built both levels up to the top's detailed route at e6da348 (08:22 to 09:27 UTC); 91b7b6c
-  changes none of those stages' inputs, and `make signoff` there ran every later step to the end (09:32 to 13:06)
-  and ends with `signoff: FAIL: scripts`, the flat clock tree being the one failing script. `make views` then wrote
-  35 views and its check passed.
+- The partition now has an antenna diode beside every input pin, and its abstract declares their diffusion area
+  (P11, 3c339e9). With them, two input registers drove too much load until the ECO was allowed to widen registers
+  (P12, 6a34084). On P12, `signoff run --record` gives SIGNOFF PASS with 28 checks (setup +1.088 ns, hold +0.030 ns,
+  11.43 mW); its release run is recorded in runs/partition_backend.rst.
+- The top's clock is built in two tiers (T28, 724c4fe to 07ef11d): a scripted trunk of clkbuf_16 repeaters with a
+  double width and spacing rule, a tap for each partition, each SRAM port and 19 more regions, a local tree of equal
+  depth behind each tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps. The tree
+  stage reads 4.403 to 4.775 ns and 0.372 ns of skew on placement, and the global route 4.749 to 5.141 ns and
+  0.391 ns. T28 routed with no violation, and on that detailed route, extracted, the flat clock script reads
+  5.397 ns of insertion and 0.757 ns of skew at ss (C8), both within the limits for the first time (T27: 6.257 and
+  0.829 ns).
+- T28's ECO, final stage and sign-off had not ended when these records were written; the top is not signed off at
+  this commit, and the figures of its release-1.0 rows below are T27's.
+- A core reset with every gated bank closed is now checked at both levels, and the counter wraps have a bench of
+  their own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
+- The new check antenna-runs measures the longest single-layer run of met3 or met4 on the routed top; T28's detailed
+  route has 995 runs over 200 um (the longest 792 um of met4), so the limit of the plan's section Antennas is not met.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -50,13 +53,14 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 
 | target | limit | result | run, commit | status |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with its own bench | P10 in T27, 91b7b6c (also P6 to P9) | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the input diodes (`--record`; release 1.0: 29 checks, P10) | P12, 6a34084 | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks; control mutants 15 of 20 by its own bench (P8: 12 of 20 by the top's) | P10 release, 91b7b6c | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna (2 nets) and electrical (20 slew pins) open and pending, every other check passes | T27, 91b7b6c | open |
 | top release | SIGNOFF PASS with --release | SIGNOFF FAIL on antenna and electrical, the two open items | T27 release, 91b7b6c | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T27, 91b7b6c | met |
-| partition setup at ss, extracted | no negative slack | +1.656 ns (ff +4.816 ns) | P10 in T27, 91b7b6c | met |
-| partition hold at ff, extracted | no negative slack | +0.057 ns (ss +0.327 ns) | P10 in T27, 91b7b6c | met |
+| partition setup at ss, extracted | no negative slack | +1.088 ns (P10: +1.656 ns) | P12, 6a34084 | met |
+| partition hold at ff, extracted | no negative slack | +0.030 ns (P10: +0.057 ns) | P12, 6a34084 | met |
+| partition input diodes | a diode beside every input pin, declared in the abstract | 336 diodes, each within 12.7 um of its pin, 0.4347 um2 of diffusion a pin | P12, 6a34084 | met |
 | top setup at ss, extracted | no negative slack | +0.276 ns (T19: +0.301 ns, T13: -0.575 ns) | T27, 91b7b6c | met |
 | top hold, extracted | no negative slack | +0.233 ns at ss, +0.097 ns at tt, +0.061 ns at ff (T19: -0.364 ns at ss on 128 endpoints) | T27, 91b7b6c | met |
 | top electrical | no slew or capacitance miss, buffered ports | 20 slew pins at ss: 15 on four clock nets of the tree builder (worst 1.29 ns) and 5 on one data net with diodes (1.05 ns); 0 capacitance; every port buffered (T24: 29; T19: 254) | T27, 91b7b6c | open |
@@ -77,8 +81,11 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | 6.257 ns at ss, 2.230 ns at ff (C6 on T24: 6.254 ns; C4 on T20: 6.924 ns) | C7 on T27 | open |
-| flat core clock skew | at most 0.8 ns | 0.829 ns at ss, 0.322 ns at ff (C6: 0.823 ns; C4: 1.614 ns) | C7 on T27 | open |
+| flat core clock insertion delay | at most 6.0 ns | final database: 6.257 ns at ss, 2.230 ns at ff (C7 on T27); T28's detailed route before the ECO: 5.397 ns at ss, 2.044 ns at ff (C8) | C7 on T27, 91b7b6c; C8, 07ef11d | open until a final database meets it |
+| flat core clock skew | at most 0.8 ns | final database: 0.829 ns at ss, 0.322 ns at ff (C7 on T27); T28's detailed route before the ECO: 0.757 ns at ss, 0.280 ns at ff (C8) | C7 on T27, 91b7b6c; C8, 07ef11d | open until a final database meets it |
+| tree stage, on the global route at ss | insertion at most 5.0 ns, skew at most 0.5 ns, every tree pin under 0.3 ns of slew | 5.141 ns, 0.391 ns, worst slew 0.362 ns on a clock gate's input | T28, 07ef11d | insertion and slew open, skew met |
+| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 792 um of met4 (995 runs over 200 um) on T28's detailed route; 178 antenna nets there | T28, 07ef11d | open |
+| counter wraps | SAMPLE_COUNT and TRIG_RATE wrap exactly | exact after a preset near the wrap, own bench | W1, 7710c79 | met |
 | hold buffers, both levels | under 8% of standard-cell area | 1.70% | C7 on T27 | met |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.008%, top 0.321%, 0.329% per rail together | C7 on T27 | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
@@ -94,24 +101,31 @@ the partitions' columns were closed to the global router, the boundary merge's l
 
 ## Open items
 
-- Top antenna: 2 nets after the ECO's rounds (T27), outer_count[54] on met3 at u_boundary_merge/held_outer[54]
-  (2,062 against 400) and net6079 on met3 at u_quadrant2/map_code[39] (578 against 400). Each round's diodes mend
-  most of the failing gates, and its route disturbs neighbouring nets, a few of which the next round finds over the
-  ratio (243, 27, 6, 2, then 9 after the split round, 6 and 2). Taking diodes off and repairing again crashed the
-  repair (T21), and diodes by hand at every failing gate of the first round stalled its route (T23).
-- Top electrical: 20 slew pins at ss (T27). 15 sit on four clock nets of the tree builder's upper levels, each a
-  clkbuf_16 driving leaf buffers spread over up to 550 x 724 um (0.55 to 0.62 ns on the placement estimate, 1.0 to
-  1.29 ns routed); 5 on the net into u_quadrant2/map_code[9], which the last antenna rounds gave diodes (1.05 ns).
-  Splitting the clock nets in the ECO moved leaves by up to 0.7 ns after the hold repair (T25a), and repeaters at
-  the tree stage put every group about 1.1 ns later (T26): a repair there has to keep the builder's levels equal.
-- Flat clock insertion delay (6.257 ns) and skew (0.829 ns) miss at ss (C7 on T27). Six methods were tried:
-  placement estimate (T5), per-sink routed offsets (T11), mean routed offsets (T12), leaf padding with sized clock
-  drivers (T19), keeping the global router out of the partitions' columns (T22, late tail from 6.92 to 6.25 ns), and
-  repeaters on the builder's upper levels (T26). The top's leaves set the target to which the partitions are
-  padded: their clock pins arrive at 3.90 to 4.08 ns and their own insertion is 1.98 ns at ss, and the latest leaves
-  are the gated spine branches.
-- The top's release run fails on the two open sign-off items.
-- The 32-bit wraps of SAMPLE_COUNT and TRIG_RATE are not simulated (2^32 events each).
+- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS; T28 has not reached
+  its final database and sign-off yet, and the top's rows of release 1.0 (T27) stand until it does.
+- Top antenna (release 1.0: 2 nets after the ECO's rounds, T27). T28's detailed route has 178 nets over the ratio
+  (T27's timing round: 243), and its longest single-layer runs reach 792 um of met4 and 734 um of met3 against the
+  plan's 200 um; the global route's repair keeps its 30% margin and inserts jumpers (1,545 on T28), and no layer
+  change near every sink is made yet. R20 and R21 of the design review are open.
+- Top electrical (release 1.0: 20 slew pins, 15 on the tree builder's upper-level clock nets, T27). The builder's
+  upper levels are gone in T28; its ECO and sign-off will tell whether any pin is still over.
+- Flat clock (release 1.0: 6.257 ns and 0.829 ns at ss, C7 on T27). The seventh attempt, the two-tier clock of T28,
+  meets both limits on the detailed route before the ECO (5.397 ns, 0.757 ns, C8), with 43 ps of skew to spare; the
+  figures count only on the final database. The tree stage misses its own aims of 5.0 ns on the global route
+  (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the
+  top's own registers spread by 0.684 ns routed against 0.391 ns on the global route.
+- The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
+  banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
+- After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
+  those gated banks have no reset value, while the specification, section Resets, says every gated bank is cleared;
+  the sentence or the banks need a decision (found by B5, not checked by any bench).
+- Mutant survivors: top 16, 17, 25, 98 and partition 90, 91, 95, 100, 110 stay, each with the reason it shows at no
+  port under the specification's inputs (runs/bench.rst, B5).
+- The counter-wrap bench models the kit's clock gate itself and names the counters by their RTL paths.
+- Repeated code that `duplicates` lists in the partition's antenna repair and ECO stages is left as it is, since
+  folding it reruns those stages under a partition that has just been signed off.
+- doc/integration.rst still gives release 1.0's top figures (T27, C7); the partition's output budgets and the pin
+  positions are brought to P12 and T28.
 
 ## Layout of the repository
 
@@ -140,15 +154,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the lock, runs the model tests, runs `signoff run --only lock,design,bench,coverage,mutants` at both
+It checks the lock, runs the model tests and the counter-wrap bench (and sees it fail on a bad expectation), runs
+`signoff run --only lock,design,bench,coverage,mutants` at both
 levels, takes the partition through global placement with the flow checks and the early sign-off run, and places
 the top on views of the placed partition with the floorplan check and its early sign-off run.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts,
 each step even when an earlier verdict failed, and fails at the end if any did
 (`make signoff-scripts`: flat timing, flat clock insertion delay and skew, hold-buffer share, scan shift and
-four-state reset simulations, IR budget, and the check that the top holds one partition cell placed four times at
-R0). `make check-scripts-fail` shows each script failing on a bad input. `make views` then writes the hand-off
+four-state reset simulations, IR budget, the check that the top holds one partition cell placed four times at
+R0, and the longest single-layer run of met3 or met4 on the routed top). `make check-scripts-fail` shows each script failing on a bad input. `make views` then writes the hand-off
 views of both levels under build/views (GDS, LEF with antenna areas, Liberty at ss, tt and ff for the partition and
 at ss and ff for the top, netlists with and without supply pins, SPEF per corner and per partition instance, SDC of
 both modes), and fails on a missing or empty view (`make bad-views` shows it). The integration notes are in
