@@ -853,3 +853,20 @@ the third stopped with GRT-0116 at the last incremental route, after a first rou
 antenna margin of 50%). With that route allowed to leave congestion to the detailed route, the stage passed: 6,745
 diodes and 1,545 jumpers from the antenna repair, 14 nets over the ratio on the global route's estimate, and 80 pins
 over the slew or capacitance limit on that estimate before the ECO.
+
+The detailed route ended with no violation (33,617 at its first pass) and 178 nets over the antenna ratio, 206 pins.
+The new check of the longest single-layer runs read it: 995 runs over 200 um, the longest 733.9 um of met3
+(``u_frame_input/net8336``) and 792.2 um of met4 (``net6067``), so the plan's limit of about 200 um is far from met.
+On that route, extracted, the flat clock script meets both limits at both corners (run C8 in
+runs/project_scripts.rst: 5.397 ns and 0.757 ns at ss).
+
+The ECO's timing round took 6 minutes (26 cells, 51 nets routed again, 4 hold buffers, no clock driver upsized)
+and left 180 antenna nets. On its extraction the flat clock script stops, as it must on an incomplete annotation:
+38 drivers are partially annotated, every one on a trunk or branch net with the double-width rule. The round
+routed 69 of the 78 nets with that rule again, though their cells did not move, and on ``clock_corridor_1_out`` the
+load ``clock_corridor_2/A`` is cut off from the driver in the extracted network, where after the detailed route it
+was joined. Whether the route is open there or the extraction misses a joint is not settled; the final database's
+LVS and its flat clock run will tell, and the ECO's reroute of those nets is a lead to follow.
+
+When these records were written the ECO's first antenna round was routing again (33 failing gates given diodes by
+hand, 652 cells new, resized or moved, 222 nets). T28's ECO, final stage, sign-off and scripts are still to come.
