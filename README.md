@@ -114,6 +114,9 @@ the partitions' columns were closed to the global router, the boundary merge's l
   figures count only on the final database. The tree stage misses its own aims of 5.0 ns on the global route
   (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the
   top's own registers spread by 0.684 ns routed against 0.391 ns on the global route.
+- The ECO's timing round routed 69 of the trunk's 78 double-width nets again, and on its extraction the flat clock
+  script stops with 38 partially annotated drivers, all on those nets (T28); whether the route is open or the
+  extraction misses a joint is not settled.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
 - After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
