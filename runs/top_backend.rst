@@ -868,5 +868,14 @@ load ``clock_corridor_2/A`` is cut off from the driver in the extracted network,
 was joined. Whether the route is open there or the extraction misses a joint is not settled; the final database's
 LVS and its flat clock run will tell, and the ECO's reroute of those nets is a lead to follow.
 
-When these records were written the ECO's first antenna round was routing again (33 failing gates given diodes by
-hand, 652 cells new, resized or moved, 222 nets). T28's ECO, final stage, sign-off and scripts are still to come.
+The ECO's first antenna round (33 failing gates given diodes by hand, 652 cells new, resized or moved, 222 nets
+routed again) stopped after 40 minutes of routing with DRT-0206, the router's own connectivity check, which names 20
+nets, all trunk, branch and repeater nets with the double-width rule (``clock_corridor_2_out``,
+``clock_spine_east_0_out``, ``clock_sram1_port0_branch_out`` and the like). So the breaks are in the route, and the
+ECO's reroute of the rule's nets is the cause to mend; T28 ends there, without a final database.
+
+A diagnostic run, T28e1 (not committed), repeated the timing round on T28's detailed route with the rule taken off
+every net first. The round then routed 7 of the clock nets again instead of 69, each one losing part of its wire,
+and the flat clock script still stopped on 6 partially annotated drivers (``clock_corridor_2/X`` to
+``clock_spine_east_0/A``, and five branch nets into a repeater, a matching stage or a diode). The wide wires that the
+detailed route left are what the ECO's route breaks, with or without the rule.

@@ -31,8 +31,8 @@ run repeats exactly only at the thread count it ran at.
   0.391 ns. T28 routed with no violation, and on that detailed route, extracted, the flat clock script reads
   5.397 ns of insertion and 0.757 ns of skew at ss (C8), both within the limits for the first time (T27: 6.257 and
   0.829 ns).
-- T28's ECO, final stage and sign-off had not ended when these records were written; the top is not signed off at
-  this commit, and the figures of its release-1.0 rows below are T27's.
+- T28's ECO stopped in its first antenna round on breaks in the trunk's double-width wires, so T28 has no final
+  database; the top is not signed off at this commit, and the figures of its release-1.0 rows below are T27's.
 - A core reset with every gated bank closed is now checked at both levels, and the counter wraps have a bench of
   their own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
 - The new check antenna-runs measures the longest single-layer run of met3 or met4 on the routed top; T28's detailed
@@ -114,9 +114,11 @@ the partitions' columns were closed to the global router, the boundary merge's l
   figures count only on the final database. The tree stage misses its own aims of 5.0 ns on the global route
   (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the
   top's own registers spread by 0.684 ns routed against 0.391 ns on the global route.
-- The ECO's timing round routed 69 of the trunk's 78 double-width nets again, and on its extraction the flat clock
-  script stops with 38 partially annotated drivers, all on those nets (T28); whether the route is open or the
-  extraction misses a joint is not settled.
+- The ECO breaks the trunk's double-width wires: its timing round routed 69 of the 78 nets with that rule again,
+  the flat clock script stops on its extraction with 38 partially annotated drivers on them, and its first antenna
+  round stopped with the router's connectivity check (DRT-0206) on 20 of them (T28). With the rule taken off before
+  the ECO, 7 nets still lose part of their wires (T28e1). T28 has no final database; a trunk without the rule is
+  the next trial.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
 - After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
