@@ -41,8 +41,9 @@ Changes
 Open
 ----
 
-The top's ECO, final stage and sign-off on the new clock had not ended when this entry was written,
-so the top's figures of 1.0 still stand. The limit of about 200 um on single-layer runs is not met
+The top's ECO on the new clock stopped in its first antenna round, since its route breaks the trunk's
+double-width wires (T28), so the top has no final database with the changes and its figures of 1.0
+still stand. The limit of about 200 um on single-layer runs is not met
 (995 runs over it on T28's detailed route), the tree stage misses its aims of 5.0 ns on the global
 route (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns), and the partition's tree was not
 shortened. After an idle reset the partition's result fields keep their old values while the
