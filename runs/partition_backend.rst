@@ -223,7 +223,9 @@ took setup to +0.614 ns. The partition was rebuilt from the ECO stage.
      - 0
 
 ``signoff run`` on P12 passes every check but record, since its setup slack moved more than 0.25 ns from the recorded
-+1.656 ns; ``signoff run --record`` then recorded P12's figures. The output-budget slacks come from OpenSTA on the
++1.656 ns; ``signoff run --record`` then recorded P12's figures and gives SIGNOFF PASS with 28 checks, and
+``signoff run --release`` gives SIGNOFF PASS with 29 (mutants 100% of all and 75% of control, coverage 100% of
+lines and branches, 11.43 mW from the partition's own workload). Both ran with the bench of commit 963c5cf. The output-budget slacks come from OpenSTA on the
 final database with its extracted parasitics and the flow's SDC, paths to and from the ports only.
 
 A shorter tree for the partition (tree stage only, not committed)

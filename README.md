@@ -23,7 +23,7 @@ run repeats exactly only at the thread count it ran at.
 - The partition now has an antenna diode beside every input pin, and its abstract declares their diffusion area
   (P11, 3c339e9). With them, two input registers drove too much load until the ECO was allowed to widen registers
   (P12, 6a34084). On P12, `signoff run --record` gives SIGNOFF PASS with 28 checks (setup +1.088 ns, hold +0.030 ns,
-  11.43 mW); its release run is recorded in runs/partition_backend.rst.
+  11.43 mW), and `signoff run --release` SIGNOFF PASS with 29.
 - The top's clock is built in two tiers (T28, 724c4fe to 07ef11d): a scripted trunk of clkbuf_16 repeaters with a
   double width and spacing rule, a tap for each partition, each SRAM port and 19 more regions, a local tree of equal
   depth behind each tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps. The tree
@@ -54,7 +54,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | target | limit | result | run, commit | status |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the input diodes (`--record`; release 1.0: 29 checks, P10) | P12, 6a34084 | met |
-| partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks; control mutants 15 of 20 by its own bench (P8: 12 of 20 by the top's) | P10 release, 91b7b6c | met |
+| partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, with the input diodes (release 1.0: 29 checks, P10) | P12 release, 6a34084 | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna (2 nets) and electrical (20 slew pins) open and pending, every other check passes | T27, 91b7b6c | open |
 | top release | SIGNOFF PASS with --release | SIGNOFF FAIL on antenna and electrical, the two open items | T27 release, 91b7b6c | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T27, 91b7b6c | met |
