@@ -195,7 +195,7 @@ Run P12, registers may widen in the ECO (commit 6a34084)
 The ECO now bars only ``sdfxtp_4``, so a register may widen to ``sdfxtp_2``. Ten input registers widened, the two
 failing nets pass, and legalization moved two registers of the packed band about 200 um (``beat_data[148]`` 207 um,
 ``beat_data[165]`` 198 um), with timing met. A second trial that kept the bar and gave the repair a maximum wire length of 350 um left both nets failing and
-took setup to +0.614 ns. The partition was rebuilt from the ECO stage.
+took setup to +0.614 ns. The partition was rebuilt from the ECO stage with ``make THREADS=6``, as P11 was from placement.
 
 .. list-table::
    :header-rows: 1

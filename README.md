@@ -17,8 +17,9 @@ notch, the spine, and the four placements of the partition along the south edge.
 Status: release 1.0 stands on runs T27 and P10 (one `make signoff` from a clean checkout at commit 91b7b6c), in which
 the partition is signed off and the top is at SIGNOFF OPEN. The work toward release 1.1 since then has changed both
 levels' flows, and its runs (P11, P12, T28, C8, B5, W1) are not yet one `make signoff` from a clean checkout, so 1.1
-is not released. Every run here and in the run records ran at eight threads, the Makefile's default `THREADS`, since a
-run repeats exactly only at the thread count it ran at.
+is not released. Release 1.0's figures come from runs at eight threads, now the Makefile's default `THREADS`, since a run
+repeats exactly only at the thread count it ran at. The top's stages of T28 ran at eight threads; the partition's
+stages of P11 and P12 ran at six (`make THREADS=6`), and a trial of P12's ECO at three threads reported the same slack.
 
 - The partition now has an antenna diode beside every input pin, and its abstract declares their diffusion area
   (P11, 3c339e9). With them, two input registers drove too much load until the ECO was allowed to widen registers
