@@ -879,3 +879,37 @@ every net first. The round then routed 7 of the clock nets again instead of 69, 
 and the flat clock script still stopped on 6 partially annotated drivers (``clock_corridor_2/X`` to
 ``clock_spine_east_0/A``, and five branch nets into a repeater, a matching stage or a diode). The wide wires that the
 detailed route left are what the ECO's route breaks, with or without the rule.
+
+A second diagnostic run, T28e2 (not committed), built T28's tree again from its placement with no rule on the trunk,
+through the global route, the detailed route and the ECO's timing round, with the flow of 07ef11d otherwise. The
+flat clock script ran on both extractions, fully annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at ss
+     - T28, with the rule
+     - T28e2, without it
+   * - global route after repair: insertion (ns), skew (ns)
+     - 4.749 to 5.141, 0.391
+     - 4.720 to 5.169, 0.448
+   * - detailed route, flat: insertion (ns), skew (ns)
+     - 5.397, 0.757 (C8)
+     - 5.557, 0.864
+   * - detailed route, flat at ff: insertion (ns), skew (ns)
+     - 2.044, 0.280
+     - 2.094, 0.310
+   * - antenna nets after the detailed route
+     - 178
+     - 203
+   * - clock nets that the ECO's timing round routed again
+     - 69 of the rule's 78
+     - 0
+   * - drivers partially annotated after the timing round
+     - 38
+     - 0
+
+Without the rule the ECO leaves the tree alone, but the routed skew at ss is 0.864 ns, over the limit, with the
+spine's gated output-code registers of q2 again the latest top sinks. The rule is worth 0.16 ns of insertion and
+0.11 ns of skew on the routed tree, so the fix to look for keeps the trunk's wide wires out of the ECO's reroute
+rather than dropping them.

@@ -118,8 +118,9 @@ the partitions' columns were closed to the global router, the boundary merge's l
 - The ECO breaks the trunk's double-width wires: its timing round routed 69 of the 78 nets with that rule again,
   the flat clock script stops on its extraction with 38 partially annotated drivers on them, and its first antenna
   round stopped with the router's connectivity check (DRT-0206) on 20 of them (T28). With the rule taken off before
-  the ECO, 7 nets still lose part of their wires (T28e1). T28 has no final database; a trunk without the rule is
-  the next trial.
+  the ECO, 7 nets still lose part of their wires (T28e1). A trunk built without the rule passes the ECO's timing
+  round untouched but reads 0.864 ns of skew at ss on its detailed route (T28e2), so the wide wires have to be kept
+  out of the ECO's reroute. T28 has no final database.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
 - After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
