@@ -102,8 +102,8 @@ the partitions' columns were closed to the global router, the boundary merge's l
 
 ## Open items
 
-- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS; T28 has not reached
-  its final database and sign-off yet, and the top's rows of release 1.0 (T27) stand until it does.
+- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS; T28 stopped in its
+  ECO without a final database, and the top's rows of release 1.0 (T27) stand until a run reaches sign-off.
 - Top antenna (release 1.0: 2 nets after the ECO's rounds, T27). T28's detailed route has 178 nets over the ratio
   (T27's timing round: 243), and its longest single-layer runs reach 792 um of met4 and 734 um of met3 against the
   plan's 200 um; the global route's repair keeps its 30% margin and inserts jumpers (1,545 on T28), and no layer
