@@ -1,4 +1,7 @@
 THREADS ?= 8
+# the partition's stages ran at six threads for its recorded figures (P11 and P12), and a run repeats exactly only at
+# the thread count it ran at
+QM_THREADS ?= 6
 QM_BUILD ?= build/quadrant_matcher
 QM_SDC ?= constraints/quadrant_matcher.func.sdc
 # the partition's own sources, as the synthesis configuration lists them, so that edits of the top's RTL leave it alone
@@ -13,7 +16,7 @@ TOP_STD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 TOP_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 ORFS_QM = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/orfs/quadrant_matcher.mk WORK_HOME=$(CURDIR)/$(QM_BUILD)/orfs NUM_CORES=$(THREADS)
+  DESIGN_CONFIG=$(CURDIR)/flow/orfs/quadrant_matcher.mk WORK_HOME=$(CURDIR)/$(QM_BUILD)/orfs NUM_CORES=$(QM_THREADS)
 QM_ORFS_RESULTS = $(CURDIR)/$(QM_BUILD)/orfs/results/sky130hd/quadrant_matcher
 QM_ORFS_REPORTS = $(CURDIR)/$(QM_BUILD)/orfs/reports/sky130hd/quadrant_matcher
 
@@ -26,7 +29,7 @@ TOP_ORFS_REPORTS = $(CURDIR)/$(TOP_BUILD)/orfs/reports/sky130hd/tracklet_trigger
 define qm_openroad
 	@mkdir -p $(QM_BUILD)/logs $(QM_BUILD)/reports
 	QM_BUILD=$(QM_BUILD) QM_SDC=$(QM_SDC) $(2) /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(QM_BUILD)/logs/times.txt \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit -log $(QM_BUILD)/logs/$(1).log $(3)
+	  openroad -threads $(QM_THREADS) -no_init -no_splash -exit -log $(QM_BUILD)/logs/$(1).log $(3)
 endef
 
 .PHONY: qm-routed-picture qm-synth qm-synth-columns qm-floorplan qm-pdn qm-scan qm-global-place qm-scan-stitch qm-place qm-cts \

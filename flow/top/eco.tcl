@@ -96,6 +96,136 @@ proc inaccessible_pins {} {
   close $file
   return [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
 }
+# the trunk's double-width wires keep their shapes through the ECO's detailed route: the router rips up and
+# reroutes every net in its first pass, and on T28 it routed 69 of the 78 double-width nets again in the timing
+# round, whose extraction then left 38 drivers partly annotated, and stopped the first antenna round with DRT-0206
+# (pins of 26 such nets not reached); clearing the rule at the ECO's start still left 7 nets broken (T28e1). So a
+# double-width net that keeps its pins is held for the route as a special net, its wire's shapes copied to special
+# wires, which the router treats as fixed metal, and gets its own wire back after the route. A double-width net
+# whose pins changed has lost its wire already and is routed again from its guides.
+# the shapes of a wire: its segments and vias from the path iterator, and its patches (RECT), which the iterator
+# leaves out and the wire decoder can't return in Tcl, from the nets' entries in a DEF of the same database
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend boxes [list via $via $x $y]
+      } else {
+        lappend boxes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+proc def_patches {def names} {
+  set tech [ord::get_db_tech]
+  set file [open $def]
+  set text [read $file]
+  close $file
+  set patches [dict create]
+  foreach name $names {
+    set start [string first "- $name (" $text [string first "\nNETS " $text]]
+    if {$start < 0} {
+      error "the net $name is not in $def"
+    }
+    set end [string first ";" $text $start]
+    set tokens [regexp -all -inline {\S+} [string range $text $start $end]]
+    set layer ""
+    set point {}
+    set found {}
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      if {$token in {ROUTED NEW FIXED COVER}} {
+        set layer [$tech findLayer [lindex $tokens [incr index]]]
+      } elseif {$token eq "RECT"} {
+        lassign [lrange $tokens $index+2 $index+5] x1 y1 x2 y2
+        lassign $point x y
+        lappend found [list wire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        incr index 6
+      } elseif {$token eq "("} {
+        set x [lindex $tokens $index+1]
+        set y [lindex $tokens $index+2]
+        if {$x eq "*"} {
+          set x [lindex $point 0]
+        }
+        if {$y eq "*"} {
+          set y [lindex $point 1]
+        }
+        set point [list $x $y]
+      }
+    }
+    dict set patches $name $found
+  }
+  return $patches
+}
+proc hold_trunk_wires {} {
+  global build_dir
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set def $build_dir/$::env(ECO_OUTPUT)_held.def
+  write_def $def
+  set patches [def_patches $def [lmap net $nets {$net getName}]]
+  file delete $def
+  set held {}
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box [concat [wire_boxes $wire] [dict get $patches [$net getName]]] {
+      if {[lindex $box 0] eq "via"} {
+        lassign $box kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $box kind layer x1 y1 x2 y2
+        set dx [expr {$x2 - $x1}]
+        set dy [expr {$y2 - $y1}]
+        set direction [expr {$dx > $dy ? 1 : ($dy > $dx ? 2 : 0)}]
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction [expr {min($dx, $dy)}]
+      }
+      incr count
+    }
+    $wire detach
+    # the router stops (DRT-0053) on a special net with cell pins, whatever its use: a held net is taken off its
+    # pins for the route, and its use is power's, which the router takes as fixed metal
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $net setSpecial
+    set use [$net getSigType]
+    $net setSigType POWER
+    lappend held $net $wire $use $iterms
+  }
+  puts "eco: [llength $nets] double-width trunk nets held as special wiring for the route, $count shapes"
+  return $held
+}
+proc release_trunk_wires {held} {
+  foreach {net wire use iterms} $held {
+    $net destroySWires
+    $net clearSpecial
+    $net setSigType $use
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+  }
+}
 proc reroute {changed label {extra {}}} {
   global route_arguments
   set nets [instance_nets $changed]
@@ -114,7 +244,10 @@ proc reroute {changed label {extra {}}} {
   set reach [expr {round(5.0 * [[ord::get_db_block] getDefUnits])}]
   set seen [dict create]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route {*}$route_arguments} message]} {
+    set held [hold_trunk_wires]
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    release_trunk_wires $held
+    if {!$failed} {
       return
     }
     if {$message ne "DRT-1231"} {
