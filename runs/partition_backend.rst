@@ -258,3 +258,12 @@ The read buffer's bank of 416 registers and the outer accumulator's 288 set the 
 the gate's output slews 0.4 to 0.65 ns into its branch buffers, and each clkbuf_16 stage costs 0.3 to 0.45 ns at ss.
 No version shortened the latest arrival by more than 0.1 ns, and every one spread the registers wider, so the builder's
 tree stays. The top's local trees use the equal-depth structure, where banks are smaller.
+
+Run P13, P12 again from a clean checkout (commit d87f96f)
+---------------------------------------------------------
+
+A fresh clone of d87f96f with an empty build folder ran ``make qm-gds qm-views`` (03:15 to 04:00),
+the partition's stages at six threads by the Makefile's new default for them (``QM_THREADS``). Every database from the
+floorplan to the final one, the three timing views, the abstract and the netlist are P12's byte for byte; the GDS
+is record for record the same but for the dates of its library and cells, and the parasitics but for their date
+line. So P12's figures are what ``make`` rebuilds from the committed files.

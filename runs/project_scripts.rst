@@ -409,3 +409,67 @@ The earliest sink at ss is ``u_map_sram7/address1[0]`` and the latest ``u_quadra
 T27 the latest sink is 0.860 ns earlier and the skew 0.072 ns smaller. The top's own registers spread by 0.684 ns
 routed against 0.391 ns on the global route's estimate, so the routed detours cost most of the margin; the ECO that
 follows can move the figures again, and they count only on the final database.
+
+Run C9, the project's scripts on T29's final databases (commit d87f96f)
+-----------------------------------------------------------------------
+
+``make signoff-scripts`` (CHECKS_THREADS=4) on T29's final top and P12's final partition, with T29's sign-off
+report for the IR budget. Every script passes but antenna-runs, so the target ends with ``signoff scripts: FAIL:
+antenna-runs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - flat timing, func and shift
+     - pass: setup +0.292 ns at ss and +2.398 ns at ff, hold +0.248 ns at ss and +0.039 ns at ff, every driver
+       annotated; across the partition boundary setup at least +6.616 ns at ss, hold at least +0.493 ns at ss and
+       +0.083 ns at ff (out of ``u_quadrant2``)
+   * - flat clock tree
+     - pass: 5.425 ns and 0.789 ns at ss, 2.056 ns and 0.294 ns at ff (limits 6.0 and 0.8)
+   * - four placements
+     - pass: one cell placed four times at R0 in the GDS and the database, clock pins within 0.199 ns at ss and
+       0.067 ns at ff
+   * - hold buffers
+     - pass: 549 at the top and 48 in the partition, 1.02% of both levels' standard-cell area (2.84% with the
+       partition's other delay cells)
+   * - scan shift
+     - pass: 4,136 bits in the partition and 34,163 at the top, 0 mismatches, 0 unknown
+   * - four-state reset simulation
+     - pass: 0 unknown output samples after core, fabric and both resets
+   * - IR budget
+     - pass: partition 0.012% and 0.007%, top 0.318% and 0.305%, per rail 0.329% and 0.312% (limit 3%)
+   * - antenna-runs
+     - fail: 940 runs over 200 um, the longest 733.9 um of met3 (``u_frame_input/net8336``) and 792.2 um of met4
+       (``net6067``)
+
+The flat clock at ss, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, at ss
+     - insertion (ns)
+     - skew (ns)
+   * - the top's 4,431 registers
+     - 4.635 to 5.330
+     - 0.695
+   * - each partition's 1,740 flops (u_quadrant0 to u_quadrant3)
+     - 5.056 to 5.425, 4.990 to 5.359, 4.956 to 5.324, 4.856 to 5.225
+     - 0.369 each
+   * - the SRAM clock pins, by SRAM
+     - 4.667 to 5.097
+     - 0.043 to 0.250
+   * - all 11,407
+     - 5.425 (limit 6.0)
+     - 0.789 (limit 0.8)
+
+::
+
+    clock tree: ss all 11407 sinks  insertion 5.425 ns (limit 6.0)  skew 0.789 ns (limit 0.8), late arrivals with derates
+    clock tree: ff all 11407 sinks  insertion 2.056 ns (limit 6.0)  skew 0.294 ns (limit 0.8), late arrivals with derates
+
+Against C8 on T28's detailed route the ECO added 0.028 ns to the latest sink and 0.032 ns to the skew, most of it
+in the first antenna round's diodes; 11 ps of skew are left. The latest sinks are u_quadrant0's flops (5.425 ns)
+and the earliest are among the top's own registers (4.635 ns).

@@ -628,3 +628,36 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - insertion 5.397 ns, skew 0.757 ns at ss; 2.044 and 0.280 ns at ff
      - project_scripts
+   * - P13
+     - d87f96f
+     - partition
+     - P12 again from a clean checkout, ``make qm-gds qm-views`` at six threads
+     - +1.088
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - every database and view P12's byte for byte
+     - partition_backend
+   * - T29
+     - d87f96f
+     - top
+     - T28's detailed route through the ECO with the trunk's wide wires held, final, GDS; ``signoff run --record``
+     - +0.292
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0 antenna nets, 0 slew pins; 307,140 um2 of standard cells
+     - top_backend
+   * - C9
+     - d87f96f
+     - both
+     - ``make signoff-scripts`` on T29 and P12
+     - +0.292
+     - 0
+     - +0.039
+     - n/a
+     - n/a
+     - flat clock 5.425 ns and 0.789 ns at ss; antenna-runs fails (940 runs over 200 um)
+     - project_scripts

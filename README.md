@@ -9,35 +9,36 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run T27, `make signoff` from a clean checkout at 91b7b6c): the west SRAM bank and the pair under the
+The routed top (run T29 at d87f96f, the two-tier clock through the ECO): the west SRAM bank and the pair under the
 notch, the spine, and the four placements of the partition along the south edge. The routed partition alone is in
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
 Status: release 1.0 stands on runs T27 and P10 (one `make signoff` from a clean checkout at commit 91b7b6c), in which
-the partition is signed off and the top is at SIGNOFF OPEN. The work toward release 1.1 since then has changed both
-levels' flows, and its runs (P11, P12, T28, C8, B5, W1) are not yet one `make signoff` from a clean checkout, so 1.1
-is not released. Release 1.0's figures come from runs at eight threads, now the Makefile's default `THREADS`, since a run
-repeats exactly only at the thread count it ran at. The top's stages of T28 ran at eight threads; the partition's
-stages of P11 and P12 ran at six (`make THREADS=6`), and a trial of P12's ECO at three threads reported the same slack.
+the partition is signed off and the top is at SIGNOFF OPEN. Release 1.1 is not out: its top database T29 is signed
+off below, but it cannot be rebuilt from a clean checkout (its placement read P11's partition views), and the clean
+checkout's own top (T30) has not reached sign-off yet. Thread counts are pinned: the top's stages run at eight
+(`TOP_THREADS`, T28 and T29), the partition's at six (`QM_THREADS`, P11 to P13), and `THREADS`, 8 by default, sets
+the rest; a run repeats exactly only at the thread count it ran at.
 
-- The partition now has an antenna diode beside every input pin, and its abstract declares their diffusion area
-  (P11, 3c339e9). With them, two input registers drove too much load until the ECO was allowed to widen registers
-  (P12, 6a34084). On P12, `signoff run --record` gives SIGNOFF PASS with 28 checks (setup +1.088 ns, hold +0.030 ns,
-  11.43 mW), and `signoff run --release` SIGNOFF PASS with 29.
+- The partition has an antenna diode beside every input pin, and its abstract declares their diffusion area (P11,
+  3c339e9); the ECO may widen registers (P12, 6a34084). On P12, `signoff run --record` gives SIGNOFF PASS with 28
+  checks (setup +1.088 ns, hold +0.030 ns, 11.43 mW) and `signoff run --release` SIGNOFF PASS with 29. A clean
+  checkout of d87f96f rebuilds P12 byte for byte (P13).
 - The top's clock is built in two tiers (T28, 724c4fe to 07ef11d): a scripted trunk of clkbuf_16 repeaters with a
   double width and spacing rule, a tap for each partition, each SRAM port and 19 more regions, a local tree of equal
-  depth behind each tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps. The tree
-  stage reads 4.403 to 4.775 ns and 0.372 ns of skew on placement, and the global route 4.749 to 5.141 ns and
-  0.391 ns. T28 routed with no violation, and on that detailed route, extracted, the flat clock script reads
-  5.397 ns of insertion and 0.757 ns of skew at ss (C8), both within the limits for the first time (T27: 6.257 and
-  0.829 ns).
-- T28's ECO stopped in its first antenna round on breaks in the trunk's double-width wires, so T28 has no final
-  database; the top is not signed off at this commit, and the figures of its release-1.0 rows below are T27's.
-- A core reset with every gated bank closed is now checked at both levels, and the counter wraps have a bench of
-  their own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
-- The new check antenna-runs measures the longest single-layer run of met3 or met4 on the routed top; T28's detailed
-  route has 995 runs over 200 um (the longest 792 um of met4), so the limit of the plan's section Antennas is not met.
+  depth behind each tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps.
+- The ECO now holds the trunk's double-width nets as fixed special wiring for each round's route and gives them their
+  wires back after it (d87f96f), where T28's ECO had routed them again and broken them. T29, T28's route through that
+  ECO: every round routed with no violation, and the last antenna round left 0 nets over the ratio.
+- T29's `signoff run --record` passes every check but antenna and electrical, and those two fail only on their
+  pending rows, under which nothing fails any more (0 antenna nets, 0 slew and capacitance pins); the rows are
+  removed. The flat clock script meets both limits on the final database for the first time, 5.425 ns and 0.789 ns
+  at ss (C9; T27: 6.257 and 0.829 ns), and every project script passes but antenna-runs.
+- A core reset with every gated bank closed is checked at both levels, and the counter wraps have a bench of their
+  own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
+- antenna-runs measures the longest single-layer run of met3 or met4 on the routed top: T29 has 940 runs over
+  200 um, the longest 792 um of met4, so the limit of the plan's section Antennas is not met.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -56,25 +57,25 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the input diodes (`--record`; release 1.0: 29 checks, P10) | P12, 6a34084 | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, with the input diodes (release 1.0: 29 checks, P10) | P12 release, 6a34084 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna (2 nets) and electrical (20 slew pins) open and pending, every other check passes | T27, 91b7b6c | open |
-| top release | SIGNOFF PASS with --release | SIGNOFF FAIL on antenna and electrical, the two open items | T27 release, 91b7b6c | open |
-| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs and levels pass | T27, 91b7b6c | met |
+| top sign-off | SIGNOFF PASS | `--record`: every check passes but antenna and electrical, which fail only on their pending rows with nothing under them (rows removed); release 1.0: SIGNOFF OPEN, T27 | T29, d87f96f | met on T29, which a clean checkout does not rebuild |
+| top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T29 release, d87f96f | met on T29, which a clean checkout does not rebuild |
+| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,520 instances) and levels pass | T29, d87f96f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns (P10: +1.656 ns) | P12, 6a34084 | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns (P10: +0.057 ns) | P12, 6a34084 | met |
 | partition input diodes | a diode beside every input pin, declared in the abstract | 336 diodes, each within 12.7 um of its pin, 0.4347 um2 of diffusion a pin | P12, 6a34084 | met |
-| top setup at ss, extracted | no negative slack | +0.276 ns (T19: +0.301 ns, T13: -0.575 ns) | T27, 91b7b6c | met |
-| top hold, extracted | no negative slack | +0.233 ns at ss, +0.097 ns at tt, +0.061 ns at ff (T19: -0.364 ns at ss on 128 endpoints) | T27, 91b7b6c | met |
-| top electrical | no slew or capacitance miss, buffered ports | 20 slew pins at ss: 15 on four clock nets of the tree builder (worst 1.29 ns) and 5 on one data net with diodes (1.05 ns); 0 capacitance; every port buffered (T24: 29; T19: 254) | T27, 91b7b6c | open |
-| top antenna | 0 nets | 2 nets after the ECO's antenna and split rounds (243 after the timing round; T24: 2; T19: 236) | T27, 91b7b6c | open |
-| top clock slew at tt | 150 ps | 122 ps (T13: 826 ps) | T27, 91b7b6c | met |
-| top port skew at ss | 0.5 ns | 0.463 ns (T24: 0.465 ns; T19: 0.781 ns on four late registers) | T27, 91b7b6c | met |
-| flat setup, extracted, func and shift | no negative slack | +0.276 ns at ss, +2.392 ns at ff | C7 on T27 | met |
-| flat hold, extracted, func and shift | no negative slack | +0.233 ns at ss, +0.057 ns at ff (C3 on T19: -0.338 and -0.205 ns) | C7 on T27 | met |
-| paths across the partition boundary | no negative slack | setup met (worst +5.984 ns out of u_quadrant3), hold met (worst +0.386 ns at ss out of u_quadrant3, +0.099 ns at ff) | C7 on T27 | met |
+| top setup at ss, extracted | no negative slack | +0.292 ns (T27: +0.276 ns) | T29, d87f96f | met |
+| top hold, extracted | no negative slack | +0.340 ns at ss, +0.164 ns at tt, +0.063 ns at ff (T27: +0.233, +0.097, +0.061 ns) | T29, d87f96f | met |
+| top electrical | no slew or capacitance miss, buffered ports | 0 slew and 0 capacitance pins at every corner (worst slew 0.552 ns at ss), every port buffered (T27: 20 slew pins) | T29, d87f96f | met |
+| top antenna | 0 nets | 0 nets after the ECO's last antenna round (178 after the detailed route, 19, 10, 2, 4 and 0 after the rounds; T27: 2) | T29, d87f96f | met |
+| top clock slew at tt | 150 ps | 135 ps (T27: 122 ps) | T29, d87f96f | met |
+| top port skew at ss | 0.5 ns | 0.262 ns (T27: 0.463 ns) | T29, d87f96f | met |
+| flat setup, extracted, func and shift | no negative slack | +0.292 ns at ss, +2.398 ns at ff | C9 on T29, d87f96f | met |
+| flat hold, extracted, func and shift | no negative slack | +0.248 ns at ss, +0.039 ns at ff | C9 on T29, d87f96f | met |
+| paths across the partition boundary | no negative slack | setup met (worst +6.616 ns at ss out of u_quadrant0), hold met (worst +0.493 ns at ss and +0.083 ns at ff, out of u_quadrant2) | C9 on T29, d87f96f | met |
 | throughput | one sample per 8 cycles | 8.0 cycles per sample at the top and in the partition | T27, P10 | met |
 | trigger latency | at most 20 cycles | 18 cycles (partition alone 11) | T27, P10 | met |
-| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T27, P10 | met |
-| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T27, P10 | met |
+| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T29, P12 | met |
+| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T29, P12 | met |
 | partition size | about 16,000 cells | 11,999 cells at WINDOW_COLUMNS = 10 | S1, 1a76dec | nearest legal size, 25% short |
 | top's own size | about 10,000 cells | 17,582 cells | S2, 586c4ab | 76% over, every flop serves the function |
 | placed cells, both levels | about 74,000 | 63,191 | T19, 52f0974 | 15% short, follows the sizes above |
@@ -82,45 +83,40 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | final database: 6.257 ns at ss, 2.230 ns at ff (C7 on T27); T28's detailed route before the ECO: 5.397 ns at ss, 2.044 ns at ff (C8) | C7 on T27, 91b7b6c; C8, 07ef11d | open until a final database meets it |
-| flat core clock skew | at most 0.8 ns | final database: 0.829 ns at ss, 0.322 ns at ff (C7 on T27); T28's detailed route before the ECO: 0.757 ns at ss, 0.280 ns at ff (C8) | C7 on T27, 91b7b6c; C8, 07ef11d | open until a final database meets it |
+| flat core clock insertion delay | at most 6.0 ns | final database: 5.425 ns at ss, 2.056 ns at ff (C7 on T27: 6.257 ns) | C9 on T29, d87f96f | met on T29 |
+| flat core clock skew | at most 0.8 ns | final database: 0.789 ns at ss, 0.294 ns at ff (C7 on T27: 0.829 ns) | C9 on T29, d87f96f | met on T29, 11 ps to spare |
 | tree stage, on the global route at ss | insertion at most 5.0 ns, skew at most 0.5 ns, every tree pin under 0.3 ns of slew | 5.141 ns, 0.391 ns, worst slew 0.362 ns on a clock gate's input | T28, 07ef11d | insertion and slew open, skew met |
-| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 792 um of met4 (995 runs over 200 um) on T28's detailed route; 178 antenna nets there | T28, 07ef11d | open |
+| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 792 um of met4 (940 runs over 200 um) on T29's final database (T28's detailed route: 995) | C9 on T29, d87f96f | open |
 | counter wraps | SAMPLE_COUNT and TRIG_RATE wrap exactly | exact after a preset near the wrap, own bench | W1, 7710c79 | met |
-| hold buffers, both levels | under 8% of standard-cell area | 1.70% | C7 on T27 | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.008%, top 0.321%, 0.329% per rail together | C7 on T27 | met |
+| hold buffers, both levels | under 8% of standard-cell area | 1.02% (C7 on T27: 1.70%) | C9 on T29, d87f96f | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.012%, top 0.318%, 0.329% per rail together | C9 on T29, d87f96f | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
-| scan shift through every chain, final netlists | no mismatch | 38,299 bits (partition alone 4,136, top 34,163), 0 mismatches, 0 unknown | C7 on T27 | met |
-| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C7 on T27 | met |
-| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; clock pins within 0.183 ns at ss | C7 on T27 | met |
+| scan shift through every chain, final netlists | no mismatch | 38,299 bits (partition alone 4,136, top 34,163), 0 mismatches, 0 unknown | C9 on T29, d87f96f | met |
+| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C9 on T29, d87f96f | met |
+| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; clock pins within 0.199 ns at ss | C9 on T29, d87f96f | met |
 
-Flat clock figures at ss (C7 on T27): the flops of u_quadrant0 to u_quadrant3 start at 5.702, 5.780, 5.850 and
-5.666 ns and spread by 0.360 ns each, and the top's own flops and SRAM pins arrive at 5.427 to 6.257 ns; the latest
-are the spine's gated output-code registers (u_map_sequencer/gen_spine[2].output_code[4]) and the earliest the SRAM
-input registers beside their pins (u_map_sram7/address1[7]). At ff every figure meets (2.230 ns, 0.322 ns). Before
-the partitions' columns were closed to the global router, the boundary merge's leaves ran to 6.929 ns (C3).
+Flat clock figures at ss (C9 on T29): the flops of u_quadrant0 to u_quadrant3 start at 5.056, 4.990, 4.956 and
+4.856 ns and spread by 0.369 ns each, the top's own registers arrive at 4.635 to 5.330 ns and the SRAM clock pins at
+4.667 to 5.097 ns. The latest sinks are u_quadrant0's flops. Against T28's detailed route before the ECO (C8:
+5.397 ns, 0.757 ns) the ECO's rounds added 0.032 ns of skew, most of it with the first antenna round's diodes.
+Release 1.0's builder tree read 6.257 ns and 0.829 ns (C7 on T27).
 
 ## Open items
 
-- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS; T28 stopped in its
-  ECO without a final database, and the top's rows of release 1.0 (T27) stand until a run reaches sign-off.
-- Top antenna (release 1.0: 2 nets after the ECO's rounds, T27). T28's detailed route has 178 nets over the ratio
-  (T27's timing round: 243), and its longest single-layer runs reach 792 um of met4 and 734 um of met3 against the
-  plan's 200 um; the global route's repair keeps its 30% margin and inserts jumpers (1,545 on T28), and no layer
-  change near every sink is made yet. R20 and R21 of the design review are open.
-- Top electrical (release 1.0: 20 slew pins, 15 on the tree builder's upper-level clock nets, T27). The builder's
-  upper levels are gone in T28; its ECO and sign-off will tell whether any pin is still over.
-- Flat clock (release 1.0: 6.257 ns and 0.829 ns at ss, C7 on T27). The seventh attempt, the two-tier clock of T28,
-  meets both limits on the detailed route before the ECO (5.397 ns, 0.757 ns, C8), with 43 ps of skew to spare; the
-  figures count only on the final database. The tree stage misses its own aims of 5.0 ns on the global route
-  (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the
-  top's own registers spread by 0.684 ns routed against 0.391 ns on the global route.
-- The ECO breaks the trunk's double-width wires: its timing round routed 69 of the 78 nets with that rule again,
-  the flat clock script stops on its extraction with 38 partially annotated drivers on them, and its first antenna
-  round stopped with the router's connectivity check (DRT-0206) on 20 of them (T28). With the rule taken off before
-  the ECO, 7 nets still lose part of their wires (T28e1). A trunk built without the rule passes the ECO's timing
-  round untouched but reads 0.864 ns of skew at ss on its detailed route (T28e2), so the wide wires have to be kept
-  out of the ECO's reroute. T28 has no final database.
+- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS. T29 passes
+  `signoff run --release` and the project's scripts but antenna-runs, but its placement read P11's partition views,
+  so no checkout rebuilds it; a clean checkout of d87f96f rebuilds the partition byte for byte (P13) and places the
+  top on P12's views (T30), whose global route reads 0.543 ns of skew on the tree stage's estimate against T28's
+  0.391 ns. The figures of the top's rows above are T29's until T30 or a later clean run reaches sign-off.
+- antenna-runs (the plan's section Antennas, review item R21): 940 single-layer runs over 200 um on T29's final
+  top, the longest 792 um of met4 and 734 um of met3 (C9). The antenna rule itself is met after the ECO's rounds
+  (0 nets on T29), but the detailed route leaves 178 nets over the ratio for them to mend, against the plan's aim of
+  0 or a handful; the global route's repair keeps its 30% margin and inserts jumpers (1,545 on T28), and no layer
+  change near every sink is made yet.
+- Flat clock: met on T29 with 11 ps of skew to spare at ss (0.789 ns); the ECO's rounds add 0.032 ns to the routed
+  tree's 0.757 ns. The tree stage misses its own aims of 5.0 ns on the global route (5.141 ns, T28) and 0.3 ns of
+  slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the top's own registers spread
+  by 0.695 ns routed (C9) against 0.391 ns on the global route.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
 - After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
@@ -131,8 +127,9 @@ the partitions' columns were closed to the global router, the boundary merge's l
 - The counter-wrap bench models the kit's clock gate itself and names the counters by their RTL paths.
 - Repeated code that `duplicates` lists in the partition's antenna repair and ECO stages is left as it is, since
   folding it reruns those stages under a partition that has just been signed off.
-- doc/integration.rst still gives release 1.0's top figures (T27, C7); the partition's output budgets and the pin
-  positions are brought to P12 and T28.
+- `make views` (the hand-off views of both levels) was not rerun on T29, and doc/integration.rst still gives
+  release 1.0's top figures (T27, C7); the partition's output budgets and the pin positions are brought to P12 and
+  T28.
 
 ## Layout of the repository
 
