@@ -127,9 +127,9 @@ Release 1.0's builder tree read 6.257 ns and 0.829 ns (C7 on T27).
 - The counter-wrap bench models the kit's clock gate itself and names the counters by their RTL paths.
 - Repeated code that `duplicates` lists in the partition's antenna repair and ECO stages is left as it is, since
   folding it reruns those stages under a partition that has just been signed off.
-- `make views` (the hand-off views of both levels) was not rerun on T29, and doc/integration.rst still gives
-  release 1.0's top figures (T27, C7); the partition's output budgets and the pin positions are brought to P12 and
-  T28.
+- doc/integration.rst still gives release 1.0's top figures (T27, C7); the partition's output budgets and the pin
+  positions are brought to P12 and T28. `make views` on T29 wrote 35 views and its check passed, but they are no
+  release: T29 is not rebuilt from a clean checkout.
 
 ## Layout of the repository
 
