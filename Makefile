@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-# every recorded figure comes from runs at eight threads, and a run repeats exactly only at the thread count it ran at
+# a run repeats exactly only at the thread count it ran at: the top's stages run at TOP_THREADS (8) and the
+# partition's at QM_THREADS (6), the counts of their recorded runs, and THREADS sets the rest
 THREADS ?= 8
 export THREADS
 

@@ -5,9 +5,10 @@ Release notes
 Since 1.0 (not released)
 ========================
 
-Release 1.1 is not out: its runs have not yet been one ``make signoff`` from a clean checkout, and
-the top has no final database with the changes below. The figures here name their runs in the run
-records.
+Release 1.1 is not out. The top database T29 passes ``signoff run --release`` (31 checks) and every
+project script but antenna-runs, but its placement read P11's partition views, so no checkout
+rebuilds it; the top that a clean checkout builds (T30) has not reached sign-off yet. The figures
+here name their runs in the run records.
 
 Changes
 -------
@@ -23,31 +24,37 @@ Changes
      - An antenna diode beside every input pin, fixed in the nearest free sites of the top four rows
        (336 diodes, each within 12.7 um of its pin); the abstract declares 0.4347 um2 of diffusion on
        every input. The ECO may widen registers to ``sdfxtp_2``.
-     - P11, P12: ``signoff run --record`` gives SIGNOFF PASS, setup +1.088 ns, hold +0.030 ns
+     - P11, P12: ``signoff run --record`` gives SIGNOFF PASS, setup +1.088 ns, hold +0.030 ns; P13 from
+       a clean checkout is P12 byte for byte
    * - top clock
      - Two tiers: a scripted trunk of ``clkbuf_16`` repeaters with double width and spacing, a tap for
        each partition, each SRAM port and 19 more regions, an equal-depth local tree behind each tap,
        gate copies for banks wider than 300 um, and the balance set by ``clkbuf_16`` stages in front of
        the early taps, on placement and again on the global route
-     - T28: 5.397 ns and 0.757 ns flat at ss on the detailed route before the ECO (C8)
+     - T29: 5.425 ns and 0.789 ns flat at ss on the final database (C9; 1.0: 6.257 and 0.829 ns)
+   * - top ECO
+     - The trunk's double-width nets are held as fixed special wiring for each round's detailed route
+       and get their wires back after it
+     - T29: 0 antenna nets, 0 slew and capacitance pins; ``--release`` SIGNOFF PASS
    * - checks
      - antenna-runs, the longest single-layer run of met3 or met4 on the routed top against 200 um; the
        counter-wrap bench in ``make ci``; a core reset with every gated bank closed at both levels
-     - T28 (792 um at most), W1, B5
+     - C9 (792 um at most), W1, B5
    * - flow
-     - ``THREADS`` is 8 by default, the count of every recorded run
-     -
+     - Thread counts pinned: the top's stages at eight (``TOP_THREADS``), the partition's at six
+       (``QM_THREADS``), the count of their recorded runs; ``THREADS`` is 8 by default
+     - P13
 
 Open
 ----
 
-The top's ECO on the new clock stopped in its first antenna round, since its route breaks the trunk's
-double-width wires (T28), so the top has no final database with the changes and its figures of 1.0
-still stand. The limit of about 200 um on single-layer runs is not met
-(995 runs over it on T28's detailed route), the tree stage misses its aims of 5.0 ns on the global
-route (5.141 ns) and 0.3 ns of slew on every tree pin (0.362 ns), and the partition's tree was not
-shortened. After an idle reset the partition's result fields keep their old values while the
-specification says every gated bank is cleared.
+One ``make signoff`` from a clean checkout with both levels at SIGNOFF PASS is not done: T29 is not
+rebuilt by one. The limit of about 200 um on single-layer runs is not met (940 runs over it on T29),
+and the detailed route leaves 178 nets over the antenna ratio for the ECO's rounds. The tree stage
+misses its aims of 5.0 ns on the global route (5.141 ns) and 0.3 ns of slew on every tree pin
+(0.362 ns), the flat skew has 11 ps to spare, and the partition's tree was not shortened. After an
+idle reset the partition's result fields keep their old values while the specification says every
+gated bank is cleared.
 
 1.0
 ===
