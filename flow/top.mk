@@ -102,9 +102,20 @@ top_extract = TOP_EXTRACT_ODB=$(TOP_BUILD)/$(1).odb TOP_EXTRACT_SPEF=$(TOP_BUILD
   > $(TOP_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1)_extract.log; exit 1; }
 top_eco_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_LOG=$(TOP_BUILD)/logs/$(3).log $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
   > $(TOP_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(3).log; exit 1; }
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+# the ECO's first round balances the taps on the extracted tree, ahead of the timing round (TOP_ECO_BALANCE = 0 leaves
+# it out); the setting is a prerequisite of its own, so that changing it reruns the stage
+TOP_ECO_BALANCE ?= 1
+TOP_ECO_FIRST = $(if $(filter 1,$(TOP_ECO_BALANCE)),6_4_eco_balance,6_3_route)
+$(TOP_BUILD)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_ECO_BALANCE=$(TOP_ECO_BALANCE)" > $@.new
+	@$(call replace_if_changed,$@.new,$@)
+
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.txt $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(call top_extract,6_3_route)
-	$(call top_eco_round,timing,6_3_route,6_4_eco_timing)
+	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_eco_round,balance,6_3_route,6_4_eco_balance))
+	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_extract,6_4_eco_balance))
+	$(call top_eco_round,timing,$(TOP_ECO_FIRST),6_4_eco_timing)
 	input=6_4_eco_timing; \
 	for pass in 1 2 3; do \
 	  $(call top_extract,$${input}); \

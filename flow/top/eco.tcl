@@ -1,5 +1,6 @@
 # repair on the extracted wires of the routed top, in two rounds, each in a session of its own that reads the
 # parasitics extracted from the round before (ECO_INPUT) and writes ECO_OUTPUT:
+#   balance  a clkbuf_16 stage in front of each clock tap whose earliest sink is far ahead of the latest
 #   timing   slew, capacitance, setup and hold at both corners, with clock slew
 #   antenna  diodes on every net over the antenna ratio, and slew and capacitance again once the diodes are in
 #   split    a buffer halfway along each long wire that is still over the slew limit or the antenna ratio
@@ -8,7 +9,7 @@ set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
 set build_dir $::env(TOP_BUILD)
 set round $::env(ECO_ROUND)
-if {$round ni {timing antenna split}} {
+if {$round ni {balance timing antenna split}} {
   error "unknown ECO round $round"
 }
 read_db $build_dir/$::env(ECO_INPUT).odb
@@ -493,11 +494,72 @@ proc split_net {net far boxes} {
 }
 set split_index 0
 
+# trunk balance on the extracted tree: the routed balance of the global-route stage matches the taps' mean arrivals
+# on the route's estimate, and on T30's extracted route the earliest sinks (the registers of SRAM 7's ports and of
+# region13, 4.606 to 4.653 ns at ss) set a skew of 0.799 ns against the latest at 5.400 ns, while those taps' own
+# latest sinks arrive before 4.95 ns. A tap whose earliest sink is more than SKEW_AIM ahead of the latest sink gets
+# one clkbuf_16 stage in front of it (about 0.22 ns at ss), where its own latest sink stays 0.05 ns ahead of the
+# latest. The partitions count at their clock pins plus the view's longest clock tree path; they get no stage. On
+# T28's route, one stage in front of SRAM 7's port 1 took the flat skew at ss from 0.757 to 0.705 ns (0.280 to
+# 0.260 ns at ff); the timing round after it repairs the hold that the later capture clocks cost.
+proc view_longest_clock_path {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\(.([0-9.]+)} $text -> value]} {
+    error "no longest clock tree path in $liberty"
+  }
+  return $value
+}
+proc balance_taps {skew_aim stage_delay} {
+  global taps
+  set longest [view_longest_clock_path [lindex $::env(SLOW_LIB_FILES) end]]
+  set spans [dict create]
+  dict for {name entry} $taps {
+    set values {}
+    foreach iterm [tap_sinks $name] {
+      set value [get_property [sta_pin $iterm] arrival_max_rise]
+      if {$value eq ""} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "quadrant_matcher"} {
+        set value [expr {$value + $longest}]
+      }
+      lappend values $value
+    }
+    if {[llength $values] == 0} {
+      error "eco balance: no arrival at the sinks of tap $name"
+    }
+    dict set spans $name [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+  set stages 0
+  dict for {name span} $spans {
+    lassign $span earliest last
+    set driver [lindex [dict get $taps $name] 0]
+    if {[[$driver getMaster] getName] eq "quadrant_matcher" || [string match u_quadrant* $name]} continue
+    if {$latest - $earliest > $skew_aim && $last + $stage_delay < $latest - 0.05} {
+      set index 0
+      while {[[ord::get_db_block] findInst clock_trim$index] ne "NULL"} {
+        incr index
+      }
+      pad_before [$driver findITerm A] clock_trim$index sky130_fd_sc_hd__clkbuf_16
+      puts [format "eco balance: tap %s, sinks %.3f to %.3f ns, one stage (clock_trim%d)" $name $earliest $last $index]
+      incr stages
+    }
+  }
+  puts [format "eco balance: latest sink %.3f ns at ss, skew aim %.3f ns, %d stages" $latest $skew_aim $stages]
+}
+
 set before [instance_state]
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas_before.rpt]
 puts "eco $round: antenna nets before the round: $antennas"
 global_route -start_incremental
 switch $round {
+  balance {
+    source $::env(FLOW_DIR)/local_tree.tcl
+    source $::env(FLOW_DIR)/clock_taps.tcl
+    set taps [find_taps]
+    balance_taps 0.65 0.22
+  }
   timing {
     # clock drivers are sized against the extracted clock wires: 220 ps at the slow corner is about 140 ps at the
     # typical
