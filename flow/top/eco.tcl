@@ -240,7 +240,9 @@ proc reroute {changed label {extra {}}} {
     }
   }
   destroy_wires $nets
-  global_route -end_incremental
+  # the incremental route stopped with GRT-0232 (congestion) in T30's first antenna round, after 669 diodes; the
+  # detailed route takes what is left, as after the global-route stage's last incremental route
+  global_route -end_incremental -allow_congestion
   puts "eco $label: [llength $changed] new, resized or moved cells, [llength $nets] nets routed again"
   set reach [expr {round(5.0 * [[ord::get_db_block] getDefUnits])}]
   set seen [dict create]
