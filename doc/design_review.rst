@@ -200,9 +200,9 @@ the figures of release 1.0.
        per SRAM pin
      - tree stage covered (run T28): 16 SRAM-port taps of 35 to 80 sinks over 358 to 434 um, 19
        more regions over up to 501 um (gated banks reach past the 400 um bound of their centroids),
-       local insertion 0.84 to 1.68 ns; flat per SRAM pin on T29's final database (run C9): 4.667
-       to 5.097 ns at ss, 0.043 to 0.250 ns between the two pins of one SRAM, all 11,407 sinks
-       within 5.425 ns and 0.789 ns
+       local insertion 0.84 to 1.68 ns; flat per SRAM pin on T31's final database (run C10): 4.845
+       to 5.076 ns at ss, 0.024 to 0.176 ns between the two pins of one SRAM, all 11,407 sinks
+       within 5.473 ns and 0.718 ns
    * - R20
      - A diode at a partition pin raises the allowed ratio from 400 to about 2,774, and with the pin's
        0.126 um2 of gate the pin fails again above about 218 um of met3 or met4 into it.
@@ -211,7 +211,7 @@ the figures of release 1.0.
      - the top's antenna check with the partition's abstract carrying the diodes' diffusion area
      - covered (runs P12, T29): the abstract declares 0.4347 um2 of diffusion on every input, and
        the nets into partition pins stay in the ECO's antenna rounds and in sign-off's antenna
-       check, which reads 0 nets over the ratio on T29's final top
+       check, which reads 0 nets over the ratio on the final tops of T29 and T31
    * - R21
      - A limit on net length misses the failing net: 2,062 of ratio is about 162 um of met3 into
        one pin, and a net under 500 um can carry a 300 um run into a gate.
@@ -222,5 +222,5 @@ the figures of release 1.0.
        antenna-runs on the routed top
      - open: the check exists and fails on a bad input; the global route's repair keeps its 30%
        margin (50% did not change the route's stop, T28), and no layer change near the sink is made;
-       on T29's final top 940 runs are over 200 um, the longest 792 um of met4 (run C9), and the
-       detailed route leaves 178 nets over the ratio for the ECO's rounds to mend
+       on T31's final top 956 runs are over 200 um, the longest 743 um of met4 (run C10; T29: 940,
+       792 um), and the detailed route leaves 194 nets over the ratio for the ECO's rounds to mend

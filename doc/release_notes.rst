@@ -5,10 +5,10 @@ Release notes
 Since 1.0 (not released)
 ========================
 
-Release 1.1 is not out. The top database T29 passes ``signoff run --release`` (31 checks) and every
-project script but antenna-runs, but its placement read P11's partition views, so no checkout
-rebuilds it; the top that a clean checkout builds (T30) has not reached sign-off yet. The figures
-here name their runs in the run records.
+Release 1.1 is not out. Its candidate T31 comes from a clean checkout (the partition rebuilt byte
+for byte, P13); its ``make signoff`` was stopped after the GDS and the sign-off runs were made by
+hand, and its ``--release`` run passes every check but record (a partial record run had written a
+power figure without the bench's activity). The figures here name their runs in the run records.
 
 Changes
 -------
@@ -30,16 +30,18 @@ Changes
      - Two tiers: a scripted trunk of ``clkbuf_16`` repeaters with double width and spacing, a tap for
        each partition, each SRAM port and 19 more regions, an equal-depth local tree behind each tap,
        gate copies for banks wider than 300 um, and the balance set by ``clkbuf_16`` stages in front of
-       the early taps, on placement and again on the global route
-     - T29: 5.425 ns and 0.789 ns flat at ss on the final database (C9; 1.0: 6.257 and 0.829 ns)
+       the early taps, on placement, on the global route and, in the ECO's first round, on the
+       extracted tree
+     - T31: 5.473 ns and 0.718 ns flat at ss on the final database (C10; 1.0: 6.257 and 0.829 ns)
    * - top ECO
      - The trunk's double-width nets are held as fixed special wiring for each round's detailed route
-       and get their wires back after it
-     - T29: 0 antenna nets, 0 slew and capacitance pins; ``--release`` SIGNOFF PASS
+       and get their wires back after it; the incremental routes may leave congestion to the
+       detailed route
+     - T29 and T31: 0 antenna nets, 0 slew and capacitance pins
    * - checks
      - antenna-runs, the longest single-layer run of met3 or met4 on the routed top against 200 um; the
        counter-wrap bench in ``make ci``; a core reset with every gated bank closed at both levels
-     - C9 (792 um at most), W1, B5
+     - C10 (743 um at most), W1, B5
    * - flow
      - Thread counts pinned: the top's stages at eight (``TOP_THREADS``), the partition's at six
        (``QM_THREADS``), the count of their recorded runs; ``THREADS`` is 8 by default
@@ -48,13 +50,13 @@ Changes
 Open
 ----
 
-One ``make signoff`` from a clean checkout with both levels at SIGNOFF PASS is not done: T29 is not
-rebuilt by one. The limit of about 200 um on single-layer runs is not met (940 runs over it on T29),
-and the detailed route leaves 178 nets over the antenna ratio for the ECO's rounds. The tree stage
-misses its aims of 5.0 ns on the global route (5.141 ns) and 0.3 ns of slew on every tree pin
-(0.362 ns), the flat skew has 11 ps to spare, and the partition's tree was not shortened. After an
-idle reset the partition's result fields keep their old values while the specification says every
-gated bank is cleared.
+One ``make signoff`` from a clean checkout with both levels at SIGNOFF PASS is not done: T31's
+sign-off runs were made by hand, and its release run failed record. The limit of about 200 um on
+single-layer runs is not met (956 runs over it on T31), and the detailed route leaves 194 nets over
+the antenna ratio for the ECO's rounds. The tree stage misses its aims on the global route (T30:
+5.236 ns, 0.543 ns, 0.353 ns of slew), and the partition's tree was not shortened. After an idle
+reset the partition's result fields keep their old values while the specification says every gated
+bank is cleared.
 
 1.0
 ===

@@ -473,3 +473,66 @@ The flat clock at ss, by group:
 Against C8 on T28's detailed route the ECO added 0.028 ns to the latest sink and 0.032 ns to the skew, most of it
 in the first antenna round's diodes; 11 ps of skew are left. The latest sinks are u_quadrant0's flops (5.425 ns)
 and the earliest are among the top's own registers (4.635 ns).
+
+Run C10, the project's scripts on T31's final databases (commit 503148b)
+------------------------------------------------------------------------
+
+``make signoff-scripts`` (CHECKS_THREADS=3) in T31's checkout, with the partition's report of its ``--release`` run
+there (P13) in place of a plain run's. Its IR budget first read the report of a ``--record --only`` run, which holds
+no statement of the partitions' power, and failed on that, as it must; ``make check-ir-budget`` on the reports of
+the two ``--release`` runs then passed. Every other script passes but antenna-runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - flat timing, func and shift
+     - pass: setup +0.260 ns at ss and +2.386 ns at ff, hold +0.210 ns at ss and +0.039 ns at ff, every driver
+       annotated; across the partition boundary setup at least +6.196 ns at ss (out of ``u_quadrant0``), hold at
+       least +0.380 ns at ss and +0.048 ns at ff (out of ``u_quadrant3``)
+   * - flat clock tree
+     - pass: 5.473 ns and 0.718 ns at ss, 2.051 ns and 0.268 ns at ff (limits 6.0 and 0.8)
+   * - four placements
+     - pass: one cell placed four times at R0 in the GDS and the database, clock pins within 0.294 ns at ss and
+       0.103 ns at ff
+   * - hold buffers
+     - pass: 1.08% of both levels' standard-cell area
+   * - scan shift
+     - pass: 4,136 bits in the partition and 34,163 at the top, 0 mismatches, 0 unknown
+   * - four-state reset simulation
+     - pass: 0 unknown output samples after core, fabric and both resets
+   * - IR budget
+     - pass on the release reports: partition 0.012% and 0.007%, top 0.317% and 0.304%, per rail 0.329% and
+       0.311% (limit 3%)
+   * - antenna-runs
+     - fail: 956 runs over 200 um, the longest 646.1 um of met3 (``net1124``) and 743.2 um of met4 (``net7797``)
+
+The flat clock at ss, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, at ss
+     - insertion (ns)
+     - skew (ns)
+   * - the top's 4,431 registers
+     - 4.783 to 5.473
+     - 0.690
+   * - each partition's 1,740 flops (u_quadrant0 to u_quadrant3)
+     - 5.051 to 5.420, 4.985 to 5.353, 4.964 to 5.333, 4.756 to 5.125
+     - 0.369 each
+   * - the SRAM clock pins, by SRAM
+     - 4.845 to 5.076
+     - 0.024 to 0.176
+   * - all 11,407
+     - 5.473 (limit 6.0)
+     - 0.718 (limit 0.8)
+
+::
+
+    clock tree: ss all 11407 sinks  insertion 5.473 ns (limit 6.0)  skew 0.718 ns (limit 0.8), late arrivals with derates
+    clock tree: ff all 11407 sinks  insertion 2.051 ns (limit 6.0)  skew 0.268 ns (limit 0.8), late arrivals with derates
+
+The earliest sink is ``u_quadrant3/u_class_counter/outer_partial[60]`` and the latest
+``u_map_sequencer/gen_spine[2].output_code[30]``; 82 ps of skew are left.

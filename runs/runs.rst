@@ -661,3 +661,38 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - flat clock 5.425 ns and 0.789 ns at ss; antenna-runs fails (940 runs over 200 um)
      - project_scripts
+   * - T30
+     - d87f96f (9ecde91 from the ECO on)
+     - top
+     - a clean checkout: floorplan to the detailed route, then ``make signoff``; stopped in the ECO's first antenna
+       round with GRT-0232
+     - n/a
+     - n/a
+     - n/a
+     - 0 at the first global route
+     - 0 after the detailed route
+     - global route 0.543 ns of skew; flat 0.799 ns on the detailed route; 194 antenna nets
+     - top_backend
+   * - T31
+     - 503148b
+     - top
+     - T30's checkout at 503148b: ``make signoff`` from the ECO (balance round first) to the GDS, then
+       ``--record`` and ``--release`` by hand
+     - +0.260
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 0 antenna nets, 0 slew pins; release: 30 checks pass, record fails on a partial record's power
+     - top_backend
+   * - C10
+     - 503148b
+     - both
+     - ``make signoff-scripts`` on T31 and P13
+     - +0.260
+     - 0
+     - +0.039
+     - n/a
+     - n/a
+     - flat clock 5.473 ns and 0.718 ns at ss; antenna-runs fails (956 runs over 200 um)
+     - project_scripts

@@ -9,36 +9,42 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run T29 at d87f96f, the two-tier clock through the ECO): the west SRAM bank and the pair under the
+The routed top (run T31 at 503148b, the two-tier clock through the ECO): the west SRAM bank and the pair under the
 notch, the spine, and the four placements of the partition along the south edge. The routed partition alone is in
 [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
 Status: release 1.0 stands on runs T27 and P10 (one `make signoff` from a clean checkout at commit 91b7b6c), in which
-the partition is signed off and the top is at SIGNOFF OPEN. Release 1.1 is not out: its top database T29 is signed
-off below, but it cannot be rebuilt from a clean checkout (its placement read P11's partition views), and the clean
-checkout's own top (T30) has not reached sign-off yet. Thread counts are pinned: the top's stages run at eight
-(`TOP_THREADS`, T28 and T29), the partition's at six (`QM_THREADS`, P11 to P13), and `THREADS`, 8 by default, sets
-the rest; a run repeats exactly only at the thread count it ran at.
+the partition is signed off and the top is at SIGNOFF OPEN. Release 1.1 is not out. Its candidate is T31, a fresh
+clone with an empty build folder: the partition rebuilt at d87f96f byte for byte as P12 (P13), the top built at
+d87f96f to its detailed route (T30) and at 503148b from the ECO on, where `make signoff` rebuilt nothing before the
+ECO stage. That `make signoff` was stopped after the GDS, ahead of its own sign-off runs, and the runs were made by
+hand side by side in the same checkout (runs/top_backend.rst, T31). The figures of the top's rows below are T31's.
+Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six (`QM_THREADS`), and
+`THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
 - The partition has an antenna diode beside every input pin, and its abstract declares their diffusion area (P11,
   3c339e9); the ECO may widen registers (P12, 6a34084). On P12, `signoff run --record` gives SIGNOFF PASS with 28
-  checks (setup +1.088 ns, hold +0.030 ns, 11.43 mW) and `signoff run --release` SIGNOFF PASS with 29. A clean
-  checkout of d87f96f rebuilds P12 byte for byte (P13).
-- The top's clock is built in two tiers (T28, 724c4fe to 07ef11d): a scripted trunk of clkbuf_16 repeaters with a
-  double width and spacing rule, a tap for each partition, each SRAM port and 19 more regions, a local tree of equal
-  depth behind each tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps.
-- The ECO now holds the trunk's double-width nets as fixed special wiring for each round's route and gives them their
-  wires back after it (d87f96f), where T28's ECO had routed them again and broken them. T29, T28's route through that
-  ECO: every round routed with no violation, and the last antenna round left 0 nets over the ratio.
-- T29's `signoff run --record` passes every check but antenna and electrical, and those two fail only on their
-  pending rows, under which nothing fails any more (0 antenna nets, 0 slew and capacitance pins); the rows are
-  removed. The flat clock script meets both limits on the final database for the first time, 5.425 ns and 0.789 ns
-  at ss (C9; T27: 6.257 and 0.829 ns), and every project script passes but antenna-runs.
+  checks (setup +1.088 ns, hold +0.030 ns, 11.43 mW) and `signoff run --release` SIGNOFF PASS with 29; in T31's
+  checkout the partition's `--release` run gives SIGNOFF PASS with 29 checks again (P13).
+- The top's clock is built in two tiers (T28): a scripted trunk of clkbuf_16 repeaters with a double width and
+  spacing rule, a tap for each partition, each SRAM port and 19 more regions, a local tree of equal depth behind each
+  tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps.
+- The ECO holds the trunk's double-width nets as fixed special wiring for each round's route (d87f96f), where T28's
+  ECO had broken them; its incremental routes may leave congestion to the detailed route (503148b), since T30's
+  first antenna round stopped on it; and its first round balances the taps on the extracted tree, one clkbuf_16
+  stage in front of each tap whose earliest sink is more than 0.65 ns ahead of the latest (109500a). On T31 that
+  round took the flat skew at ss from 0.799 to 0.651 ns.
+- T31: every ECO round routed with no violation and the last left 0 antenna nets. `signoff run --release` passes 30
+  checks and fails only record, which compared the power of 146.71 mW with 100.98 mW that a `--record --only` run
+  had written without the bench's activity; the full `--record` run then wrote T31's figures (see the top release
+  row). The flat clock meets both limits, 5.473 ns and 0.718 ns at ss; every project script passes but antenna-runs.
+- T29 (T28's route through the ECO of d87f96f) passed `signoff run --release` with 31 checks and the flat clock with
+  0.789 ns, but its placement read P11's partition views, so no checkout rebuilds it.
 - A core reset with every gated bank closed is checked at both levels, and the counter wraps have a bench of their
   own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
-- antenna-runs measures the longest single-layer run of met3 or met4 on the routed top: T29 has 940 runs over
-  200 um, the longest 792 um of met4, so the limit of the plan's section Antennas is not met.
+- antenna-runs measures the longest single-layer run of met3 or met4 on the routed top: T31 has 956 runs over
+  200 um, the longest 743 um of met4, so the limit of the plan's section Antennas is not met.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -57,25 +63,25 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the input diodes (`--record`; release 1.0: 29 checks, P10) | P12, 6a34084 | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, with the input diodes (release 1.0: 29 checks, P10) | P12 release, 6a34084 | met |
-| top sign-off | SIGNOFF PASS | `--record`: every check passes but antenna and electrical, which fail only on their pending rows with nothing under them (rows removed); release 1.0: SIGNOFF OPEN, T27 | T29, d87f96f | met on T29, which a clean checkout does not rebuild |
-| top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T29 release, d87f96f | met on T29, which a clean checkout does not rebuild |
-| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,520 instances) and levels pass | T29, d87f96f | met |
+| top sign-off | SIGNOFF PASS | `--release`: 30 checks pass, record fails (compared with a partial record's power, see the status above); T29: `--release` SIGNOFF PASS, 31 checks, d87f96f | T31, 503148b | open until a release run of T31 passes record |
+| top release | SIGNOFF PASS with --release | as the row above; release 1.0: SIGNOFF FAIL on antenna and electrical (T27) | T31 release, 503148b | open |
+| top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T31, 503148b | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns (P10: +1.656 ns) | P12, 6a34084 | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns (P10: +0.057 ns) | P12, 6a34084 | met |
 | partition input diodes | a diode beside every input pin, declared in the abstract | 336 diodes, each within 12.7 um of its pin, 0.4347 um2 of diffusion a pin | P12, 6a34084 | met |
-| top setup at ss, extracted | no negative slack | +0.292 ns (T27: +0.276 ns) | T29, d87f96f | met |
-| top hold, extracted | no negative slack | +0.340 ns at ss, +0.164 ns at tt, +0.063 ns at ff (T27: +0.233, +0.097, +0.061 ns) | T29, d87f96f | met |
-| top electrical | no slew or capacitance miss, buffered ports | 0 slew and 0 capacitance pins at every corner (worst slew 0.552 ns at ss), every port buffered (T27: 20 slew pins) | T29, d87f96f | met |
-| top antenna | 0 nets | 0 nets after the ECO's last antenna round (178 after the detailed route, 19, 10, 2, 4 and 0 after the rounds; T27: 2) | T29, d87f96f | met |
-| top clock slew at tt | 150 ps | 135 ps (T27: 122 ps) | T29, d87f96f | met |
-| top port skew at ss | 0.5 ns | 0.262 ns (T27: 0.463 ns) | T29, d87f96f | met |
-| flat setup, extracted, func and shift | no negative slack | +0.292 ns at ss, +2.398 ns at ff | C9 on T29, d87f96f | met |
-| flat hold, extracted, func and shift | no negative slack | +0.248 ns at ss, +0.039 ns at ff | C9 on T29, d87f96f | met |
-| paths across the partition boundary | no negative slack | setup met (worst +6.616 ns at ss out of u_quadrant0), hold met (worst +0.493 ns at ss and +0.083 ns at ff, out of u_quadrant2) | C9 on T29, d87f96f | met |
+| top setup at ss, extracted | no negative slack | +0.260 ns (T29: +0.292 ns, T27: +0.276 ns) | T31, 503148b | met |
+| top hold, extracted | no negative slack | +0.210 ns at ss, +0.082 ns at tt, +0.019 ns at ff (T29: +0.340, +0.164, +0.063 ns) | T31, 503148b | met |
+| top electrical | no slew or capacitance miss, buffered ports | 0 slew and 0 capacitance pins at every corner (worst slew 0.554 ns at ss), every port buffered (T27: 20 slew pins) | T31, 503148b | met |
+| top antenna | 0 nets | 0 nets after the ECO's last antenna round (194 after the detailed route, then 194, 195, 16, 4, 1, 1 and 0 after the rounds; T27: 2) | T31, 503148b | met |
+| top clock slew at tt | 150 ps | 134 ps (T27: 122 ps) | T31, 503148b | met |
+| top port skew at ss | 0.5 ns | 0.231 ns (T27: 0.463 ns) | T31, 503148b | met |
+| flat setup, extracted, func and shift | no negative slack | +0.260 ns at ss, +2.386 ns at ff | C10 on T31, 503148b | met |
+| flat hold, extracted, func and shift | no negative slack | +0.210 ns at ss, +0.039 ns at ff | C10 on T31, 503148b | met |
+| paths across the partition boundary | no negative slack | setup met (worst +6.196 ns at ss out of u_quadrant0), hold met (worst +0.380 ns at ss and +0.048 ns at ff, out of u_quadrant3) | C10 on T31, 503148b | met |
 | throughput | one sample per 8 cycles | 8.0 cycles per sample at the top and in the partition | T27, P10 | met |
 | trigger latency | at most 20 cycles | 18 cycles (partition alone 11) | T27, P10 | met |
-| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T29, P12 | met |
-| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T29, P12 | met |
+| mutants | 85% of all and 70% of control | top 90% and 95%; partition 100% and 75% by its own bench, also at a release | T31, P13 | met |
+| coverage | 90% of lines and branches | top 100% and 98.3%, partition 100% and 100% | T31, P13 | met |
 | partition size | about 16,000 cells | 11,999 cells at WINDOW_COLUMNS = 10 | S1, 1a76dec | nearest legal size, 25% short |
 | top's own size | about 10,000 cells | 17,582 cells | S2, 586c4ab | 76% over, every flop serves the function |
 | placed cells, both levels | about 74,000 | 63,191 | T19, 52f0974 | 15% short, follows the sizes above |
@@ -83,40 +89,37 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition utilization | 50% at placement | 51.2% placed, 57.8% routed | P2 43d4940, P8 | met at placement |
 | top utilization (specification's formula) | 45% | 44.7% placed | T2, 5aea723 | met |
 | channels between partitions | at most 30 um | 29.90 um | T2, 5aea723 | met |
-| flat core clock insertion delay | at most 6.0 ns | final database: 5.425 ns at ss, 2.056 ns at ff (C7 on T27: 6.257 ns) | C9 on T29, d87f96f | met on T29 |
-| flat core clock skew | at most 0.8 ns | final database: 0.789 ns at ss, 0.294 ns at ff (C7 on T27: 0.829 ns) | C9 on T29, d87f96f | met on T29, 11 ps to spare |
-| tree stage, on the global route at ss | insertion at most 5.0 ns, skew at most 0.5 ns, every tree pin under 0.3 ns of slew | 5.141 ns, 0.391 ns, worst slew 0.362 ns on a clock gate's input | T28, 07ef11d | insertion and slew open, skew met |
-| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 792 um of met4 (940 runs over 200 um) on T29's final database (T28's detailed route: 995) | C9 on T29, d87f96f | open |
+| flat core clock insertion delay | at most 6.0 ns | final database: 5.473 ns at ss, 2.051 ns at ff (T29: 5.425 ns; C7 on T27: 6.257 ns) | C10 on T31, 503148b | met |
+| flat core clock skew | at most 0.8 ns | final database: 0.718 ns at ss, 0.268 ns at ff (T29: 0.789 ns; C7 on T27: 0.829 ns) | C10 on T31, 503148b | met |
+| tree stage, on the global route at ss | insertion at most 5.0 ns, skew at most 0.5 ns, every tree pin under 0.3 ns of slew | 5.236 ns, 0.543 ns, worst slew 0.353 ns (T28: 5.141, 0.391, 0.362 ns) | T30, d87f96f | open |
+| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 743 um of met4 (956 runs over 200 um) on T31's final database (T29: 792 um, 940 runs) | C10 on T31, 503148b | open |
 | counter wraps | SAMPLE_COUNT and TRIG_RATE wrap exactly | exact after a preset near the wrap, own bench | W1, 7710c79 | met |
-| hold buffers, both levels | under 8% of standard-cell area | 1.02% (C7 on T27: 1.70%) | C9 on T29, d87f96f | met |
-| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.012%, top 0.318%, 0.329% per rail together | C9 on T29, d87f96f | met |
+| hold buffers, both levels | under 8% of standard-cell area | 1.08% (T29: 1.02%) | C10 on T31, 503148b | met |
+| static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.012%, top 0.317%, 0.329% per rail together | C10 on T31, 503148b | met |
 | scan chains | at most 600 flops | partition 4 x 435, top 8 x 553 to 554 and 1 x 96 | C1, 1879459 | met |
-| scan shift through every chain, final netlists | no mismatch | 38,299 bits (partition alone 4,136, top 34,163), 0 mismatches, 0 unknown | C9 on T29, d87f96f | met |
-| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C9 on T29, d87f96f | met |
-| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; clock pins within 0.199 ns at ss | C9 on T29, d87f96f | met |
+| scan shift through every chain, final netlists | no mismatch | 38,299 bits (partition alone 4,136, top 34,163), 0 mismatches, 0 unknown | C10 on T31, 503148b | met |
+| four-state reset simulation, final netlist | no unknown control output | 0 unknown | C10 on T31, 503148b | met |
+| four placements identical | one partition cell at R0, one master | 4 placements at R0, one cell and one master; clock pins within 0.294 ns at ss | C10 on T31, 503148b | met |
 
-Flat clock figures at ss (C9 on T29): the flops of u_quadrant0 to u_quadrant3 start at 5.056, 4.990, 4.956 and
-4.856 ns and spread by 0.369 ns each, the top's own registers arrive at 4.635 to 5.330 ns and the SRAM clock pins at
-4.667 to 5.097 ns. The latest sinks are u_quadrant0's flops. Against T28's detailed route before the ECO (C8:
-5.397 ns, 0.757 ns) the ECO's rounds added 0.032 ns of skew, most of it with the first antenna round's diodes.
-Release 1.0's builder tree read 6.257 ns and 0.829 ns (C7 on T27).
+Flat clock figures at ss (C10 on T31): the flops of u_quadrant0 to u_quadrant3 start at 5.051, 4.985, 4.964 and
+4.756 ns and spread by 0.369 ns each, the top's own registers arrive at 4.783 to 5.473 ns and the SRAM clock pins at
+4.845 to 5.076 ns. The earliest sink is a flop of u_quadrant3 and the latest the spine's gated output-code register
+``u_map_sequencer/gen_spine[2].output_code[30]``. The ECO's balance round took T30's routed skew of 0.799 ns to
+0.651 ns, and the later rounds added 0.067 ns. T29 read 0.789 ns and release 1.0's builder tree 0.829 ns (C7 on T27).
 
 ## Open items
 
-- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS. T29 passes
-  `signoff run --release` and the project's scripts but antenna-runs, but its placement read P11's partition views,
-  so no checkout rebuilds it; a clean checkout of d87f96f rebuilds the partition byte for byte (P13) and places the
-  top on P12's views (T30), whose global route reads 0.543 ns of skew on the tree stage's estimate against T28's
-  0.391 ns. The figures of the top's rows above are T29's until T30 or a later clean run reaches sign-off.
-- antenna-runs (the plan's section Antennas, review item R21): 940 single-layer runs over 200 um on T29's final
-  top, the longest 792 um of met4 and 734 um of met3 (C9). The antenna rule itself is met after the ECO's rounds
-  (0 nets on T29), but the detailed route leaves 178 nets over the ratio for them to mend, against the plan's aim of
-  0 or a handful; the global route's repair keeps its 30% margin and inserts jumpers (1,545 on T28), and no layer
-  change near every sink is made yet.
-- Flat clock: met on T29 with 11 ps of skew to spare at ss (0.789 ns); the ECO's rounds add 0.032 ns to the routed
-  tree's 0.757 ns. The tree stage misses its own aims of 5.0 ns on the global route (5.141 ns, T28) and 0.3 ns of
-  slew on every tree pin (0.362 ns on clock gate inputs behind their group pads), and the top's own registers spread
-  by 0.695 ns routed (C9) against 0.391 ns on the global route.
+- Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS. T31 comes from a clean
+  checkout, but its `make signoff` was stopped after the GDS and its sign-off runs were made by hand; its release
+  run passes every check but record (the status above). The pending list holds antenna-runs.
+- antenna-runs (the plan's section Antennas, review item R21): 956 single-layer runs over 200 um on T31's final
+  top, the longest 743 um of met4 and 646 um of met3 (C10). The antenna rule itself is met after the ECO's rounds
+  (0 nets), but the detailed route leaves 194 nets over the ratio for them to mend, against the plan's aim of 0 or a
+  handful; the global route's repair keeps its 30% margin and inserts jumpers, and no layer change near every sink
+  is made yet.
+- Tree stage: T30's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns of
+  slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
+  round then mends the skew on the extracted tree. The partition's own spread of 0.369 ns sets the earliest sink.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
 - After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
@@ -128,8 +131,7 @@ Release 1.0's builder tree read 6.257 ns and 0.829 ns (C7 on T27).
 - Repeated code that `duplicates` lists in the partition's antenna repair and ECO stages is left as it is, since
   folding it reruns those stages under a partition that has just been signed off.
 - doc/integration.rst still gives release 1.0's top figures (T27, C7); the partition's output budgets and the pin
-  positions are brought to P12 and T28. `make views` on T29 wrote 35 views and its check passed, but they are no
-  release: T29 is not rebuilt from a clean checkout.
+  positions are brought to P12 and T28. `make views` ran on T29 (35 views, check passed), not on T31.
 
 ## Layout of the repository
 
