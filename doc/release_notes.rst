@@ -7,8 +7,9 @@ Since 1.0 (not released)
 
 Release 1.1 is not out. Its candidate T31 comes from a clean checkout (the partition rebuilt byte
 for byte, P13); its ``make signoff`` was stopped after the GDS and the sign-off runs were made by
-hand, and its ``--release`` run passes every check but record (a partial record run had written a
-power figure without the bench's activity). The figures here name their runs in the run records.
+hand without the partition's plain run first, and its ``--release`` run passes every check but
+record (the record runs counted the partitions at no power). The figures here name their runs in
+the run records.
 
 Changes
 -------

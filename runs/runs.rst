@@ -683,7 +683,7 @@ area after the stage, utilization as the specification defines it.
      - +0.019
      - 0
      - 0
-     - 0 antenna nets, 0 slew pins; release: 30 checks pass, record fails on a partial record's power
+     - 0 antenna nets, 0 slew pins; release: 30 checks pass, record fails on power (partitions at no power in the record runs)
      - top_backend
    * - C10
      - 503148b

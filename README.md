@@ -36,9 +36,10 @@ Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the par
   stage in front of each tap whose earliest sink is more than 0.65 ns ahead of the latest (109500a). On T31 that
   round took the flat skew at ss from 0.799 to 0.651 ns.
 - T31: every ECO round routed with no violation and the last left 0 antenna nets. `signoff run --release` passes 30
-  checks and fails only record, which compared the power of 146.71 mW with 100.98 mW that a `--record --only` run
-  had written without the bench's activity; the full `--record` run then wrote T31's figures (see the top release
-  row). The flat clock meets both limits, 5.473 ns and 0.718 ns at ss; every project script passes but antenna-runs.
+  checks and fails only record: the record runs of T31 ran with no plain sign-off run of the partition in the
+  checkout, so they counted the partitions at no power (100.98 mW) where the release run counts them (146.71 mW).
+  runs/signoff.csv keeps T29's figures. The flat clock meets both limits, 5.473 ns and 0.718 ns at ss; every project
+  script passes but antenna-runs.
 - T29 (T28's route through the ECO of d87f96f) passed `signoff run --release` with 31 checks and the flat clock with
   0.789 ns, but its placement read P11's partition views, so no checkout rebuilds it.
 - A core reset with every gated bank closed is checked at both levels, and the counter wraps have a bench of their
@@ -63,7 +64,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the input diodes (`--record`; release 1.0: 29 checks, P10) | P12, 6a34084 | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, with the input diodes (release 1.0: 29 checks, P10) | P12 release, 6a34084 | met |
-| top sign-off | SIGNOFF PASS | `--release`: 30 checks pass, record fails (compared with a partial record's power, see the status above); T29: `--release` SIGNOFF PASS, 31 checks, d87f96f | T31, 503148b | open until a release run of T31 passes record |
+| top sign-off | SIGNOFF PASS | `--release`: 30 checks pass, record fails on power (the record runs counted the partitions at no power, see the status above); T29: `--release` SIGNOFF PASS, 31 checks, d87f96f | T31, 503148b | open |
 | top release | SIGNOFF PASS with --release | as the row above; release 1.0: SIGNOFF FAIL on antenna and electrical (T27) | T31 release, 503148b | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T31, 503148b | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns (P10: +1.656 ns) | P12, 6a34084 | met |
@@ -110,8 +111,10 @@ Flat clock figures at ss (C10 on T31): the flops of u_quadrant0 to u_quadrant3 s
 ## Open items
 
 - Release 1.1 needs one `make signoff` from a clean checkout with both levels at SIGNOFF PASS. T31 comes from a clean
-  checkout, but its `make signoff` was stopped after the GDS and its sign-off runs were made by hand; its release
-  run passes every check but record (the status above). The pending list holds antenna-runs.
+  checkout, but its `make signoff` was stopped after the GDS and its sign-off runs were made by hand, without the
+  partition's plain run first, and its release run fails record on power (the status above). The next step is
+  `make signoff` in a clean checkout at this commit, run to its end, then `--record` and `--release` at the top.
+  The pending list holds antenna-runs.
 - antenna-runs (the plan's section Antennas, review item R21): 956 single-layer runs over 200 um on T31's final
   top, the longest 743 um of met4 and 646 um of met3 (C10). The antenna rule itself is met after the ECO's rounds
   (0 nets), but the detailed route leaves 194 nets over the ratio for them to mend, against the plan's aim of 0 or a
