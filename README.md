@@ -179,6 +179,6 @@ both modes), and fails on a missing or empty view (`make bad-views` shows it). T
 doc/integration.rst and the release notes in doc/release_notes.rst.
 
 Stage targets rebuild from committed files: `make qm-place qm-views` for the partition and `make top-place` for
-the top, `make top-gds` for the routed top (`TOP_ECO=1`, the default, takes the ECO stage in rounds; `TOP_ECO=0` leaves it out),
+the top, `make top-gds` for the routed top (`TOP_ECO=1`, the default, takes the ECO stage in rounds; `TOP_ECO=0` leaves it out; `TOP_ECO_BALANCE=0` leaves out its first round, the balance on the extracted tree),
 and `make qm-routed-picture top-routed-picture` for the layout pictures. A stage reruns when the content of an input changes (content stamps under build/stamps). `build/` is not
 committed; it is usually a link to a folder under /var/cache.
