@@ -131,8 +131,12 @@ Flat clock figures at ss (C10 on T31): the flops of u_quadrant0 to u_quadrant3 s
 - Mutant survivors: top 16, 17, 25, 98 and partition 90, 91, 95, 100, 110 stay, each with the reason it shows at no
   port under the specification's inputs (runs/bench.rst, B5).
 - The counter-wrap bench models the kit's clock gate itself and names the counters by their RTL paths.
-- Repeated code that `duplicates` lists in the partition's antenna repair and ECO stages is left as it is, since
-  folding it reruns those stages under a partition that has just been signed off.
+- `duplicates` on the whole tree (run at 08:18 on 9b5fe61) lists 82 pairs, none added since ca79f17, and none is
+  folded: pairs in rtl/ stay, since the RTL is frozen; pairs in tb/ and between the benches stay, since folding
+  would change the benches that the sign-off runs judged; the partition's antenna repair, ECO, final and extract
+  stages (D14, D23, D29) and the top's tree stage (D30) stay, since folding them reruns stages of signed-off
+  databases; the make pair between partition.mk and top.mk (D17) and the view-writing pair (D28) stay for this
+  commit, since no CI run could follow a change before it landed.
 - doc/integration.rst still gives release 1.0's top figures (T27, C7); the partition's output budgets and the pin
   positions are brought to P12 and T28. `make views` ran on T29 (35 views, check passed), not on T31.
 
