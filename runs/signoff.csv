@@ -15,16 +15,16 @@ quadrant_matcher,timed_endpoints,7214
 quadrant_matcher,wire_length_um,484323
 tracklet_trigger,bench_cycles_per_sample,8
 tracklet_trigger,bench_latency_cycles,18
-tracklet_trigger,cell_area_um2,307136
+tracklet_trigger,cell_area_um2,305997
 tracklet_trigger,core_area_um2,4.76675e+06
 tracklet_trigger,die_area_um2,4.86e+06
-tracklet_trigger,excepted_endpoints,6904
+tracklet_trigger,excepted_endpoints,6938
 tracklet_trigger,exceptions,16
-tracklet_trigger,hold_slack_ns,0.062559
+tracklet_trigger,hold_slack_ns,0.019018
 tracklet_trigger,max_delays_ns,12.5
 tracklet_trigger,period_ns,12.5
-tracklet_trigger,power_mw,147.226
-tracklet_trigger,setup_slack_ns,0.292089
+tracklet_trigger,power_mw,146.707
+tracklet_trigger,setup_slack_ns,0.260409
 tracklet_trigger,synth_cells,17582
-tracklet_trigger,timed_endpoints,23785
-tracklet_trigger,wire_length_um,3.06582e+06
+tracklet_trigger,timed_endpoints,23802
+tracklet_trigger,wire_length_um,3.05802e+06
