@@ -7,7 +7,7 @@ CI_TOP = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD
 
 .PHONY: ci-top
 
-$(CI_PARTITION_VIEWS)/quadrant_matcher_%.lib: $(QM_BUILD)/5_place.odb $(call stamp,flow/ci/placed_views.tcl $(QM_SDC))
+$(CI_PARTITION_VIEWS)/quadrant_matcher_%.lib: $(QM_BUILD)/5_place.odb $(call stamp,flow/ci/placed_views.tcl flow/views_sdc.tcl $(QM_SDC))
 	$(call qm_openroad,ci_views_$*,QM_CORNER=$* VIEWS_DIR=$(CI_PARTITION_VIEWS),flow/ci/placed_views.tcl)
 
 $(CI_PARTITION_VIEWS)/quadrant_matcher.lef: $(CI_PARTITION_VIEWS)/quadrant_matcher_ss.lib

@@ -117,16 +117,16 @@ $(QM_BUILD)/6_2_global_route.odb: $(QM_BUILD)/6_1_cts.odb $(call stamp,flow/part
 $(QM_BUILD)/6_3_route.odb: $(QM_BUILD)/6_2_global_route.odb $(call stamp,flow/partition/detail_route.tcl $(QM_STAGE_TCL))
 	$(call qm_openroad,6_3_route,,flow/partition/detail_route.tcl)
 
-$(QM_BUILD)/6_4_antenna.odb: $(QM_BUILD)/6_3_route.odb $(call stamp,flow/partition/antenna_repair.tcl $(QM_STAGE_TCL))
+$(QM_BUILD)/6_4_antenna.odb: $(QM_BUILD)/6_3_route.odb $(call stamp,flow/partition/antenna_repair.tcl flow/partition/antenna_rounds.tcl $(QM_STAGE_TCL))
 	$(call qm_openroad,6_4_antenna,,flow/partition/antenna_repair.tcl)
 
 # repair on the extracted wires, with the parasitics from a session of their own
-$(QM_BUILD)/6_5_eco.odb: $(QM_BUILD)/6_4_antenna.odb $(call stamp,flow/partition/extract.tcl flow/partition/eco.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
+$(QM_BUILD)/6_5_eco.odb: $(QM_BUILD)/6_4_antenna.odb $(call stamp,flow/partition/extract.tcl flow/partition/eco.tcl flow/partition/antenna_rounds.tcl flow/extract_corners.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
 	$(call qm_openroad,6_5_extract,QM_EXTRACT_ODB=$< QM_EXTRACT_SPEF=$(QM_BUILD)/6_4_antenna,flow/partition/extract.tcl)
 	$(call qm_openroad,6_5_eco,,flow/partition/eco.tcl)
 
 # final database, DEF and netlist
-$(QM_BUILD)/6_final.odb: $(QM_BUILD)/6_5_eco.odb $(call stamp,flow/partition/final.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
+$(QM_BUILD)/6_final.odb: $(QM_BUILD)/6_5_eco.odb $(call stamp,flow/partition/final.tcl flow/extract_corners.tcl $(QM_REPORT_TCL) $(QM_STAGE_TCL))
 	$(call qm_openroad,6_final,,flow/partition/final.tcl)
 
 # the empty recipe makes make read the files' new dates, so that the GDS follows in the same run
@@ -153,7 +153,7 @@ $(QM_BUILD)/6_final.gds: $(QM_BUILD)/6_final.def $(QM_BUILD)/klayout.lyt $(call 
 QM_VIEWS = $(foreach corner,ss tt ff,$(QM_BUILD)/views/quadrant_matcher_$(corner).lib)
 qm-views: $(QM_VIEWS) $(QM_BUILD)/views/quadrant_matcher.lef
 
-$(QM_BUILD)/views/quadrant_matcher_%.lib: $(QM_BUILD)/6_final.odb $(call stamp,flow/partition/views.tcl $(QM_SDC))
+$(QM_BUILD)/views/quadrant_matcher_%.lib: $(QM_BUILD)/6_final.odb $(call stamp,flow/partition/views.tcl flow/views_sdc.tcl $(QM_SDC))
 	$(call qm_openroad,views_$*,QM_CORNER=$*,flow/partition/views.tcl)
 
 $(QM_BUILD)/views/quadrant_matcher_%.spef: $(QM_BUILD)/views/quadrant_matcher_%.lib ;

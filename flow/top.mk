@@ -111,7 +111,7 @@ $(TOP_BUILD)/eco_settings.txt: FORCE
 	@echo "TOP_ECO_BALANCE=$(TOP_ECO_BALANCE)" > $@.new
 	@$(call replace_if_changed,$@.new,$@)
 
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.txt $(call stamp,$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/wire_split.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.txt $(call stamp,$(TOP_FLOW)/extract.tcl flow/extract_corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/wire_split.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(call top_extract,6_3_route)
 	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_eco_round,balance,6_3_route,6_4_eco_balance))
 	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_extract,6_4_eco_balance))
@@ -140,7 +140,7 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.t
 TOP_ECO ?= 1
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_4_eco,6_3_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(call stamp,$(TOP_FLOW)/final.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(call stamp,$(TOP_FLOW)/final.tcl flow/extract_corners.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
 	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb

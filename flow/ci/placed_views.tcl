@@ -14,15 +14,9 @@ read_db $build/5_place.odb
 
 # constraints without the port driver, the derates and the mode
 file mkdir $out
-set source [open $::env(QM_SDC)]
+source flow/views_sdc.tcl
 set views_sdc $out/quadrant_matcher.$corner.sdc
-set target [open $views_sdc w]
-foreach line [split [read $source] \n] {
-  if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_case_analysis)\M} $line]} continue
-  puts $target $line
-}
-close $source
-close $target
+write_views_sdc $::env(QM_SDC) $views_sdc
 read_sdc $views_sdc
 
 # wires estimated from placement

@@ -90,28 +90,16 @@ global_route -end_incremental -congestion_report_file $build/reports/6_5_congest
 detailed_route -output_drc $build/reports/6_5_route_drc.rpt -save_guide_updates -verbose 1
 
 # antenna rounds on the new wires
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $build/reports/6_5_antennas.rpt]
-  puts "antenna round $round: $antennas nets"
-  if {$antennas == 0} break
-  repair_antennas -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $build/reports/6_5_route_drc.rpt -save_guide_updates -verbose 1
-}
-check_antennas -report_file $build/reports/6_5_antennas.rpt
+source flow/partition/antenna_rounds.tcl
+antenna_rounds $build/reports/6_5_antennas.rpt $build/reports/6_5_route_drc.rpt
 global_connect
 
 write_db $build/6_5_eco.odb
 
 # limits and slack on the new wires, after the database is written since extraction drops the router's patches
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {scene extreme} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
-  write_spef $build/6_5_eco_$scene.spef
-}
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/6_5_eco_$scene.spef
-}
+source flow/extract_corners.tcl
+write_corner_spefs $build/6_5_eco
+read_corner_spefs $build/6_5_eco
 report_check_types -max_slew -max_capacitance -violators -digits 3
 source flow/partition/reports.tcl
 report_stage 6_5_eco

@@ -4,9 +4,5 @@ read_db $::env(QM_EXTRACT_ODB)
 
 # slow corner on the maximum RC rules and fast on the minimum
 # extraction drops the router's patches, so it runs in a session of its own that writes no database
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {scene extreme} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
-  write_spef $::env(QM_EXTRACT_SPEF)_$scene.spef
-}
+source flow/extract_corners.tcl
+write_corner_spefs $::env(QM_EXTRACT_SPEF)

@@ -16,14 +16,8 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky
   sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $build/6_final.v
 
 # extracted timing, slow corner on the maximum RC rules and fast on the minimum
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {scene extreme} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
-  write_spef $build/6_final_$scene.spef
-}
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/6_final_$scene.spef
-}
+source flow/extract_corners.tcl
+write_corner_spefs $build/6_final
+read_corner_spefs $build/6_final
 source flow/partition/reports.tcl
 report_stage 6_final

@@ -14,19 +14,11 @@ lassign [dict get {
 read_liberty $cell_libs/$liberty
 read_db $build/6_final.odb
 
-# the views' constraints leave out the port driver, which write_timing_model would count into
-# every arc, and the derates, which the top applies to the model again. scan_en is left free so
-# that the model keeps the scan ports' arcs for both modes.
+# constraints for the views
 file mkdir $build/views $build/views/work
-set source [open $sdc]
+source flow/views_sdc.tcl
 set views_sdc $build/views/work/quadrant_matcher.$corner.sdc
-set target [open $views_sdc w]
-foreach line [split [read $source] \n] {
-  if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_case_analysis)\M} $line]} continue
-  puts $target $line
-}
-close $source
-close $target
+write_views_sdc $sdc $views_sdc
 
 # parasitics
 define_process_corner -ext_model_index 0 X

@@ -1,8 +1,6 @@
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(TOP_BUILD)/6_2_global_route.odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
+read_stage $::env(TOP_BUILD)/6_2_global_route.odb
 set report_dir $::env(TOP_BUILD)/reports
 # antennas are repaired in the ECO stage with every other cell locked: a repair here, with the cells free, moved
 # enough of them that the router started over on the whole top (38,127 violations at its first pass)

@@ -12,9 +12,7 @@ set round $::env(ECO_ROUND)
 if {$round ni {balance timing antenna split}} {
   error "unknown ECO round $round"
 }
-read_db $build_dir/$::env(ECO_INPUT).odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
+read_stage $build_dir/$::env(ECO_INPUT).odb
 
 set ::clock_tree_built 1
 read_flow_constraints

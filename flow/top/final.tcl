@@ -13,22 +13,16 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $build_dir/6_final.v
 
-# extracted parasitics, slow corner on the maximum RC rules and fast on the minimum
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {scene extreme} {slow max fast min} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
-  write_spef $build_dir/6_final_$scene.spef
-}
+# extracted parasitics at both corners
+source flow/extract_corners.tcl
+write_corner_spefs $build_dir/6_final
 
 # extracted timing with the built tree in both modes
 set ::clock_tree_built 1
 set report_dir $build_dir/reports
 foreach mode {func shift} {
   read_sdc constraints/tracklet_trigger.$mode.sdc
-  foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/6_final_$scene.spef
-  }
+  read_corner_spefs $build_dir/6_final
   puts "mode $mode"
   report_worst_slack -max
   report_tns -max

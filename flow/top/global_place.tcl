@@ -1,8 +1,6 @@
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(TOP_BUILD)/4_scan.odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
+read_stage $::env(TOP_BUILD)/4_scan.odb
 
 read_flow_constraints
 

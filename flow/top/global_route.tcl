@@ -1,9 +1,7 @@
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(TOP_BUILD)/6_1_cts.odb
-source $platform_dir/setRC.tcl
+read_stage $::env(TOP_BUILD)/6_1_cts.odb
 set_wire_rc -clock -layer met4
-set_routing_layers -signal met1-met5 -clock met3-met5
 
 set ::clock_tree_built 1
 read_flow_constraints

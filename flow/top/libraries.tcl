@@ -18,6 +18,13 @@ if {![info exists read_database]} {
   }
 }
 
+# a stage's database, with the platform's wire estimates and the routing layers that every stage uses
+proc read_stage {database} {
+  read_db $database
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal met1-met5 -clock met3-met5
+}
+
 # the flow's constraints: scan_en and test_mode stay free in the flow, so the shift paths share the hold repair, and
 # sign-off fixes them per mode; probe and low-power cells carry shapes on every layer or need a second supply
 proc read_flow_constraints {} {

@@ -52,8 +52,8 @@ proc free_point {x0 y0 x1 y1 boxes} {
 
 # the longest run of met3 or met4 of each signal net in a guide file, where it is longer than LIMIT um: a run is the
 # guide boxes of one layer that touch, and its length the long side of their box less one gcell, since a guide
-# reaches half a gcell past each end of its wire. On T31 this read 1,583 runs over 200 um from the global route,
-# where the routed top had 956.
+# reaches half a gcell past each end of its wire. On T31's guides this read 1,453 nets over 200 um, where its
+# detailed route had 1,030 runs.
 proc guide_runs {guide_file limit} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
