@@ -371,7 +371,7 @@ proc setting_holds {file pattern} {
   close $handle
   return [regexp -line $pattern $text]
 }
-verdict [setting_holds flow/top/place.tcl {^set_routing_layers -signal met1-met5}] "top routing layers" "flow/top/place.tcl routes signals on met1 to met5"
+verdict [setting_holds flow/top/libraries.tcl {^\s*set_routing_layers -signal met1-met5}] "top routing layers" "flow/top/libraries.tcl routes signals on met1 to met5 for every stage"
 verdict [setting_holds flow/partition/settings.tcl {^set_routing_layers -signal met1-met4}] "partition routing layers" "flow/partition/settings.tcl routes signals on met1 to met4"
 
 chain_lengths $block 600 "top"
