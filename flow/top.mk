@@ -143,7 +143,9 @@ TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_4_eco,6_3_route)
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb $(call stamp,$(TOP_FLOW)/final.tcl flow/extract_corners.tcl constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc)
 	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1)
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+# the empty recipe makes make read the files' new dates, so that the GDS follows in the same run; without it, T37's
+# final stage rewrote the DEF and make kept an older GDS
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 
 # layout from the DEF, the kit's cells, the SRAM and one cell of the partition for its four placements
 $(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF) $(PARTITION_RUN_LEF)
