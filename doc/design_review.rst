@@ -200,7 +200,7 @@ the figures of release 1.0.
        per SRAM pin
      - tree stage covered (run T28): 16 SRAM-port taps of 35 to 80 sinks over 358 to 434 um, 19
        more regions over up to 501 um (gated banks reach past the 400 um bound of their centroids),
-       local insertion 0.84 to 1.68 ns; flat per SRAM pin on T31's final database (run C10): 4.845
+       local insertion 0.84 to 1.68 ns; flat per SRAM pin on T31's and release 1.1's final database (runs C10, C11): 4.845
        to 5.076 ns at ss, 0.024 to 0.176 ns between the two pins of one SRAM, all 11,407 sinks
        within 5.473 ns and 0.718 ns
    * - R20
@@ -221,6 +221,9 @@ the figures of release 1.0.
      - antenna counts after the global route's repair and after the detailed route; the check
        antenna-runs on the routed top
      - open: the check exists and fails on a bad input; the global route's repair keeps its 30%
-       margin (50% did not change the route's stop, T28), and no layer change near the sink is made;
-       on T31's final top 956 runs are over 200 um, the longest 743 um of met4 (run C10; T29: 940,
-       792 um), and the detailed route leaves 194 nets over the ratio for the ECO's rounds to mend
+       margin (50% did not change the route's stop, T28); on release 1.1's final top 956 runs are over
+       200 um, the longest 743 um of met4 (runs C10, C11), and its detailed route leaves 194 nets over
+       the ratio for the ECO's rounds to mend. After the release a buffer halfway along each long run on
+       the global route's guides took the detailed route from 1,030 runs to 297 and the final top to 270
+       (run T37), and blockages of the die's margin to 239 after the detailed route (T38); the rest are
+       clock nets and lanes past the SRAMs

@@ -9,14 +9,17 @@ routes on met1 to met5 with its power grid on met4 and met5, and the partition r
 with power on met4. Function, ports and registers are given in the Tracklet trigger specification and
 the Tracklet trigger interface document.
 
-Every measured figure below names its run in the run records: T27 (``make signoff`` from a clean
-checkout at commit 91b7b6c, the top's sign-off run in it) and C7 (the project's flat scripts in the
-same checkout, on the routed and extracted top with the routed partition) for the top, and P10 (the
-partition's sign-off run in the same checkout, whose database is P9's byte for byte) for the
-partition. A figure that the final runs do not report keeps the earlier run that measured it (T13,
-C2, C3 or T19). The partition's output budgets come from P12, with the input diodes of the work
-after release 1.0, and the pin positions from T28's floorplan, where they are unchanged. Figures that depend on the SRAM's typical-only view are estimates, as listed in section
-Estimates.
+Every measured figure below names its run in the run records. Release 1.1 is run T32, one ``make signoff``
+from a clean checkout at commit 813ff3f, which rebuilt T31's top with the same DEF, netlist and SPEFs and P13's
+partition byte for byte, and whose scripts (C11) read C10's figures. The top's figures therefore come from T31 and
+C10.
+T31 is the routed top of a clean checkout at commit 503148b, and its ``signoff run --release`` and its
+later ``signoff run --record`` at commit 813ff3f in that checkout read the same figures. C10 is the
+project's flat scripts in the same checkout, on the routed and extracted top with the routed partition.
+The partition's figures come from P13, the partition rebuilt in that checkout, whose databases and views
+are P12's byte for byte. A figure that these runs do not report keeps the earlier run that measured it
+(T13, C2, C3 or P2). Figures that depend on the SRAM's typical-only view are estimates, as listed in
+section Estimates.
 
 Outline
 =======
@@ -46,8 +49,8 @@ Pins
 ====
 
 Pins sit on the die edges, 0.14 x 1.0 um on met2 and 1.0 x 0.3 um on met3, each on a track of its
-layer (0.46 and 0.68 um pitch). The positions below are set by the floorplan script, and were read from run T28's floorplan
-database, where they are those of run T19's final DEF.
+layer (0.46 and 0.68 um pitch). The positions below are set by the floorplan script. They were read from T31's
+final DEF and are unchanged since T28's floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -115,12 +118,37 @@ Clock          Pin                                               func        shi
 ``hclk``       west edge, met3, y 489.26                         20 ns       50 ns     asynchronous to ``core_clk``
 =============  ================================================  ==========  ========  ==============================
 
-A scripted trunk takes ``core_clk`` from its pin down the strip under the notch and through the
-corridor to the spine, and along the spine to the clock pin of each partition. Every branch is
-padded to the arrival at q0, the farthest placement. The top's leaf trees, the SRAM clocks among them,
-are built against the partition's own insertion delay. Port budgets are referred to the mean clock
-arrival at the block's registers, so the receiver and the fabric time their side against the mean
-arrivals given in the last table of this section.
+``core_clk`` is distributed in two tiers. The first is a scripted trunk of ``clkbuf_16`` repeaters at most
+450 um apart, routed with a double-width and double-spacing rule (``clock_trunk``). It starts at a root beside the
+pin in the notch's inner corner, runs along both notch edges and down the corridor to the spine, and then both ways
+along the spine, with 16 repeaters in T31. The ECO stage holds these wide wires as fixed special wiring for each of
+its routes, so a round routes a trunk net again only when it has changed the net's pins.
+
+The second tier is a set of taps, one for each partition, one for each SRAM port and one for each of 18 more
+regions (T31). An SRAM port's region holds its wrapper's registers within 300 um of the pin, and every other region
+is at most 400 um across by the centroids of its gates and registers. Each tap hangs from the trunk repeater that
+gives it the shortest path, through a driver of its own, and a partition's tap is a driver above its clock pin.
+Behind every other tap is a local tree of equal depth. The tap drives every clock gate of its region and one buffer
+for the region's free registers, and each of these drives branch buffers and then leaf buffers over clusters of at
+most 30 sinks within 100 um. Gated banks wider than 300 um are split, and each part gets a copy of its gate (31
+copies). The tree of ``hclk`` is the tree builder's.
+
+The taps are balanced by ``clkbuf_16`` stages in front of the early ones. A partition counts in this balance at the
+arrival at its clock pin plus the insertion delay of its timing view (1.834 ns at ss). The balance is made in three
+steps:
+
+* at the tree stage, groups inside a region are padded to the region's latest group, and every tap is matched to
+  the latest one, ``u_quadrant0`` (279 and then 11 stages in T31);
+* after the global route, the taps that the route made early are matched again (6 stages in T31);
+* in the first round of the ECO, the tree is timed on its extracted parasitics, and one stage goes in front of each
+  tap whose earliest sink is more than 0.65 ns ahead of the latest sink of the block.
+
+In T31 the ECO round put a stage in front of six taps (both ports of SRAM 7, port 0 of SRAMs 4 and 5, ``region13``
+and ``region14``) and took the flat skew at ss from 0.799 ns to 0.651 ns. The later rounds of the ECO left 0.718 ns
+on the final database (C10).
+
+Port budgets are referred to the mean clock arrival at the block's registers, so the receiver and the fabric time
+their side against the mean arrivals given in the last table of this section.
 
 Insertion delay and skew
 ------------------------
@@ -139,62 +167,63 @@ every flop and SRAM clock pin, timed flat on both levels with extracted parasiti
      - Insertion at ff (ns)
      - Skew at ff (ns)
    * - top's own flops, 4,431
-     - 5.427 to 6.257 (C7)
-     - 0.829 (C7)
-     - 1.958 to 2.226 (C7)
-     - 0.268 (C7)
+     - 4.783 to 5.473 (C10)
+     - 0.690 (C10)
+     - 1.795 to 2.006 (C10)
+     - 0.210 (C10)
    * - ``u_quadrant0``, 1,740 flops
-     - 5.702 to 6.062 (C7)
-     - 0.360 (C7)
-     - 2.055 to 2.186 (C7)
-     - 0.132 (C7)
+     - 5.051 to 5.420 (C10)
+     - 0.369 (C10)
+     - 1.887 to 2.051 (C10)
+     - 0.165 (C10)
    * - ``u_quadrant1``, 1,740 flops
-     - 5.780 to 6.141 (C7)
-     - 0.360 (C7)
-     - 2.077 to 2.209 (C7)
-     - 0.132 (C7)
+     - 4.985 to 5.353 (C10)
+     - 0.369 (C10)
+     - 1.858 to 2.023 (C10)
+     - 0.165 (C10)
    * - ``u_quadrant2``, 1,740 flops
-     - 5.850 to 6.210 (C7)
-     - 0.360 (C7)
-     - 2.098 to 2.230 (C7)
-     - 0.132 (C7)
+     - 4.964 to 5.333 (C10)
+     - 0.369 (C10)
+     - 1.849 to 2.014 (C10)
+     - 0.165 (C10)
    * - ``u_quadrant3``, 1,740 flops
-     - 5.666 to 6.026 (C7)
-     - 0.360 (C7)
-     - 2.044 to 2.176 (C7)
-     - 0.132 (C7)
+     - 4.756 to 5.125 (C10)
+     - 0.369 (C10)
+     - 1.784 to 1.948 (C10)
+     - 0.165 (C10)
    * - SRAM clock pins, 16
-     - 5.439 to 5.985 (C7)
-     - 0.546 (C7)
-     - 1.908 to 2.143 (C7)
-     - 0.235 (C7)
+     - 4.845 to 5.076 (C10)
+     - 0.024 to 0.176 by SRAM (C10)
+     - 1.838 to 1.922 (C10)
+     - 0.001 to 0.068 by SRAM (C10)
    * - all 11,407 sinks
-     - 6.257 at most (C7)
-     - 0.829 (C7)
-     - 2.230 at most (C7)
-     - 0.322 (C7)
+     - 5.473 at most (C10)
+     - 0.718 (C10)
+     - 2.051 at most (C10)
+     - 0.268 (C10)
 
-At ss the insertion delay misses the limit by 0.257 ns and the skew by 0.029 ns (C7), both on the
-top's own leaves. The earliest sink is ``u_map_sram7/address1[7]``, one of the SRAM input registers
-beside their pins, and the latest ``u_map_sequencer/gen_spine[2].output_code[4]``, behind a gated
-branch of the spine. At ff both are within their limits (C7).
+Both limits are met at both corners (C10). At ss the earliest sink is
+``u_quadrant3/u_class_counter/outer_partial[60]`` at 4.756 ns and the latest
+``u_map_sequencer/gen_spine[2].output_code[30]``, a gated register of the spine, at 5.473 ns, which leaves
+0.082 ns of the skew limit. At ff the latest sink is ``u_quadrant0/beat_data[81]`` at 2.051 ns. Every placement
+spreads its own flops by 0.369 ns at ss, the spread of the partition's own tree, so the earliest placement,
+``u_quadrant3``, holds the earliest sink.
 
 ======  ==================  =============  ==================  =============
 SRAM    Insertion at ss     Skew at ss     Insertion at ff     Skew at ff
 ======  ==================  =============  ==================  =============
-0       5.598 to 5.820      0.222          1.975 to 2.078      0.103
-1       5.650 to 5.748      0.098          1.989 to 2.043      0.053
-2       5.439 to 5.899      0.459          1.908 to 2.099      0.191
-3       5.669 to 5.930      0.262          1.989 to 2.098      0.110
-4       5.858 to 5.874      0.016          2.083 to 2.092      0.009
-5       5.838 to 5.985      0.147          2.090 to 2.143      0.052
-6       5.605 to 5.973      0.368          2.020 to 2.129      0.109
-7       5.591 to 5.688      0.097          2.016 to 2.033      0.017
+0       4.900 to 5.076      0.176          1.853 to 1.922      0.068
+1       4.895 to 5.032      0.136          1.862 to 1.908      0.045
+2       4.942 to 4.965      0.024          1.872 to 1.874      0.001
+3       4.845 to 4.880      0.035          1.838 to 1.845      0.006
+4       4.897 to 4.964      0.066          1.870 to 1.892      0.022
+5       4.922 to 4.996      0.074          1.872 to 1.899      0.027
+6       4.954 to 5.031      0.077          1.868 to 1.901      0.033
+7       4.852 to 4.890      0.038          1.847 to 1.863      0.016
 ======  ==================  =============  ==================  =============
 
-All SRAM figures are in ns, over the SRAM's two clock pins, from run C7. Each SRAM clock pin has a driver of its own on the clock net of its
-capture registers (port 0 on the south face, port 1 on the north face), padded to the mean arrival of
-the top's leaves at the tree stage.
+All SRAM figures are in ns, over the SRAM's two clock pins, from run C10. Each SRAM clock pin sits on a leaf of its
+port's tap, together with the port's registers (port 0 on the south face, port 1 on the north face).
 
 Sign-off's view
 ---------------
@@ -211,37 +240,37 @@ mean arrival at the registers, to which the port budgets are referred.
      - tt
      - ff
    * - top, ``core_clk`` mean arrival (ns)
-     - 5.637 (T27)
-     - 3.082 (T27)
-     - 1.998 (T27)
+     - 4.832 (T31)
+     - 2.693 (T31)
+     - 1.800 (T31)
    * - top, ``hclk`` mean arrival (ns)
-     - 1.564 (T27)
-     - 0.852 (T27)
-     - 0.568 (T27)
+     - 1.564 (T31)
+     - 0.853 (T31)
+     - 0.569 (T31)
    * - top, skew over its own sinks (ns)
-     - 0.790 (T27)
+     - 0.657 (T31)
      -
      -
    * - top, port-register skew of ``core_clk`` and ``hclk`` (ns), limits 0.5 and 0.6
-     - 0.463 and 0.023 (T27)
-     - 0.227 and 0.035 (T27)
-     - 0.132 and 0.030 (T27)
+     - 0.231 and 0.032 (T31)
+     - 0.121 and 0.025 (T31)
+     - 0.074 and 0.024 (T31)
    * - partition alone, ``core_clk`` mean arrival (ns)
-     - 2.063 (P10)
-     - 1.141 (P10)
-     - 0.763 (P10)
+     - 2.086 (P13)
+     - 1.154 (P13)
+     - 0.772 (P13)
    * - partition alone, skew (ns)
-     - 0.342 (P10)
+     - 0.352 (P13)
      -
      -
    * - partition alone, port-register skew (ns), limit 0.3
-     - 0.161 (P10)
-     - 0.068 (P10)
-     - 0.037 (P10)
+     - 0.170 (P13)
+     - 0.111 (P13)
+     - 0.078 (P13)
 
-The clock slew at tt reaches 122 ps against 150 ps in the top (T27), and 119 ps in the partition
-(P10). The port-register skew of ``core_clk`` meets its limit at every corner, worst at ss on
-``u_frame_input/data_in[173]`` at 5.175 ns against the mean 5.637 ns (T27).
+The clock slew at tt reaches 134 ps against 150 ps in the top (T31), and 115 ps in the partition
+(P13). The port-register skew of ``core_clk`` meets its limit at every corner, worst at ss on
+``u_map_sequencer/gen_spine[2].output_code[114]`` at 5.063 ns against the mean 4.832 ns (T31).
 
 Resets
 ======
@@ -326,7 +355,7 @@ the spine register's clock-to-output, up to 0.6 mm of wire to the north edge and
 allowance take about 2.3 ns at ss, which leaves 3.95 ns of the outside half as margin. The minimum is
 0 ns. With -0.3 ns every one of the 443 functional ports missed hold in the placed partition and
 repair added 443 buffers (run P2), so hold across the boundary is left to the top, which balances its
-leaf trees against the partition's insertion delay. In shift mode the scan ports keep the top's 20 ns
+taps against the partition's insertion delay. In shift mode the scan ports keep the top's 20 ns
 shift budget, and the functional ports get half of the 50 ns cycle.
 
 Worst slack measured flat across the boundary of each placement, func mode, in ns:
@@ -343,61 +372,62 @@ Worst slack measured flat across the boundary of each placement, func mode, in n
      - Hold out of
    * - ``u_quadrant0``
      - ss
-     - 6.358 (C7)
-     - 1.455 (C7)
-     - 6.021 (C7)
-     - 0.463 (C7)
+     - 6.429 (C10)
+     - 1.353 (C10)
+     - 6.196 (C10)
+     - 0.834 (C10)
    * - ``u_quadrant1``
      - ss
-     - 7.383 (C7)
-     - 1.354 (C7)
-     - 6.482 (C7)
-     - 0.461 (C7)
+     - 7.128 (C10)
+     - 1.457 (C10)
+     - 6.826 (C10)
+     - 0.538 (C10)
    * - ``u_quadrant2``
      - ss
-     - 6.826 (C7)
-     - 1.351 (C7)
-     - 6.369 (C7)
-     - 0.469 (C7)
+     - 6.733 (C10)
+     - 1.757 (C10)
+     - 6.933 (C10)
+     - 0.523 (C10)
    * - ``u_quadrant3``
      - ss
-     - 7.088 (C7)
-     - 1.352 (C7)
-     - 5.984 (C7)
-     - 0.386 (C7)
+     - 7.178 (C10)
+     - 1.597 (C10)
+     - 6.485 (C10)
+     - 0.380 (C10)
    * - ``u_quadrant0``
      - ff
-     - 10.275 (C7)
-     - 0.347 (C7)
-     - 10.024 (C7)
-     - 0.137 (C7)
+     - 10.269 (C10)
+     - 0.325 (C10)
+     - 10.136 (C10)
+     - 0.245 (C10)
    * - ``u_quadrant1``
      - ff
-     - 10.583 (C7)
-     - 0.319 (C7)
-     - 10.176 (C7)
-     - 0.120 (C7)
+     - 10.448 (C10)
+     - 0.363 (C10)
+     - 10.347 (C10)
+     - 0.147 (C10)
    * - ``u_quadrant2``
      - ff
-     - 10.479 (C7)
-     - 0.333 (C7)
-     - 10.203 (C7)
-     - 0.118 (C7)
+     - 10.385 (C10)
+     - 0.462 (C10)
+     - 10.423 (C10)
+     - 0.110 (C10)
    * - ``u_quadrant3``
      - ff
-     - 10.494 (C7)
-     - 0.349 (C7)
-     - 10.066 (C7)
-     - 0.099 (C7)
+     - 10.568 (C10)
+     - 0.446 (C10)
+     - 10.250 (C10)
+     - 0.048 (C10)
 
-Setup and hold meet across every boundary at both corners (C7). The worst setup is +5.984 ns at ss
-out of ``u_quadrant3``, on the partition's ``result_valid`` register into the boundary merge's result
-clock gate. The worst hold is +0.386 ns at ss and +0.099 ns at ff out of ``u_quadrant3``, on the
-result registers into the boundary merge's held copies (``u_quadrant3/u_class_counter/edge_high[4]``
-to ``u_boundary_merge/held_edge_high[52]`` at ss). Before the partitions' columns were closed to the
-global router, hold out of ``u_quadrant0`` to ``u_quadrant2`` missed by up to 0.338 ns (C3 on T19).
-The partition alone meets its output budgets with +3.482 ns of setup at ss and +0.183 ns of hold at ff
-(P12, paths to the output ports on its final database with extracted parasitics).
+Setup and hold meet across every boundary at both corners (C10). The worst setup is +6.196 ns at ss
+out of ``u_quadrant0``, on the partition's ``result_valid`` register into a copy of the boundary merge's
+result clock gate (``u_boundary_merge/u_result_gate/u_cell_copy6``). The worst hold is +0.380 ns at ss and
++0.048 ns at ff out of ``u_quadrant3``, on the result registers into the boundary merge's held copies
+(``u_quadrant3/u_class_counter/halo_high[11]`` to ``u_boundary_merge/held_halo_high[59]`` at both corners).
+Before the partitions' columns were closed to the global router, hold out of ``u_quadrant0`` to ``u_quadrant2``
+missed by up to 0.338 ns (C3 on T19). The partition alone meets its output budgets with +3.482 ns of setup at ss
+and +0.183 ns of hold at ff (P13, equal to P12, paths to the output ports on its final database with extracted
+parasitics).
 
 Power
 =====
@@ -434,15 +464,15 @@ of the workload run at tt.
 ===================  =====  ===============================  ===============================
 Level                Share  VDD                              VSS
 ===================  =====  ===============================  ===============================
-top                  2%     0.321%, 5.78 mV (T27)            0.311%, 5.59 mV (T27)
-partition            1%     0.0077%, 0.139 mV (P10)          0.0079%, 0.142 mV (P10)
-both, per rail       3%     0.329% (C7)                      0.318% (C7)
+top                  2%     0.317%, 5.71 mV (T31)            0.304%, 5.47 mV (T31)
+partition            1%     0.0118%, 0.213 mV (P13)          0.0071%, 0.128 mV (P13)
+both, per rail       3%     0.329% (C10)                     0.311% (C10)
 ===================  =====  ===============================  ===============================
 
-The worst top drop is at ``u_quadrant1`` (889.18, 232.56) on both rails (T27). The top's analysis
+The worst top drop is at ``u_quadrant1`` (889.18, 232.56) on both rails (T31). The top's analysis
 counts every SRAM at 5 mW with both ports reading every cycle, 40 mW for the eight, and loads each
-partition with the 11.40 mW of its own workload run (P10). The top draws 146.9 mW, 110.4 mW of it in
-the macros (T27).
+partition with the 11.43 mW of its own workload run (P13). The top draws 146.7 mW, 110.5 mW of it in
+the macros (T31).
 
 Scan
 ====
@@ -460,19 +490,19 @@ Full scan covers both domains with 25 chains of at most 600 flops.
    * - partition q, four chains
      - 4q to 4q+3
      - ``core_clk``
-     - 435 (C7)
+     - 435 (C10)
    * - top core domain, seven chains
      - 16 to 22
      - ``core_clk``
-     - 554 (C7)
+     - 554 (C10)
    * - top core domain, one chain
      - 23
      - ``core_clk``
-     - 553 (C7)
+     - 553 (C10)
    * - top fabric domain, one chain
      - 24
      - ``hclk``
-     - 96 (C7)
+     - 96 (C10)
 
 ======  ===============  =============  =================  =================  =====================
 Mode    ``test_mode``    ``scan_en``    ``core_clk``       ``hclk``           Reset pins
@@ -487,7 +517,7 @@ pin around its synchronizer, so the synchronizer flops shift without resetting t
 have 20 ns input and output budgets of the shift clock, chain 24 against ``hclk`` and the rest against
 ``core_clk``. The longest chain needs 554 shift cycles, 27.7 us at 20 MHz. The scan shift simulation
 on the final netlists shifted 34,163 bits through all 25 chains of the top in 1,826 cycles, and
-4,136 bits through the partition's four chains in 1,469 cycles, with no mismatch and no unknown (C7).
+4,136 bits through the partition's four chains in 1,469 cycles, with no mismatch and no unknown (C10).
 
 Hold buffers
 ============
@@ -504,20 +534,20 @@ The limit is under 8% of the standard-cell area of both levels, the partition co
      - Standard cells (um²)
      - Share
    * - top
-     - 1,248 (C7)
-     - 12,570.8 (C7)
-     - 319,367.5 (C7)
+     - 595 (C10)
+     - 5,972.0 (C10)
+     - 305,997.2 (C10)
      -
    * - partition, each
-     - none, and 333 input delay cells (C7)
-     - 3,333.2 in the delay cells (C7)
-     - 104,930.6 (C7)
+     - 48, and 332 input delay cells (C10)
+     - 480.5, and 3,323.2 in the delay cells (C10)
+     - 105,728.9 (C10)
      -
    * - both levels
-     - 1,248 (C7)
-     - 12,570.8 (C7)
-     - 739,090.1 (C7)
-     - 1.70%, 3.50% with the delay cells (C7)
+     - 595 at the top and 48 in each partition (C10)
+     - 7,893.8, and 13,292.7 in the delay cells (C10)
+     - 728,912.8 (C10)
+     - 1.08%, 2.91% with the delay cells (C10)
 
 The partition's input delay cells (``dlygate4sd3_1``) buffer its input pins and serve as their hold
 delay as well.
@@ -527,7 +557,7 @@ Timing exceptions
 
 Both modes of the top carry the same six exceptions. The partition has none beyond its case analysis
 on ``scan_en``. Sign-off counts 16 exceptions over both modes of the top, each with its reason and each matching a
-path, with 6,852 excepted endpoints (T27), and 2 in the partition (P10).
+path, with 6,938 excepted endpoints (T31), and 2 in the partition (P13).
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +584,11 @@ path, with 6,852 excepted endpoints (T27), and 2 in the partition (P10).
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en`` (top), ``scan_en`` (partition)
      - They fix the mode, 0 in func and 1 in shift.
 
-Setup meets on the top, +0.276 ns at ss (T27 and C7). The one failing setup endpoint of the earlier
-database lay under the ``hclk`` to ``core_clk`` bound: from ``u_ahb_bridge/request_address[5]``
-through the register read multiplexer to ``u_ahb_bridge/core_held_data[0]``, 12.687 ns against
-12.112 ns required, slack -0.575 ns at ss (T13 and C2).
+Setup meets on the top, +0.260 ns at ss from ``hresetn`` into the fabric synchronizer (T31 and C10).
+The one failing setup endpoint of an earlier database lay under the ``hclk`` to ``core_clk`` bound:
+from ``u_ahb_bridge/request_address[5]`` through the register read multiplexer to
+``u_ahb_bridge/core_held_data[0]``, 12.687 ns against 12.112 ns required, slack -0.575 ns at ss (T13
+and C2).
 
 Beside the SDC, the top's sign-off configuration holds the SRAM address and mask pins to the SDC's
 1.0 ns slew limit, because the SRAM view sets 0.04 ns there, the last point of its own tables, which
@@ -580,7 +611,8 @@ corner. The following figures of this document are estimates for that reason:
 * the top's power and IR drop, where each SRAM counts as the 5 mW assumed above plus what its view
   states.
 
-The flat scripts find 1,900 drivers in each session that reach no load and so carry no parasitics
-(C7). None of them has a net (unused ``Q_N`` outputs, the outputs of the clock tree's load cells,
-tie outputs and the unread AHB-Lite inputs). The scripts fail on any driver that reaches a load
-without parasitics or with part of them, and found none (C7).
+The flat scripts find 1,531 drivers in each session that reach no load and so carry no parasitics
+(C10). They are unused ``Q_N`` outputs, the outputs of the clock tree's load cells, tie outputs, the
+unread AHB-Lite inputs and the last trunk repeater at each end of the spine (``clock_spine_west_2`` and
+``clock_spine_east_2``), whose output nets have no load. The scripts fail on any driver that reaches a
+load without parasitics or with part of them, and found none (C10).

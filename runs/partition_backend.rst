@@ -267,3 +267,16 @@ the partition's stages at six threads by the Makefile's new default for them (``
 floorplan to the final one, the three timing views, the abstract and the netlist are P12's byte for byte; the GDS
 is record for record the same but for the dates of its library and cells, and the parasitics but for their date
 line. So P12's figures are what ``make`` rebuilds from the committed files.
+
+Run P14, the partition of release 1.1 (commit 813ff3f)
+------------------------------------------------------
+
+The partition's part of T32, one ``make signoff`` from a fresh clone of 813ff3f with an empty build folder (runs/
+top_backend.rst). ``make qm-gds qm-views`` ran from 08:49 to about 09:33, and every database, timing view, abstract
+and netlist is P13's, and so P12's, byte for byte. The partition's plain sign-off run in ``make signoff`` gave
+SIGNOFF PASS with 29 checks, and ``signoff run signoff/quadrant_matcher.toml --release`` in the same checkout gave
+SIGNOFF PASS with 29 checks.
+
+The stage scripts folded at bff5e9d (antenna rounds, extraction at both corners, the views' constraints) were run on
+P13's route in a scratch build: the antenna, ECO and final stages and the views at ss, tt and ff gave the same
+databases, DEF, netlist, SPEFs, Liberty, abstract and constraints byte for byte (SPEFs but for their date line).

@@ -536,3 +536,39 @@ The flat clock at ss, by group:
 
 The earliest sink is ``u_quadrant3/u_class_counter/outer_partial[60]`` and the latest
 ``u_map_sequencer/gen_spine[2].output_code[30]``; 82 ps of skew are left.
+
+Run C11, the project's scripts inside release 1.1's ``make signoff`` (commit 813ff3f)
+-------------------------------------------------------------------------------------
+
+``make signoff-scripts`` as the last step of T32's ``make signoff`` (which ended at 13:00), on T32's final databases and
+the plain sign-off reports of P14 and T32. Every figure is C10's: the databases and parasitics they read are T31's
+and P13's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - flat timing, func and shift
+     - pass: setup +0.260 ns at ss and +2.386 ns at ff, hold +0.210 ns at ss and +0.039 ns at ff
+   * - flat clock tree
+     - pass: 5.473 ns and 0.718 ns at ss, 2.051 ns and 0.268 ns at ff (limits 6.0 and 0.8)
+   * - four placements
+     - pass: one cell placed four times at R0 in the GDS and the database, clock pins within 0.294 ns at ss and
+       0.103 ns at ff
+   * - hold buffers
+     - pass: 1.08% of both levels' standard-cell area (2.91% with the partition's input delay cells)
+   * - scan shift
+     - pass: 4,136 bits in the partition and 34,163 at the top, 0 mismatches, 0 unknown
+   * - four-state reset simulation
+     - pass: 108, 103 and 545 output samples after core, fabric and both resets, 0 unknown
+   * - IR budget
+     - pass: partition 0.012% and 0.007%, top 0.317% and 0.304%, per rail 0.329% and 0.311% (limit 3%)
+   * - antenna-runs
+     - fail: 956 runs over 200 um, the longest 743.2 um of met4 (``net7797``)
+
+::
+
+    clock tree: ss all 11407 sinks  insertion 5.473 ns (limit 6.0)  skew 0.718 ns (limit 0.8), late arrivals with derates
+    antenna runs: FAIL 956 components over 200.0 um, the longest 743.2 um of met4 on net net7797
+    signoff scripts: FAIL: antenna-runs

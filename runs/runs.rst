@@ -696,3 +696,103 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - flat clock 5.473 ns and 0.718 ns at ss; antenna-runs fails (956 runs over 200 um)
      - project_scripts
+   * - P14
+     - 813ff3f
+     - partition
+     - the partition's part of T32 from an empty build folder, ``make signoff``'s plain run and ``--release``
+     - +1.088
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - P13's databases and views byte for byte; SIGNOFF PASS, 29 checks, and so at ``--release``
+     - partition_backend
+   * - T32
+     - 813ff3f (4de0a55 from the sign-off runs on)
+     - both
+     - release 1.1: ``make signoff`` from a clean checkout with an empty build folder, then ``--release`` at both
+       levels and ``make views``
+     - +0.260
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - T31's DEF, netlist and SPEFs; SIGNOFF PASS with 31 checks at the top, 29 at the partition
+     - top_backend
+   * - C11
+     - 813ff3f
+     - both
+     - ``make signoff-scripts`` inside T32's ``make signoff``
+     - +0.260
+     - 0
+     - +0.039
+     - n/a
+     - n/a
+     - every script passes but antenna-runs (956 runs over 200 um); flat clock 5.473 ns and 0.718 ns at ss
+     - project_scripts
+   * - T33
+     - 813ff3f
+     - top
+     - T31's checkout: ``make signoff`` to its end with nothing rebuilt, ``--record``, and ``--release`` at 4de0a55
+     - +0.260
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - the top's figures written to runs/signoff.csv (146.71 mW, 6,938 excepted endpoints); release SIGNOFF PASS
+     - top_backend
+   * - T34
+     - 813ff3f with a 200 um wire limit at placement
+     - top
+     - T31's tree stage inputs, placement to the global route; stopped, the global route not converging
+     - +0.68 at placement
+     - 0
+     - n/a
+     - 155 extra iterations
+     - n/a
+     - 7,803 buffers in 3,354 nets at placement
+     - top_backend
+   * - T35
+     - 813ff3f with two split passes on the guides
+     - top
+     - T31's tree, global route; stopped after it
+     - +0.28
+     - 0
+     - +0.01
+     - 0
+     - n/a
+     - 601 nets over 200 um on the guides after the passes; 3,449 diodes
+     - top_backend
+   * - T36
+     - 813ff3f with four split passes ahead of the timing repair
+     - top
+     - T31's tree, global route and detailed route
+     - +0.27
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 3,026 split buffers; 355 runs over 200 um and 208 antenna nets after the detailed route (T31: 1,030 and 194)
+     - top_backend
+   * - T37
+     - 118e391
+     - top
+     - T31's tree, global route with four split passes after the timing repair, detailed route, ECO, final, GDS
+     - +0.28
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 2,318 split buffers; 297 runs over 200 um after the detailed route, 270 and 0 antenna nets on the final top
+     - top_backend
+   * - T38
+     - 118e391 with blockages of the die's margin
+     - top
+     - T31's tree, global route and detailed route
+     - +0.28
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 2,281 split buffers; 239 runs over 200 um and 205 antenna nets after the detailed route
+     - top_backend
