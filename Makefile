@@ -26,6 +26,7 @@ replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 -include flow/checks.mk
 -include flow/ci.mk
 -include flow/views.mk
+-include flow/eco1.mk
 
 # continuous integration
 ci: lock model-test wrap-test bad-wrap-test bench-top bench-partition qm-ci ci-top

@@ -201,7 +201,7 @@ through a fabric reset. A write changes all bits of a register in one core cycle
      - TRIG_CONFIG_t
      - RW
      - 0
-     - [3:0] class mask, [31] enable
+     - [3:0] class mask, [4] source, [31] enable
    * - 0x0104 + 0x20t
      - TRIG_LOW_t
      - RW
@@ -223,7 +223,10 @@ through a fabric reset. A write changes all bits of a register in one core cycle
      - 0
      - [31:0] fires of trigger t, wraps
 
-Here t is the trigger number, 0 to 7.
+Here t is the trigger number, 0 to 7. The source bit of TRIG_CONFIG_t selects the count that
+trigger t sums over its class mask: 0 for mult_c and 1 for inner_c (Tracklet trigger
+specification, section Triggers). Bits 30 to 5 of TRIG_CONFIG_t are ignored on a write and
+read 0.
 
 Side effects
 ------------
@@ -305,10 +308,11 @@ An effect is guaranteed for every core event that follows the end of the transfe
        cycle is served like any other in PAUSED.
    * - TRIG_CONFIG_t, TRIG_LOW_t or TRIG_HIGH_t write and a decision
      - The compare uses the values present before edge 17. Either old or new values are used, never
-       a mix of two writes' bits.
+       a mix of two writes' bits. Enable, mask and source come from one TRIG_CONFIG_t value, so a
+       decision never sums with the new source over the old mask or the reverse.
    * - TRIG_CONFIG_t or TRIG_PRESCALE_t write and a candidate at the prescaler
-     - The candidate is judged with the old TRIG_PRESCALE_t and counter, whatever the new enable and
-       mask, and a fire counts in TRIG_RATE_t. The counter is 0 after the edge, whether the candidate
+     - The candidate is judged with the old TRIG_PRESCALE_t and counter, whatever the new enable,
+       mask and source, and a fire counts in TRIG_RATE_t. The counter is 0 after the edge, whether the candidate
        fired or not.
    * - RATE_CLEAR bit t and a fire of trigger t at one edge
      - TRIG_RATE_t is 1 (clear first, then count).

@@ -224,13 +224,17 @@ Outer phi                   Matched when
 For class c, inner_c is the sum of the four partitions' inner counts (0 to 128, 8 bits).
 outer_c is the sum of the four interior outer counts plus the matched boundary chips of class c
 (4 boundaries x 8 columns = 32 chips per class), 0 to 256 in 9 bits. The multiplicity is
-mult_c = min(inner_c, outer_c), 0 to 128 in 8 bits.
+mult_c = min(inner_c, outer_c), 0 to 128 in 8 bits. inner_c is registered beside mult_c, so either
+count reaches the triggers at the same edge.
 
 Triggers
 ========
 
-Trigger t (0 to 7) sums mult_c over the classes set in its 4-bit class mask, giving 0 to 512 in
-10 bits. A sample is a candidate of trigger t when the trigger is enabled and
+Trigger t (0 to 7) sums one count per class over the classes set in its 4-bit class mask, giving
+0 to 512 in 10 bits. Bit 4 of TRIG_CONFIG_t is the trigger's source and selects the count. With
+source 0, the reset value, the sum is taken over mult_c, which suppresses ghosts. With source 1 it
+is taken over inner_c alone, which counts matched inner chips without ghost suppression. Each
+trigger has a source of its own, so both kinds of trigger can run side by side. A sample is a candidate of trigger t when the trigger is enabled and
 TRIG_LOW_t <= sum <= TRIG_HIGH_t, both bounds inclusive. TRIG_LOW_t > TRIG_HIGH_t makes no
 candidate.
 
@@ -490,7 +494,14 @@ core_srst_n         ``sync_2ff``        synchronous clear of logic that feeds th
 
 ``hresetn`` is released in step with ``hclk``, as AHB-Lite requires, so the fabric side uses it
 without a synchronizer and a transfer in the first ``hclk`` cycle after the release is served.
-Every clock gate is enabled while its domain is in reset, so gated banks are cleared as well.
+Every clock gate is enabled while its domain is in reset, so a gated bank with a reset value is
+cleared as well. Those are the configuration registers, the counters, the state, and every valid
+or strobe flag. Banks that only carry data have no reset value and are loaded before they are
+read: the bridge's transfer registers, the frame feed, the SRAM input and capture registers, the
+map codes, the merged sums and the multiplicity and inner-count registers at the top, and the
+window hits, group flags, outer accumulator, inner counter and result fields in the partition.
+Their contents between a reset and their first load are undefined, and no output depends on them
+before then. A partition's result fields are defined only with its ``result_valid``.
 
 Synchronized assertion
 ----------------------

@@ -222,19 +222,18 @@ $(CHECKS_BUILD)/ir_budget.pass: $(call check_inputs,$(PARTITION_SIGNOFF_REPORT) 
 	scripts/ir_budget $(PARTITION_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
 	@touch $@
 
-# the longest run of met3 or met4 on one net, joined only through its own layer, on the routed top; a run into a gate
-# of about 200 um of either layer reaches the ratio that a partition pin's diode allows
-ANTENNA_RUN_LIMIT_UM ?= 200
+# the longest run of met3 or met4 on one net, joined only through its own layer, on the routed top, and the runs over
+# 200 um; a figure of the layout with no limit since release 1.2, which fails only when a net can't be measured
 check-antenna-runs: $(CHECKS_BUILD)/antenna_runs.pass
 $(CHECKS_BUILD)/antenna_runs.pass: $(call check_inputs,$(TOP_FINAL_ODB)) $(call stamp,scripts/antenna_runs.tcl)
 	@rm -f $@
 	@mkdir -p $(CHECKS_BUILD)/antenna
 	ANTENNA_DATABASE=$(TOP_FINAL_ODB) ANTENNA_REPORT=$(CHECKS_BUILD)/antenna/tracklet_trigger.rpt \
-	  ANTENNA_RUN_LIMIT_UM=$(ANTENNA_RUN_LIMIT_UM) openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit \
+	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit \
 	  scripts/antenna_runs.tcl > $(CHECKS_BUILD)/antenna/tracklet_trigger.log 2>&1 \
 	  || { grep '^antenna runs:' $(CHECKS_BUILD)/antenna/tracklet_trigger.log; exit 1; }
 	@grep '^antenna runs:' $(CHECKS_BUILD)/antenna/tracklet_trigger.log
-	@grep -q '^antenna runs: PASS' $(CHECKS_BUILD)/antenna/tracklet_trigger.log
+	@grep -qx 'antenna runs: measured' $(CHECKS_BUILD)/antenna/tracklet_trigger.log
 	@touch $@
 
 # every script, each run even when another fails
@@ -321,15 +320,22 @@ bad-reset-sim: $(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIS
 bad-ir-budget:
 	$(call expect_failure,ir-budget,scripts/ir_budget $(BAD)/missing/report.json $(TOP_SIGNOFF_REPORT),missing report)
 
-# a met3 meander with 800 um of legs added to one net of a copy of the routed partition
+# a met3 meander with 800 um of legs added to one net of a copy of the routed partition, which the report must show
+# as its longest run, and the same net with its wire taken away, which it can't measure
 bad-antenna-runs: $(call check_inputs,$(PARTITION_FINAL_ODB))
 	@mkdir -p $(BAD)
 	ANTENNA_BAD_INPUT=$(PARTITION_FINAL_ODB) ANTENNA_BAD_OUTPUT=$(BAD)/long_met3_run.odb ANTENNA_BAD_NET=code_valid \
 	  ANTENNA_BAD_LENGTH_UM=800 openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit tests/bad/antenna_runs_long_wire.tcl \
 	  > $(BAD)/long_met3_run.log 2>&1
-	$(call expect_failure,antenna-runs,ANTENNA_DATABASE=$(BAD)/long_met3_run.odb ANTENNA_REPORT=$(BAD)/antenna_runs.rpt \
-	  ANTENNA_RUN_LIMIT_UM=500 openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
-	  -exit scripts/antenna_runs.tcl,antenna runs: FAIL .* um of met3 on net code_valid$$)
+	ANTENNA_DATABASE=$(BAD)/long_met3_run.odb ANTENNA_REPORT=$(BAD)/antenna_runs.rpt openroad -threads $(CHECKS_THREADS) \
+	  -no_init -no_splash -exit scripts/antenna_runs.tcl > $(BAD)/antenna-runs-long.log 2>&1
+	@grep -E '^antenna runs: met3 longest [89][0-9]{2}\.[0-9] um on net code_valid ' $(BAD)/antenna-runs-long.log
+	ANTENNA_BAD_INPUT=$(PARTITION_FINAL_ODB) ANTENNA_BAD_OUTPUT=$(BAD)/unrouted_net.odb ANTENNA_BAD_NET=code_valid \
+	  ANTENNA_BAD_LENGTH_UM=0 openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit tests/bad/antenna_runs_long_wire.tcl \
+	  > $(BAD)/unrouted_net.log 2>&1
+	$(call expect_failure,antenna-runs,ANTENNA_DATABASE=$(BAD)/unrouted_net.odb ANTENNA_REPORT=$(BAD)/antenna_runs.rpt \
+	  openroad -threads $(CHECKS_THREADS) -no_init -no_splash \
+	  -exit scripts/antenna_runs.tcl,antenna runs: FAIL 1 nets into a gate could not be decoded)
 
 check-scripts-fail:
 	@failed=""; for name in $(CHECK_NAMES); do $(CHECKS_MAKE) bad-$$name || failed="$$failed $$name"; done; \

@@ -20,11 +20,6 @@ ORFS_QM = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 QM_ORFS_RESULTS = $(CURDIR)/$(QM_BUILD)/orfs/results/sky130hd/quadrant_matcher
 QM_ORFS_REPORTS = $(CURDIR)/$(QM_BUILD)/orfs/reports/sky130hd/quadrant_matcher
 
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/orfs/tracklet_trigger.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(THREADS)
-TOP_ORFS_RESULTS = $(CURDIR)/$(TOP_BUILD)/orfs/results/sky130hd/tracklet_trigger
-TOP_ORFS_REPORTS = $(CURDIR)/$(TOP_BUILD)/orfs/reports/sky130hd/tracklet_trigger
-
 # one openroad session a stage, with its log and wall time in the build folder
 define qm_openroad
 	@mkdir -p $(QM_BUILD)/logs $(QM_BUILD)/reports
@@ -59,16 +54,21 @@ top-synth: $(TOP_BUILD)/synth/1_synth.v
 
 $(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/synth/synth.done ;
 
-$(TOP_BUILD)/synth/synth.done: $(call stamp,$(wildcard rtl/*.sv) flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk)
-	$(ORFS_TOP) $(TOP_ORFS_RESULTS)/base/1_2_yosys.v
-	mkdir -p $(@D)
-	# the slang front end copies the partition's parameters onto its black-box instances, which no netlist reader takes
+# the slang front end copies the partition's parameters onto its black-box instances, which no netlist reader takes
+define top_synthesis
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/orfs/tracklet_trigger.mk \
+	  WORK_HOME=$(CURDIR)/$(1)/orfs NUM_CORES=$(THREADS) $(2) $(CURDIR)/$(1)/orfs/results/sky130hd/tracklet_trigger/base/1_2_yosys.v
+	mkdir -p $(1)/synth
 	yosys -q -p "read_liberty -lib $(TOP_STD_LIB); read_liberty -lib $(TOP_SRAM_LIB); \
-	  read_verilog $(TOP_ORFS_RESULTS)/base/1_2_yosys.v; \
-	  setparam -unset WINDOW_COLUMNS -unset i t:quadrant_matcher; write_verilog -noattr $(@D)/1_synth.new.v"
-	$(call replace_if_changed,$(@D)/1_synth.new.v,$(@D)/1_synth.v)
-	cp $(TOP_ORFS_REPORTS)/base/synth_stat.txt $(@D)/synth_stat.txt
-	touch $@
+	  read_verilog $(1)/orfs/results/sky130hd/tracklet_trigger/base/1_2_yosys.v; \
+	  setparam -unset WINDOW_COLUMNS -unset i t:quadrant_matcher; write_verilog -noattr $(1)/synth/1_synth.new.v"
+	$(call replace_if_changed,$(1)/synth/1_synth.new.v,$(1)/synth/1_synth.v)
+	cp $(1)/orfs/reports/sky130hd/tracklet_trigger/base/synth_stat.txt $(1)/synth/synth_stat.txt
+	touch $(1)/synth/synth.done
+endef
+
+$(TOP_BUILD)/synth/synth.done: $(call stamp,$(wildcard rtl/*.sv) flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk)
+	$(call top_synthesis,$(TOP_BUILD),)
 
 # partition stages
 qm-floorplan: $(QM_BUILD)/2_floorplan.odb

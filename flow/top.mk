@@ -86,12 +86,13 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_2_scan_chains.odb $(call stamp,$(TOP_FL
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/6_1_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_1_cts.log; exit 1)
 
-$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/wire_split.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/6_2_global_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_2_global_route.log; exit 1)
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(call stamp,$(TOP_FLOW)/detail_route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/6_3_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_3_route.log; exit 1)
-	-ANTENNA_DATABASE=$@ ANTENNA_REPORT=$(TOP_BUILD)/reports/6_3_antenna_runs.rpt openroad -threads $(TOP_THREADS) -no_init -no_splash \
+	-ANTENNA_DATABASE=$@ ANTENNA_REPORT=$(TOP_BUILD)/reports/6_3_antenna_runs.rpt \
+	  ANTENNA_VIOLATIONS=$(TOP_BUILD)/reports/6_3_antennas.rpt openroad -threads $(TOP_THREADS) -no_init -no_splash \
 	  -exit scripts/antenna_runs.tcl > $(TOP_BUILD)/logs/6_3_antenna_runs.log 2>&1; grep '^antenna runs:' $(TOP_BUILD)/logs/6_3_antenna_runs.log
 
 # repair on the extracted wires: a timing round, then antenna rounds until no net is over the ratio, three at most,
@@ -111,7 +112,7 @@ $(TOP_BUILD)/eco_settings.txt: FORCE
 	@echo "TOP_ECO_BALANCE=$(TOP_ECO_BALANCE)" > $@.new
 	@$(call replace_if_changed,$@.new,$@)
 
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.txt $(call stamp,$(TOP_FLOW)/extract.tcl flow/extract_corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/wire_split.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/eco_settings.txt $(call stamp,$(TOP_FLOW)/extract.tcl flow/extract_corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(call top_extract,6_3_route)
 	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_eco_round,balance,6_3_route,6_4_eco_balance))
 	$(if $(filter 1,$(TOP_ECO_BALANCE)),$(call top_extract,6_4_eco_balance))

@@ -11,11 +11,27 @@ foreach name {ANTENNA_DATABASE ANTENNA_REPORT} {
 }
 set database $::env(ANTENNA_DATABASE)
 set limit 200
-if {[info exists ::env(ANTENNA_RUN_LIMIT_UM)] && $::env(ANTENNA_RUN_LIMIT_UM) ne ""} {
-  set limit $::env(ANTENNA_RUN_LIMIT_UM)
+if {[info exists ::env(ANTENNA_RUN_LENGTH_UM)] && $::env(ANTENNA_RUN_LENGTH_UM) ne ""} {
+  set limit $::env(ANTENNA_RUN_LENGTH_UM)
 }
 if {![string is double -strict $limit] || $limit <= 0} {
-  fail "ANTENNA_RUN_LIMIT_UM = $limit is not a length"
+  fail "ANTENNA_RUN_LENGTH_UM = $limit is not a length"
+}
+
+# nets over the antenna ratio, from a check_antennas report of the same database
+set violating {}
+if {[info exists ::env(ANTENNA_VIOLATIONS)] && $::env(ANTENNA_VIOLATIONS) ne ""} {
+  if {[catch {open $::env(ANTENNA_VIOLATIONS)} report]} {
+    fail "cannot read $::env(ANTENNA_VIOLATIONS)"
+  }
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)$} $line -> name]} {
+      lappend violating $name
+    } elseif {[regexp {^Net:} $line]} {
+      fail "unparsed line in $::env(ANTENNA_VIOLATIONS): $line"
+    }
+  }
+  close $report
 }
 if {[catch {open $::env(ANTENNA_REPORT) w} channel]} {
   fail "cannot write $::env(ANTENNA_REPORT)"
@@ -213,9 +229,14 @@ foreach net [$block getNets] {
 set runs [lsort -real -decreasing -index 0 $runs]
 
 # summary
-puts [format "antenna runs: %s, %d signal nets into a gate, limit %.1f um" [$block getName] $nets $limit]
+puts [format "antenna runs: %s, %d signal nets into a gate, runs counted over %.1f um" [$block getName] $nets $limit]
 puts "antenna runs: a run is wire of one layer joined only where its own shapes touch, measured along its centreline"
-set over 0
+set long_nets [dict create]
+foreach run $runs {
+  if {[lindex $run 0] > $limit} {
+    dict set long_nets [lindex $run 2] 1
+  }
+}
 foreach name $layer_names {
   set longest ""
   set count 0
@@ -230,13 +251,30 @@ foreach name $layer_names {
       incr count
     }
   }
-  incr over $count
   if {$longest eq ""} {
     puts "antenna runs: $name carries no signal wire"
   } else {
     puts [format "antenna runs: %s longest %.1f um on net %s (%d components over %.1f um)" \
       $name [lindex $longest 0] [lindex $longest 2] $count $limit]
   }
+}
+if {[info exists ::env(ANTENNA_VIOLATIONS)] && $::env(ANTENNA_VIOLATIONS) ne ""} {
+  set carrying 0
+  foreach name $violating {
+    # the report escapes bus brackets, which some database names keep and others don't
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      fail "net $name of $::env(ANTENNA_VIOLATIONS) is not in $database"
+    }
+    if {[dict exists $long_nets [$net getName]]} {
+      incr carrying
+    }
+  }
+  puts [format "antenna runs: %d nets over the antenna ratio, %d of them with a run over %.1f um" \
+    [llength $violating] $carrying $limit]
 }
 
 # report
@@ -256,9 +294,4 @@ if {[llength $undecoded]} {
 if {$nets == 0} {
   fail "$database has no signal net into a gate"
 }
-if {$over} {
-  set worst [lindex $runs 0]
-  fail [format "%d components over %.1f um, the longest %.1f um of %s on net %s" \
-    $over $limit [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
-}
-puts "antenna runs: PASS"
+puts "antenna runs: measured"

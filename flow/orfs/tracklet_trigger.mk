@@ -2,7 +2,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))synthesis.mk
 SRAM_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 export DESIGN_NAME = tracklet_trigger
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(PARTITION_RTL) frame_input.sv map_sram.sv map_sequencer.sv \
+# the ECO synthesizes a patched copy of the RTL with the same settings
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,$(PARTITION_RTL) frame_input.sv map_sram.sv map_sequencer.sv \
   boundary_merge.sv multiplicity.sv trigger_unit.sv control_registers.sv ahb_bridge.sv tracklet_trigger.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tracklet_trigger.func.sdc
 

@@ -370,7 +370,54 @@ set diode_index 0
 # along such a wire takes the loads of its far half, which halves the resistance and capacitance of each part and
 # the metal that each gate sees. Clock nets are left alone: on T24's database the same split of four clock trunk
 # nets moved leaves by up to 0.7 ns after the hold repair, and hold then missed by 0.54 ns.
-source $::env(FLOW_DIR)/wire_split.tcl
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# the boxes of the SRAMs and partitions, 10 um wider on every side, where a buffer can't go
+proc macro_boxes {} {
+  set reach [expr {10 * [[ord::get_db_block] getDefUnits]}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  return $boxes
+}
+# the point on the line from driver to far pin nearest its middle that lies outside every macro box
+proc free_point {x0 y0 x1 y1 boxes} {
+  for {set step 0} {$step <= 45} {incr step} {
+    foreach fraction [list [expr {0.5 - 0.01 * $step}] [expr {0.5 + 0.01 * $step}]] {
+      set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+      set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+      set inside 0
+      foreach box $boxes {
+        lassign $box xl yl xh yh
+        if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
 proc sta_pin {iterm} {
   return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }

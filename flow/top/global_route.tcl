@@ -33,37 +33,6 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 repair_clock_slew routed -global_routing 0.200 0
 
-# long runs of one layer
-# a run of about 200 um of met3 or met4 into a gate reaches the ratio that a partition pin's diode allows. T31's
-# routed top kept 956 runs over 200 um, most on wires that its placement had buffered every 800 um, and a buffer
-# every 200 um of wire there (7,803 of them, T34) packed the spine until the global route did not converge. Each
-# pass here splits the longest run of each net that is over 200 um on the guides, halfway between the driver's end
-# of the run and its far end. The passes follow the timing repair, since its rebuffering left long runs of its own
-# on T36.
-source $::env(FLOW_DIR)/wire_split.tcl
-# the detailed placement that follows legalizes each buffer, so a point in the narrow channels beside the SRAMs and
-# above the partitions' pin edges serves
-set split_boxes [macro_boxes 0]
-foreach pass {1 2 3 4} {
-  write_guides $::env(TOP_BUILD)/6_2_runs$pass.guide
-  set runs [guide_runs $::env(TOP_BUILD)/6_2_runs$pass.guide 200]
-  global_route -start_incremental
-  set split 0
-  foreach run $runs {
-    set net [[ord::get_db_block] findNet [lindex $run 0]]
-    if {$net eq "NULL"} {
-      error "long runs: no net [lindex $run 0] in the database"
-    }
-    incr split [split_run $net [lrange $run 1 end] $split_boxes sky130_fd_sc_hd__buf_4 run_split]
-  }
-  puts "long runs, pass $pass: [llength $runs] nets with a run of met3 or met4 over 200 um on the guides, $split split"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_2_congestion_runs$pass.rpt
-}
-write_guides $::env(TOP_BUILD)/6_2_runs5.guide
-puts "long runs after the passes: [llength [guide_runs $::env(TOP_BUILD)/6_2_runs5.guide 200]] nets over 200 um on the guides"
-
 # trunk balance on the routed tree
 # the taps that the route made early get clkbuf_16 stages in front of them, up to the latest tap's arrival; the
 # stages go in once the incremental route is open, since detailed placement crashed in the router's callback on

@@ -13,6 +13,14 @@ if {$net eq "NULL" || [$net getWire] eq "NULL"} {
   exit 1
 }
 
+# a length of 0 takes the net's wire away
+if {$::env(ANTENNA_BAD_LENGTH_UM) == 0} {
+  odb::dbWire_destroy [$net getWire]
+  puts "long wire: the wire of $::env(ANTENNA_BAD_NET) removed"
+  write_db $::env(ANTENNA_BAD_OUTPUT)
+  exit 0
+}
+
 # first met3 point of the net
 set wire [$net getWire]
 set decoder [odb::dbWireDecoder]
