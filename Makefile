@@ -25,11 +25,11 @@ replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/ci.mk
--include flow/views.mk
 -include flow/eco1.mk
+-include flow/views.mk
 
 # continuous integration
-ci: lock model-test wrap-test bad-wrap-test bench-top bench-partition qm-ci ci-top
+ci: lock model-test wrap-test bad-wrap-test bench-top bench-partition eco1-ci qm-ci ci-top
 
 lock:
 	signoff lock
@@ -57,14 +57,34 @@ bench-top:
 bench-partition:
 	signoff run signoff/quadrant_matcher.toml --only lock,design,bench,coverage,mutants --out build/ci/quadrant_matcher-bench -j $(THREADS)
 
-# the whole sign-off: both levels from a clean checkout to GDS, the command at each level, then the project's own scripts
-# a failing verdict does not stop the later steps, so every figure is measured; the target fails at the end
-.PHONY: signoff
+# the whole sign-off: every level from a clean checkout to GDS, the ECO of release 1.2 included, the command at each
+# level, then the project's own scripts on the ECO'd top. The base top's sign-off runs beside the ECO, and the ECO's
+# after the partition's, whose report its levels check reads. A failing verdict does not stop the later steps, so
+# every figure is measured, and the target fails at the end
+SIGNOFF_THREADS ?= 6
+SIGNOFF_VERDICTS := build/signoff_verdicts
+.PHONY: signoff signoff-partition signoff-top eco1-build signoff-eco1 signoff-eco1-scripts
 signoff:
 	$(MAKE) --no-print-directory qm-gds qm-views
 	$(MAKE) --no-print-directory top-gds
-	@failed=""; \
-	signoff run signoff/quadrant_matcher.toml -j $(THREADS) || failed="$$failed quadrant_matcher"; \
-	signoff run signoff/tracklet_trigger.toml -j $(THREADS) || failed="$$failed tracklet_trigger"; \
-	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: PASS"
+	$(MAKE) --no-print-directory eco1-base-check
+	rm -rf $(SIGNOFF_VERDICTS)
+	mkdir -p $(SIGNOFF_VERDICTS)
+	$(MAKE) --no-print-directory -j 3 signoff-top signoff-eco1-scripts
+	@failed=$$(cat $(SIGNOFF_VERDICTS)/* 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL: $$failed"; exit 1; fi; echo "signoff: PASS"
+
+signoff-partition:
+	signoff run signoff/quadrant_matcher.toml -j $(SIGNOFF_THREADS) || echo quadrant_matcher > $(SIGNOFF_VERDICTS)/quadrant_matcher
+
+signoff-top: signoff-partition
+	signoff run signoff/tracklet_trigger.toml -j $(SIGNOFF_THREADS) || echo tracklet_trigger > $(SIGNOFF_VERDICTS)/tracklet_trigger
+
+eco1-build:
+	$(MAKE) --no-print-directory eco1-gds eco1-picture eco1-except-check || echo "tracklet_trigger_eco1 build" > $(SIGNOFF_VERDICTS)/eco1_build
+
+signoff-eco1: signoff-partition eco1-build
+	signoff run signoff/tracklet_trigger_eco1.toml -j $(SIGNOFF_THREADS) || echo tracklet_trigger_eco1 > $(SIGNOFF_VERDICTS)/tracklet_trigger_eco1
+
+signoff-eco1-scripts: signoff-eco1
+	$(MAKE) --no-print-directory eco1-signoff-scripts || echo scripts > $(SIGNOFF_VERDICTS)/scripts

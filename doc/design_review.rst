@@ -220,10 +220,65 @@ the figures of release 1.0.
        met4, and the global route's antenna repair keeps a margin.
      - antenna counts after the global route's repair and after the detailed route; the check
        antenna-runs on the routed top
-     - open: the check exists and fails on a bad input; the global route's repair keeps its 30%
-       margin (50% did not change the route's stop, T28); on release 1.1's final top 956 runs are over
-       200 um, the longest 743 um of met4 (runs C10, C11), and its detailed route leaves 194 nets over
-       the ratio for the ECO's rounds to mend. After the release a buffer halfway along each long run on
-       the global route's guides took the detailed route from 1,030 runs to 297 and the final top to 270
-       (run T37), and blockages of the die's margin to 239 after the detailed route (T38); the rest are
-       clock nets and lanes past the SRAMs
+     - withdrawn at release 1.2: the split of the long runs took them from 1,030 to 297 after the detailed route
+       (T36, T37) but left the nets over the ratio where they were (194 on T31, 203 to 208 on T36 to T38), for
+       2,318 to 3,026 buffers, so the limit bought nothing that sign-off measures and the split passes left the
+       flow. antenna-runs reports the longest runs, and the routed base's record the nets over the ratio that
+       carry a run over 200 um (R25)
+
+Functional change and antennas
+==============================
+
+Four cases came from a reading of the plan's sections Functional change 1: multiplicity source and Antennas, as
+revised for release 1.2. The change itself held in every case traced: the sum of inner counts stays within 512 and
+10 bits, latency stays 18 cycles, and the new bit shares its register's clock gate, so a decision uses the old or
+the new configuration whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R22
+     - No database is committed, so ``make signoff`` rebuilds the base before the ECO. A rebuild that the
+       installed tools placed differently would pass every [frozen] rule against itself while the ECO'd top
+       differed from release 1.1 in most cells.
+     - serious
+     - Digests of release 1.1's routed top without fill, its final DEF and netlist and the partition's layout
+       and views are committed (``eco/base.sha256``), and ``make`` stops before the ECO when the rebuilt base
+       differs.
+     - the digest check on the release run's build and on a rebuild from a clean checkout; ``make
+       bad-base-check`` on a base with one cell resized
+     - {R22}
+   * - R23
+     - The final top is filled, so with the unchanged cells locked the first new cell has nowhere to go, and
+       taking out all fill would count every filler against the ECO's bounds.
+     - serious
+     - The ECO and its [frozen] start are the base's repaired routed database without fill (``6_4_eco.odb``).
+     - the ECO's placement with no unplaced or moved unchanged cell; sign-off's frozen check and figures
+     - {R23}
+   * - R24
+     - With the patched synthesis as the equivalence reference alone, a synthesis fault in the new select would
+       be in both the layout and the reference.
+     - serious
+     - The ECO's sign-off configuration names the patched RTL as its design, so the rtl check ties the patched
+       RTL to the layout, and the patched synthesis is ``files.synth`` for the equiv check.
+     - the ECO configuration's rtl and equiv checks
+     - {R24}
+   * - R25
+     - The plan said that the global route's margin keeps the detailed route under the antenna ratio, while
+       about 200 nets are over it after every detailed route, and withdrawing the run-length limit does not show
+       that those nets carry no long run.
+     - minor
+     - The ECO's post-route antenna rounds are the closing step, each run records the count it starts from and
+       each round's, and antenna-runs reports how many nets over the ratio after the detailed route carry a run
+       over 200 um.
+     - antenna-runs with the detailed route's antenna report, on the base of the release run
+     - covered (T32's detailed route, and the same on T39's rebuild): 194 nets over the ratio, 71 of them with a
+       run over 200 um; 1,030 runs over 200 um in all, the longest 923.7 um of met3. The ECO's rounds record
+       their counts in runs/eco1.rst

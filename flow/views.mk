@@ -1,6 +1,7 @@
-# hand-off views of both levels, from their final databases
+# hand-off views of both levels, from their final databases; the top's are release 1.2's, from the ECO'd top
 
 VIEWS_BUILD ?= build/views
+VIEWS_TOP_BUILD ?= $(ECO_BUILD)
 VIEWS_THREADS ?= 2
 VIEWS_QM = $(VIEWS_BUILD)/quadrant_matcher
 VIEWS_TOP = $(VIEWS_BUILD)/tracklet_trigger
@@ -62,20 +63,20 @@ $(VIEWS_QM)/quadrant_matcher.%.sdc: $(QM_BUILD)/6_final.odb $(QM_BUILD)/views/qu
 	  VIEWS_SPEF=$(QM_BUILD)/views/quadrant_matcher_ss.spef VIEWS_SDC=constraints/quadrant_matcher.$*.sdc VIEWS_OUTPUT=$@,flow/views/timing.tcl)
 
 # top: the flow's merged layout, netlist and parasitics
-$(VIEWS_TOP)/tracklet_trigger.gds: $(TOP_BUILD)/6_final.gds
+$(VIEWS_TOP)/tracklet_trigger.gds: $(VIEWS_TOP_BUILD)/6_final.gds
 	$(call copy_view,$<)
 
-$(VIEWS_TOP)/tracklet_trigger.v: $(TOP_BUILD)/6_final.v
+$(VIEWS_TOP)/tracklet_trigger.v: $(VIEWS_TOP_BUILD)/6_final.v
 	$(call copy_view,$<)
 
-$(VIEWS_TOP)/tracklet_trigger_ss.spef: $(TOP_BUILD)/6_final.odb
-	$(call copy_view,$(TOP_BUILD)/6_final_slow.spef)
+$(VIEWS_TOP)/tracklet_trigger_ss.spef: $(VIEWS_TOP_BUILD)/6_final.odb
+	$(call copy_view,$(VIEWS_TOP_BUILD)/6_final_slow.spef)
 
-$(VIEWS_TOP)/tracklet_trigger_ff.spef: $(TOP_BUILD)/6_final.odb
-	$(call copy_view,$(TOP_BUILD)/6_final_fast.spef)
+$(VIEWS_TOP)/tracklet_trigger_ff.spef: $(VIEWS_TOP_BUILD)/6_final.odb
+	$(call copy_view,$(VIEWS_TOP_BUILD)/6_final_fast.spef)
 
 # the flow extracts only the slow and fast corners
-$(VIEWS_TOP)/tracklet_trigger_tt.spef: $(TOP_BUILD)/6_final.odb $(call stamp,flow/views/extract.tcl)
+$(VIEWS_TOP)/tracklet_trigger_tt.spef: $(VIEWS_TOP_BUILD)/6_final.odb $(call stamp,flow/views/extract.tcl)
 	@mkdir -p $(@D)
 	$(call views_openroad,tracklet_trigger_extract_tt,VIEWS_DATABASE=$< VIEWS_SPEF=$@,flow/views/extract.tcl)
 
@@ -86,7 +87,7 @@ $(foreach quadrant,$(VIEWS_QUADRANTS),$(VIEWS_TOP)/u_quadrant$(quadrant)_%.spef)
 
 # top abstract, netlist with supply pins
 # the abstract covers the bounding box on every layer, so the notch that the receiver owns is an obstruction
-$(VIEWS_TOP)/tracklet_trigger.lef: $(TOP_BUILD)/6_final.odb $(VIEWS_QM)/quadrant_matcher.lef $(SRAM_LEF) $(call stamp,flow/views/abstract.tcl)
+$(VIEWS_TOP)/tracklet_trigger.lef: $(VIEWS_TOP_BUILD)/6_final.odb $(VIEWS_QM)/quadrant_matcher.lef $(SRAM_LEF) $(call stamp,flow/views/abstract.tcl)
 	@mkdir -p $(@D)
 	$(call views_openroad,tracklet_trigger_abstract,VIEWS_DATABASE=$< VIEWS_WORK=$(VIEWS_WORK) \
 	  VIEWS_ANTENNA_LEFS="$(VIEWS_CELL_LEF) $(VIEWS_QM)/quadrant_matcher.lef $(SRAM_LEF)" \
@@ -103,14 +104,14 @@ $(VIEWS_WORK)/tracklet_trigger.model.sdc: $(call stamp,constraints/tracklet_trig
 	sed -e '/^\s*set_driving_cell\>/d' -e '/^\s*set_case_analysis\>/d' -e '/^\s*set_timing_derate\>/{/get_lib_cells/!d}' \
 	  constraints/tracklet_trigger.func.sdc > $@
 
-$(VIEWS_TOP)/tracklet_trigger_%.lib: $(TOP_BUILD)/6_final.odb $(VIEWS_TOP)/tracklet_trigger_%.spef $(VIEWS_WORK)/tracklet_trigger.model.sdc \
+$(VIEWS_TOP)/tracklet_trigger_%.lib: $(VIEWS_TOP_BUILD)/6_final.odb $(VIEWS_TOP)/tracklet_trigger_%.spef $(VIEWS_WORK)/tracklet_trigger.model.sdc \
   $(SRAM_LIB) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(call stamp,flow/views/timing.tcl)
 	$(call views_openroad,tracklet_trigger_model_$*,VIEWS_LIBS="$(VIEWS_CELL_LIB_$*) $(SRAM_LIB) $(PARTITION_VIEWS)/quadrant_matcher_$*.lib" \
 	  VIEWS_DATABASE=$< VIEWS_SPEF=$(VIEWS_TOP)/tracklet_trigger_$*.spef VIEWS_SDC=$(VIEWS_WORK)/tracklet_trigger.model.sdc \
 	  VIEWS_OUTPUT=$@,flow/views/timing.tcl)
 
 # top constraints by mode, as read on the final layout at the slow corner
-$(VIEWS_TOP)/tracklet_trigger.%.sdc: $(TOP_BUILD)/6_final.odb $(VIEWS_TOP)/tracklet_trigger_ss.spef $(SRAM_LIB) $(PARTITION_SLOW_LIB) \
+$(VIEWS_TOP)/tracklet_trigger.%.sdc: $(VIEWS_TOP_BUILD)/6_final.odb $(VIEWS_TOP)/tracklet_trigger_ss.spef $(SRAM_LIB) $(PARTITION_SLOW_LIB) \
   $(call stamp,constraints/tracklet_trigger.func.sdc constraints/tracklet_trigger.shift.sdc flow/views/timing.tcl)
 	$(call views_openroad,tracklet_trigger_$*_sdc,VIEWS_LIBS="$(VIEWS_CELL_LIB_ss) $(SRAM_LIB) $(PARTITION_SLOW_LIB)" \
 	  VIEWS_DATABASE=$< VIEWS_SPEF=$(VIEWS_TOP)/tracklet_trigger_ss.spef VIEWS_SDC=constraints/tracklet_trigger.$*.sdc \

@@ -1,14 +1,16 @@
 #!/bin/bash
-# write or check the digests of a built top: the routed database without fill (6_4_eco.odb, compared as the DEF
-# that it gives, since the database's own bytes differ from run to run), the final DEF and the final netlist
+# write or check digests of built files under a build folder. A database stands for the DEF that it gives, since its
+# own bytes differ from run to run, and a GDS and a SPEF are read with their dates of writing left out
 set -euo pipefail
-if [ $# -ne 3 ] || [[ "$1" != write && "$1" != check ]]; then
-  echo "usage: $0 write|check BUILD DIGESTS" >&2
+usage() {
+  echo "usage: $0 write DIGESTS BUILD FILE... | check DIGESTS BUILD" >&2
   exit 2
-fi
+}
+[ $# -ge 3 ] || usage
 mode=$1
-build=$2
-digests=$3
+digests=$2
+build=$3
+shift 3
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -16,48 +18,70 @@ fail() {
   echo "base digests: FAIL $*"
   exit 1
 }
-for name in 6_4_eco.odb 6_final.def 6_final.v; do
-  [ -r "$build/$name" ] || fail "cannot read $build/$name"
-done
 
-# the database as DEF
-printf 'read_db %s\nwrite_def %s\n' "$build/6_4_eco.odb" "$work/6_4_eco.def" > "$work/def.tcl"
-openroad -no_init -no_splash -exit -threads 1 "$work/def.tcl" > "$work/def.log" 2>&1 || { tail -5 "$work/def.log"; fail "cannot write the DEF of $build/6_4_eco.odb"; }
-[ -s "$work/6_4_eco.def" ] || fail "empty DEF from $build/6_4_eco.odb"
-
-actual() {
+digest() {
+  local path=$build/$1
+  [ -r "$path" ] || fail "cannot read $path"
   case $1 in
-    6_4_eco.odb) sha256sum "$work/6_4_eco.def" | cut -d' ' -f1 ;;
-    *) sha256sum "$build/$1" | cut -d' ' -f1 ;;
+    *.odb)
+      printf 'read_db %s\nwrite_def %s\n' "$path" "$work/database.def" > "$work/def.tcl"
+      openroad -no_init -no_splash -exit -threads 1 "$work/def.tcl" > "$work/def.log" 2>&1 \
+        || { tail -5 "$work/def.log"; fail "cannot write the DEF of $path"; }
+      [ -s "$work/database.def" ] || fail "empty DEF from $path"
+      sha256sum "$work/database.def" | cut -d' ' -f1
+      rm -f "$work/database.def"
+      ;;
+    *.gds)
+      python3 - "$path" <<'PY' || fail "cannot read the records of $path"
+import hashlib, struct, sys
+data = open(sys.argv[1], "rb").read()
+digest = hashlib.sha256()
+offset = 0
+while offset < len(data):
+    length, kind = struct.unpack(">HH", data[offset:offset + 4])
+    if length < 4:
+        sys.exit(1)
+    record = data[offset:offset + length]
+    # BGNLIB and BGNSTR carry the dates of writing
+    digest.update(record[:4] if kind in (0x0102, 0x0502) else record)
+    offset += length
+print(digest.hexdigest())
+PY
+      ;;
+    *.spef)
+      grep -v '^\*DATE ' "$path" | sha256sum | cut -d' ' -f1
+      ;;
+    *)
+      sha256sum "$path" | cut -d' ' -f1
+      ;;
   esac
 }
 
 if [ "$mode" = write ]; then
+  [ $# -ge 1 ] || usage
   {
-    echo "# release 1.1's top, written by flow/eco1/base_digests.sh from the build of the release run"
-    echo "# 6_4_eco.odb stands for the DEF that the database gives"
-    for name in 6_4_eco.odb 6_final.def 6_final.v; do
-      echo "$(actual $name)  $name"
+    echo "# written by flow/eco1/base_digests.sh from the build of release 1.1"
+    for name in "$@"; do
+      echo "$(digest "$name")  $name"
     done
-  } > "$digests"
+  } > "$digests.new"
+  mv "$digests.new" "$digests"
   cat "$digests"
   exit 0
 fi
+[ "$mode" = check ] || usage
 
 [ -r "$digests" ] || fail "cannot read $digests"
 checked=0
-while read -r digest name; do
-  case $digest in
+while read -r expected name; do
+  case $expected in
     '#'*|'') continue ;;
   esac
-  [[ "$digest" =~ ^[0-9a-f]{64}$ ]] || fail "unparsed line in $digests: $digest $name"
-  [[ "$name" =~ ^(6_4_eco\.odb|6_final\.def|6_final\.v)$ ]] || fail "unknown file $name in $digests"
-  found=$(actual "$name")
-  if [ "$found" != "$digest" ]; then
-    fail "$build/$name differs from release 1.1 ($found, expected $digest)"
-  fi
+  [[ "$expected" =~ ^[0-9a-f]{64}$ && -n "$name" ]] || fail "unparsed line in $digests: $expected $name"
+  found=$(digest "$name")
+  [ "$found" = "$expected" ] || fail "$build/$name differs from release 1.1 ($found, expected $expected)"
   echo "base digests: $name matches release 1.1"
   checked=$((checked + 1))
 done < "$digests"
-[ "$checked" -eq 3 ] || fail "$digests holds $checked digests, expected 3"
-echo "base digests: PASS"
+[ "$checked" -gt 0 ] || fail "$digests holds no digest"
+echo "base digests: PASS, $checked files"

@@ -74,6 +74,7 @@ class Flat:
         self.modules = design["modules"]
         self.macro_directions = macro_directions
         self.cells = {}  # name -> (type, {pin: [net ids]}, {pin: direction})
+        self.module_of = {}
         self.port_nets = {}  # top port bit name -> net id
         self.next_id = 0
         module = self.modules[top]
@@ -129,6 +130,7 @@ class Flat:
             pins = {pin: [self.global_bit(bits, bit) for bit in connected]
                     for pin, connected in cell["connections"].items()}
             self.cells[name] = (kind, pins, directions)
+            self.module_of[name] = module_name
 
     def is_leaf_cell(self, name):
         kind = self.cells[name][0]
@@ -201,6 +203,14 @@ class Flat:
         return net_value
 
 
+def module_text(module):
+    """A module's cells, ports and connections, without the source positions that differ between netlists."""
+    return json.dumps({
+        "ports": {name: [port["direction"], port["bits"]] for name, port in module["ports"].items()},
+        "cells": {name: [cell["type"], cell["connections"]] for name, cell in module.get("cells", {}).items()},
+    }, sort_keys=True)
+
+
 def database_cells(netlist):
     names = set()
     with open(netlist) as handle:
@@ -248,13 +258,41 @@ def main():
             if informative(value):
                 frozen_by_value.setdefault(value, (name, pin))
 
-    # sinks of the patched netlist whose cone is new or changed
+    # cells of modules that synthesized the same in both netlists keep their names, so their pins are compared by
+    # their drivers; the other sinks are compared by the values of their cones
+    identical = {name for name, module in patched.modules.items()
+                 if module.get("cells") and name in frozen.modules and module_text(module) == module_text(frozen.modules[name])}
+    matched = {name for name in patched.cells
+               if patched.module_of[name] in identical and name in frozen.cells and name in placed}
+
+    def driver_key(flat, value_of, net):
+        key = flat.leaf_key(net)
+        if key is not None:
+            return key
+        name, pin = flat.drivers[net]
+        if name in matched:
+            return f"pin:{name}/{pin}"
+        return f"value:{value_of(net)}"
+
     changed = []
+    for name in sorted(matched):
+        kind, pins, directions = patched.cells[name]
+        frozen_pins = frozen.cells[name][1]
+        for pin in sorted(pins):
+            if directions[pin] != "input" or kind == TIE:
+                continue
+            for index, net in enumerate(pins[pin]):
+                label = pin if len(pins[pin]) == 1 else f"{pin}[{index}]"
+                if driver_key(patched, patched_value, net) != driver_key(frozen, frozen_value, frozen_pins[pin][index]):
+                    changed.append(((name, label), net))
     for sink, net in patched.sinks():
+        if sink[0] in matched:
+            continue
         if frozen_sinks.get(sink) != patched_value(net):
             changed.append((sink, net))
     missing = sorted(set(frozen_sinks) - {sink for sink, _ in patched.sinks()})
-    new_cells = sorted(name for name in patched.cells if name not in frozen.cells and patched.is_leaf_cell(name))
+    new_cells = sorted(name for name in patched.cells if name not in frozen.cells and patched.is_leaf_cell(name)
+                       and patched.cells[name][0] != TIE)
     for name in new_cells:
         if name in placed:
             sys.exit(f"cone patch: new register {name} is already in the start")
@@ -270,6 +308,10 @@ def main():
         if key is not None:
             references[net] = key
             return key
+        name, pin = patched.drivers[net]
+        if name in matched:
+            references[net] = f"pin:{name}/{pin}"
+            return references[net]
         value = patched_value(net)
         if informative(value) and value in frozen_by_value:
             name, pin = frozen_by_value[value]
@@ -287,6 +329,37 @@ def main():
     rewired = []
     for (cell, pin), net in changed:
         rewired.append((cell, pin, reference(net)))
+
+    # gates of the frozen netlist that neither an unchanged sink, a kept cell nor the copied cones read
+    changed_sinks = {sink for sink, _ in changed}
+    kept = set()
+    stack = [net for sink, net in frozen.sinks() if sink not in changed_sinks and sink[0] not in matched]
+    for name in matched:
+        kind, pins, directions = frozen.cells[name]
+        if not frozen.is_leaf_cell(name):
+            kept.add(name)
+        for pin in pins:
+            if directions[pin] != "input":
+                continue
+            for index, net in enumerate(pins[pin]):
+                label = pin if len(pins[pin]) == 1 else f"{pin}[{index}]"
+                if (name, label) not in changed_sinks:
+                    stack.append(net)
+    for ref in set(references.values()):
+        if not ref.startswith("pin:"):
+            continue
+        name, pin = ref[4:].rsplit("/", 1)
+        if name in frozen.cells and not frozen.is_leaf_cell(name):
+            stack.append(frozen.cells[name][1][pin][0])
+    while stack:
+        net = stack.pop()
+        driver = frozen.drivers.get(net)
+        if driver is None or driver[0] == "port" or frozen.is_leaf_cell(driver[0]) or driver[0] in kept:
+            continue
+        kept.add(driver[0])
+        kind, pins, directions = frozen.cells[driver[0]]
+        stack += [pins[pin][0] for pin in pins if directions[pin] == "input"]
+    unread = [name for name in frozen.cells if not frozen.is_leaf_cell(name) and name not in kept]
 
     # flops of the patched netlist only, each with a frozen flop of the same type on the same clock and reset
     siblings = {}
@@ -311,7 +384,7 @@ def main():
     with open(args.output, "w") as out:
         out.write("# written by flow/eco1/cone_patch.py from the frozen and the patched synthesis\n")
         out.write(f"# sinks rewired {len(rewired)}, gates copied {len(copied)}, registers added {len(new_cells)}, "
-                  f"sinks gone {len(missing)}\n")
+                  f"sinks gone {len(missing)}, frozen gates unread {len(unread)}\n")
         for name in new_cells:
             out.write(f"register {name} {patched.cells[name][0]} {siblings[name]}\n")
         for name, inputs in copied.items():
@@ -327,7 +400,7 @@ def main():
         for cell, pin in missing:
             out.write(f"gone {cell} {pin}\n")
     print(f"cone patch: sinks rewired {len(rewired)}, gates copied {len(copied)}, "
-          f"registers added {len(new_cells)}, sinks gone {len(missing)}")
+          f"registers added {len(new_cells)}, sinks gone {len(missing)}, frozen gates unread {len(unread)}")
     counts = defaultdict(int)
     for (cell, pin), _ in changed:
         counts[cell.split("/")[0]] += 1
