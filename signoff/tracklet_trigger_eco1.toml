@@ -1,4 +1,4 @@
-include = ["signoff/tracklet_trigger_eco1.limits.toml", "signoff/tracklet_trigger.shared.toml"]
+include = ["signoff/tracklet_trigger_eco1.limits.toml", "signoff/tracklet_trigger.shared.toml", "signoff/tracklet_trigger_eco1.except.toml"]
 design = "designs/tracklet_trigger_eco1.json"
 patience = 4
 

@@ -41,10 +41,9 @@ def main():
         out.write("# written by flow/eco1/frozen_except.py from the DEFs of the ECO's start and of the ECO'd top\n")
         out.write(f"# {len(removed)} cells removed, {len(resized)} resized, {len(moved)} moved\n")
         out.write("[frozen]\n")
-        out.write('reason = "the cells that the ECO changed on purpose: the repair buffers, antenna diodes and gates of the '
-                  'start that fed only the pins rewired onto the patched cones, swept once nothing read them, and the '
-                  'cells that its timing and antenna rounds resized or moved beside the change; make stops when a '
-                  'rebuilt ECO changes other cells"\n')
+        out.write('reason = "the repair buffers, antenna diodes and gates of the start that fed only the pins rewired '
+                  'onto the patched cones, swept once nothing read them; the repair rounds hold every other cell of the '
+                  'start, and make stops when a rebuilt ECO changes other cells"\n')
         out.write("except = [\n")
         for name in names:
             out.write(f'  "{name}",\n')

@@ -485,6 +485,16 @@ puts "patch: cells added [dict size $new_cells], removed [llength $removed], mov
 set file [open $build_dir/removed_cells.txt w]
 puts $file [join [lsort $removed] \n]
 close $file
+# the start's cells are held for the repair rounds that follow, so that they only add buffers and diodes, and the
+# start keeps every cell that the patch did not remove, in its place and at its size
+set held 0
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && ![string match *eco1* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "patch: $held cells of the start held for the repair rounds"
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas.rpt]
 puts "patch: antenna nets after the route: $antennas"
 if {![design_is_routed]} {
