@@ -2,16 +2,49 @@
 Release notes
 =============
 
-Since 1.1
-=========
+1.2, in progress
+================
 
-The flow after release 1.1 splits the long single-layer runs of the top at its global route, with a ``buf_4``
-halfway along each run of met3 or met4 over 200 um on the guides (commit 118e391), and the repeated code of the
-stage scripts is folded into shared procedures (bff5e9d). The split has run on T31's tree, T37 through the ECO
-to the GDS (297 runs over 200 um after the detailed route against 1,030, and 270 on the final top), but no
-``make signoff`` from a clean checkout has run it, so it is in no release. The folding gives byte-identical
-databases and views at every stage where it was run. The final stage's DEF and netlist have an empty make recipe
-(84fdf55), since without it a rebuilt final stage could leave an older GDS in place.
+Release 1.2 changes one function: bit 4 of TRIG_CONFIG_t is trigger t's source. With 0, the reset value, the
+trigger sums mult_c = min(inner_c, outer_c) over its class mask, as in 1.1. With 1 it sums inner_c alone, the
+matched inner chips without ghost suppression. The bit reads back and a core reset clears it. A write of
+TRIG_CONFIG_t keeps its rules: it clears the prescaler counter, and a decision that meets it uses the old or the new
+value whole. Thresholds, prescaler, rate counter, latency (18 cycles) and throughput are as in 1.1. In 1.1 bit 4 was
+ignored on a write and read 0, so software that writes it as 0 sees no difference.
+
+The change is made as an ECO on release 1.1's repaired routed top, and the frozen RTL, model, bench and flow still
+build release 1.1: a ``make`` from a clean checkout of 0d2f32c (run T39) gave a base whose digests equal release
+1.1's, and ``signoff run`` passed on it at both levels. The ECO's patch, its bench (B6) and the copy of the changed
+cones are done, but the patch's detailed route has not closed (runs E1 to E9), so 1.2 is not handed off and release
+1.1's views stand.
+
+Other changes since 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Area
+     - Change
+     - Run
+   * - flow
+     - The global route's split passes of commit 118e391 are taken out again; the ECO stage keeps its own split
+       round of 1.1
+     - T39: the base equals release 1.1
+   * - checks
+     - antenna-runs reports the longest single-layer runs and, on the detailed route, the nets over the antenna
+       ratio that carry a run over 200 um; its limit of about 200 um is withdrawn, since splitting the runs took
+       them from 1,030 to 297 but left the nets over the ratio where they were (194 before, 203 to 208 after) for
+       2,318 to 3,026 buffers
+     - T32 and T39: 194 nets over the ratio, 71 of them with a run over 200 um
+   * - specification
+     - Section Resets says which gated banks a reset clears and which are loaded before they are read; section
+       Triggers and the interface document describe the source bit
+     - none
+   * - base digests
+     - ``eco/base.sha256`` holds 13 digests of release 1.1's top and partition, and ``make`` stops before the ECO
+       when a rebuilt base differs; ``make bad-base-check`` shows it stopping on a base with one cell resized
+     - T39: 13 of 13 equal
 
 1.1
 ===

@@ -382,6 +382,57 @@ outer accumulator and the inner counter, since those banks have no reset value, 
 specification, section Resets, says that every gated bank is cleared. The bench does not check that sentence, since
 the frozen RTL fails it; the sentence or those banks need a decision.
 
+The ECO's bench, run B6 (commit 9539c7d)
+----------------------------------------
+
+Release 1.2's bench is the frozen one with the patch of ``eco/`` applied, and runs on the patched RTL through
+``signoff/tracklet_trigger_eco1.toml``. The frozen bench fails there, as it should: ``map_access`` read
+``read of 0100 gave 00000010, expected 00000000``, since its copy of TRIG_CONFIG_t kept bits 31 and 3 to 0 only. The
+patch widens that copy to bit 4, sums inner_c for a trigger with source 1 and mult_c otherwise in its own
+candidate calculation, and adds four checks to the ``triggers`` run, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - seen failing on a wrong expectation
+   * - sources
+     - two rounds over the 96 samples of the codes case, odd then even triggers on source 1, masks varied, each
+       trigger's window chosen from the case so that the source decides samples with inner above outer and
+       samples with inner below it; every fire exact, and each trigger shows both kinds
+     - ``sample 2 (set 0, frame_start at edge 23663) decided at edge 23688: trig_fire 88, expected 00`` with the
+       source ignored
+   * - read-back and reset
+     - TRIG_CONFIG_t reads back exactly with sources 0xAA, 0x55 and 0xFF, bits 30 to 5 read 0, and after a core
+       reset applied while all eight triggers fire on source 1 the outputs are 0 and every source bit reads 0
+     - ``TRIG_CONFIG_0 reads 00000000 with source 0, expected 00000000 with source 1``
+   * - a write that meets a compare
+     - 48 writes swap the even triggers between mult_c over mask F and inner_c over mask 1, aimed at the compare
+       edge and the one before; the fire is the old configuration's outcome or the new one's, each taken and each
+       mix ruled out at least four times
+     - ``sample 34 decided at edge 26470, TRIG_CONFIG_0 80000011 -> 8000000f: fire 0, old configuration gives 1,
+       new 1`` with only the new outcome allowed
+   * - the prescaler cleared by that write
+     - source-toggling writes at the odd triggers' prescaler edge and the two before it, the fire pattern after each
+       clear exact, and at least 8 writes that find the counter above 0 (26 did)
+     - ``sample 5 (set 0, frame_start at edge 26217) decided at edge 26242: trig_fire f5, expected f7`` with no
+       clear on a source change
+
+On the patched copy, ``signoff run signoff/tracklet_trigger_eco1.toml --only design,bench,coverage,mutants``
+passes: 12 runs, 5.05 s together (``triggers`` 2.45 s), 8 cycles per sample, latency 18, lines 100% and branches
+98.3%, mutants 27 of 30 and 19 of 20 in control. The survivors are release 1.1's four (16, 17, 25, 98), none in the
+changed units. Draws with ``--seed 2`` and ``--seed 3`` were run as well: "trig_fire is never reset" survived the
+frozen bench in seed 2 and is caught by the reset step of the read-back check, and seed 3's ``source_held``
+stuck at 0 is caught. Left unanalysed from those draws: seed 2's 18 (an outer-accumulator gate enable), 94 (the
+bridge's response gate enable) and 99 (``u_map_sram1.read0_in_macro`` stuck at 1), and seed 3's 99 and 105 (a
+boundary-merge gate).
+
+Weaknesses of the new checks: only the even triggers' decisions that meet a write accept either outcome, and every
+other decision relies on the bench's prediction of the edge a write lands on; enable is 1 in both configurations
+that meet, so a mix of enable bits is not ruled out; the prescaler clear is seen on triggers that take every
+sample; and the new stimulus comes from the codes case alone.
+
 The counter wraps, run W1 (commit 7710c79)
 ------------------------------------------
 

@@ -7,8 +7,8 @@ RTL, the model and the bench, ``make eco1-synth`` synthesizes the copy with the 
 ``flow/eco1/cone_patch.py`` compares the two synthesized netlists. ``flow/eco1/patch.tcl`` copies the result into the
 start, and the top's own ECO rounds (timing, then antennas) follow on the extracted wires before fill and the GDS.
 
-Runs E1 and E2, whole trigger cones copied (commit 7044a1c)
------------------------------------------------------------
+Runs E1 and E2, whole trigger cones copied (at 7044a1c and after it, uncommitted)
+---------------------------------------------------------------------------------
 
 The first form of the patch selected the count inside each trigger unit. The patched synthesis then mapped every
 trigger unit afresh, so that every register of those units compared unequal by structure, and by value only the
@@ -33,10 +33,50 @@ and 40 registers and swept 5,005 cells of the start (4,805 frozen gates, with th
 E2's copied cones spread over 870 um of the spine, each gate of the sum far from the next. The repair rounds could
 not mend 8.6 ns there, and the copy undid placement and repair that the start's trigger units had already closed.
 
-Run E3, the select in the top's wiring (commit 0000000)
--------------------------------------------------------
+Runs E3 and E4, the select in the top's wiring (E3 uncommitted after 7044a1c, E4 at f1e55a9)
+--------------------------------------------------------------------------------------------
 
 The patch now selects each trigger's count in the top (``gen_count``), in front of an unchanged trigger unit, so the
-eight trigger units synthesize exactly as before. The generator compares the cells of modules whose synthesized
-netlist is the same in both by their drivers, and the other sinks by the values of their cones over 8,192 random
-patterns, with both comparisons proved afterwards by sign-off's equiv and rtl checks.
+eight trigger units synthesize as before. The generator compares the cells of modules whose synthesized netlist is
+the same in both netlists by their drivers, and every other sink by the values of its cone over 8,192 patterns at
+the leaves (a quarter each with ones at 50%, 90%, 10% and 50%), which sign-off's equiv and rtl checks then prove.
+It reads a frozen gate instead of copying it only where the gate's values are neither nearly constant nor missing
+from the start.
+
+::
+
+    cone patch: sinks rewired 346, gates copied 945, registers added 40, sinks gone 0, frozen gates unread 3
+    patch: 40 registers, 945 gates, 1745 gate inputs, 298 sinks
+    patch: 104 cells of the replaced cones removed
+
+The 346 rewired pins are the 32 gates of each trigger unit that read a count (33 in ``u_trigger7``), the ``D`` pin of
+``u_ahb_bridge/core_held_data[4]``, and the clock, reset and data pins of the 40 new registers. The 104 removed cells
+are the three frozen gates of the old read-back, and the start's buffers and diodes on the counts' nets that fed only
+rewired pins. Each new register takes the scan twin of a register of its bank (``sdfrbp`` for the source bits,
+``sdfxtp`` for the inner counts) with that register's clock leaf, reset and scan enable, and goes into the chain of
+its nearest chain flop, just ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement of the new gates
+     - global route of the 1,084 nets
+     - detailed route
+   * - E3
+     - mean place of all connected cells, bins under 70%
+     - 8 minutes; a full global route of that placement read 11,536 of overflow
+     - 77,585 violations after the first pass, 53,128 after the fourth, 35 minutes in; stopped
+   * - E4
+     - mean place of the cells each gate drives, bins under 60%
+     - a full global route read 287 of overflow
+     - see below
+
+Placed between the counts' registers and the trigger units, E3's selects drew 512 connections from 64 registers
+and 256 on to the triggers through the spine's channels, which the start's wires already fill (a capacity of 0 to
+9 tracks a gcell edge there). At their loads, each trigger's selects sit by the gates that read them, and only the
+64 counts run along the spine to the eight trigger units, as the 32 of mult_c did before. The detailed route of E4
+took its violations from 19,732 after the first pass to 645 after the eleventh.
+
+Setup at ss on placement parasitics was +0.24 ns over the whole top and +1.43 to +1.72 ns on the ``candidate``
+registers of the triggers, against -8.62 ns in E2.

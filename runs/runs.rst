@@ -796,3 +796,71 @@ area after the stage, utilization as the specification defines it.
      - 0
      - 2,281 split buffers; 239 runs over 200 um and 205 antenna nets after the detailed route
      - top_backend
+   * - T39
+     - 0d2f32c (9539c7d from the sign-off runs on)
+     - both
+     - release 1.1's base rebuilt: ``make qm-gds qm-views top-gds`` from a clean checkout with an empty build folder,
+       the digest check, then ``make signoff`` at 9539c7d with nothing rebuilt, its ECO stopped in the patch's route
+     - +0.260
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks,
+       146.71 mW); lock not applicable, the build had no lock folder
+     - eco1
+   * - B6
+     - 9539c7d
+     - top, patched copy
+     - ``signoff run signoff/tracklet_trigger_eco1.toml --only design,bench,coverage,mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 runs pass; lines 100%, branches 98.3%; mutants 27 of 30, control 19 of 20
+     - bench
+   * - E1
+     - 7044a1c
+     - top, ECO
+     - whole trigger cones copied (6,458 cells), placed at the mean of their connections; stopped in the global route
+     - n/a
+     - n/a
+     - n/a
+     - not finished in 25 min
+     - n/a
+     - new cells in bins of 50 um at 95 to 100%
+     - eco1
+   * - E2
+     - 7044a1c, bins under 70%
+     - top, ECO
+     - the same cones spread into bins of 20 um; stopped at placement
+     - -8.62 on placement parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33 gates on the worst ``candidate`` path, wires of up to 0.07 pF
+     - eco1
+   * - E3
+     - f1e55a9's cone patch, selects at the mean of their connections
+     - top, ECO
+     - patch stage to the detailed route; stopped after four passes
+     - n/a
+     - n/a
+     - n/a
+     - 11,536 on a full global route of the placement
+     - 53,128
+     - 985 cells added, 104 removed, 1,084 nets routed
+     - eco1
+   * - E4
+     - f1e55a9
+     - top, ECO
+     - patch stage, selects at their loads; detailed route stopped after 13 passes
+     - +0.24 on placement parasitics
+     - 0
+     - n/a
+     - 287 on a full global route of the placement
+     - 625
+     - the same cells; violations after the passes 19,732, 7,745, 7,124, 4,308 ... 645, 642, 625
+     - eco1

@@ -29,6 +29,19 @@ set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -sa
 source $::env(FLOW_DIR)/routing_resources.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# the patch's wires keep off the SRAMs on met4 and met5, where the global route counts tracks between the macros'
+# supply stripes on met4 and the grid's straps on met5 that the detailed route can't use: after E4's first three
+# passes the new count wire u_multiplicity/inner_held[4] alone held 169 shorts over SRAM 6 with those stripes and straps
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach layer {met4 met5} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
+
 proc find_cell {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {

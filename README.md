@@ -14,38 +14,35 @@ pair under the notch, the spine, and the four placements of the partition along 
 alone is in [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
-Status: release 1.1 stands on run T32, one `make signoff` from a clean checkout at commit 813ff3f with an empty build
-folder, with the partition's sign-off run P14 and the project's scripts C11 in it. The checkout was moved to 4de0a55
-before its sign-off runs; that commit changes only runs/signoff.csv and the pending list. Both levels reach SIGNOFF
-PASS, `signoff run --release` passes at both levels, and every project script passes but antenna-runs. T32 rebuilt
-P13's partition byte for byte and T31's top with the same DEF, netlist and SPEFs, so the records of T31, C10 and P13
-give the release's figures. Release 1.0 stands on T27 and P10 at 91b7b6c. Thread counts are pinned: the
-top's stages run at eight (`TOP_THREADS`), the partition's at six (`QM_THREADS`), and `THREADS`, 8 by default, sets
-the rest; a run repeats exactly only at the thread count it ran at.
+Status: release 1.1 stands on run T32 (813ff3f), both levels SIGNOFF PASS with `--release`. Release 1.2 adds a
+multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's routed top; it is not out. Its base
+is rebuilt exactly: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
+partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
+partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
+9539c7d: partition 28 checks, top 30 checks, lock not applicable there). The ECO's patch, its bench and the copy of the
+changed cones are done; its detailed route is not closed: every attempt so far stalls at about 600 router violations
+in the spine (runs E1 to E9, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
+not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
+(`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
-The flow after the release (commit 118e391 on) splits the long single-layer runs at the top's global route. T37 ran
-it from T31's tree through the ECO to the GDS, but no `make signoff` from a clean checkout has run it, so it is in no
-release, and a checkout of this commit builds a top that differs from release 1.1's. The refactoring of bff5e9d gives
-byte-identical databases and views wherever it was run (runs/top_backend.rst).
-
-- The partition has an antenna diode beside every input pin, and its abstract declares their diffusion area (P11,
-  3c339e9); the ECO may widen registers (P12, 6a34084). P14 gives SIGNOFF PASS with 29 checks, and so does its
-  `--release` run.
-- The top's clock is built in two tiers (T28): a scripted trunk of clkbuf_16 repeaters with a double width and
-  spacing rule, a tap for each partition, each SRAM port and 18 more regions, a local tree of equal depth behind each
-  tap, and the balance set in the trunk by clkbuf_16 stages in front of the early taps.
-- The ECO holds the trunk's double-width nets as fixed special wiring for each round's route (d87f96f), its
-  incremental routes may leave congestion to the detailed route (503148b), and its first round balances the taps on
-  the extracted tree, one clkbuf_16 stage in front of each tap whose earliest sink is more than 0.65 ns ahead of the
-  latest (109500a). On T31 and T32 that round took the flat skew at ss from 0.799 to 0.651 ns.
-- The record of the top's figures (runs/signoff.csv) comes from a `--record` run on T31's databases that followed
-  the partition's plain run (T33); T31's earlier record runs had counted the partitions at no power.
-- A core reset with every gated bank closed is checked at both levels, and the counter wraps have a bench of their
-  own (B5, W1). No mutant survivor was killed; each stays with its reason in runs/bench.rst.
-- antenna-runs measures the longest single-layer run of met3 or met4 on the routed top: the release has 956 runs
-  over 200 um, the longest 743 um of met4, so the limit of the plan's section Antennas is not met. Three attempts of
-  different kinds followed (T34, T36 and T37, T38); T37's flow, now the default, leaves 270 runs on its final top
-  (runs/top_backend.rst).
+- Release 1.2's base: the global route's split passes (118e391) are out of the flow again, since they took the runs
+  over 200 um from 1,030 to 297 without moving the nets over the antenna ratio after the detailed route (194 before,
+  203 to 208 after) and cost 2,318 to 3,026 buffers; the plan's run-length limit is withdrawn at 1.2. antenna-runs
+  reports the longest runs without a limit, and on the base's detailed route the nets over the ratio that carry a
+  run over 200 um: 194 nets, 71 of them (T32 and T39 alike).
+- The specification's section Resets now says which gated banks a reset clears (configuration, counters, state,
+  valid and strobe flags) and which are loaded before they are read (the data banks, the partition's result fields
+  among them), as the frozen RTL does.
+- The change (`eco/multiplicity_source.patch`, applied by `make eco1-source` to a copy under build/): each trigger's
+  count is selected in the top's wiring between mult_c and the inner counts, which a new register bank beside the
+  multiplicity register holds, so the eight trigger units synthesize exactly as before; the source bits sit in
+  TRIG_CONFIG_t on its clock gate, and read back. The bench of the patched copy passes with coverage 100% and 98.3%
+  and mutants 27 of 30 and 19 of 20 (B6).
+- The ECO (`flow/eco1/`): `cone_patch.py` compares the frozen and the patched synthesis, cells of unchanged modules
+  by their drivers and other sinks by value, and lists 346 pins to rewire, 945 gates and 40 registers to copy, and 3
+  frozen gates left unread; `patch.tcl` copies them into the start, sweeps 104 cells that nothing reads any more,
+  places the new gates at the cells they drive in bins under 60%, stitches each new register into its nearest chain,
+  holds every other cell of the start, and routes; the top's own ECO rounds, fill and the GDS follow.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -66,6 +63,10 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks (release 1.0: 29 checks, P10) | P14 release, 4de0a55 | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF OPEN, T27) | T32, 813ff3f | met |
 | top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T32 release, 4de0a55 | met |
+| release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
+| base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks (lock not applicable, the build had no lock folder) | T39, 9539c7d | met |
+| ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
+| ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | not reached: the patch's detailed route stalls at about 600 violations (E4 to E9) | runs/eco1.rst | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns, as P12 (P10: +0.057 ns) | P14, 813ff3f | met |
@@ -93,7 +94,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | flat core clock insertion delay | at most 6.0 ns | final database: 5.473 ns at ss, 2.051 ns at ff (T29: 5.425 ns; C7 on T27: 6.257 ns) | C11 on T32, 813ff3f | met |
 | flat core clock skew | at most 0.8 ns | final database: 0.718 ns at ss, 0.268 ns at ff (T29: 0.789 ns; C7 on T27: 0.829 ns) | C11 on T32, 813ff3f | met |
 | tree stage, on the global route at ss | insertion at most 5.0 ns, skew at most 0.5 ns, every tree pin under 0.3 ns of slew | 5.236 ns, 0.543 ns, worst slew 0.353 ns; with the split passes after the release 5.207 ns, 0.491 ns, 0.346 ns (T37, 118e391) | T32, 813ff3f | open |
-| longest single-layer run into a gate, top | about 200 um of met3 or met4 | 743 um of met4, 956 runs over 200 um on the final database; after the release 270 runs, 505 um at most, on T37's final top (118e391), and 239 after T38's detailed route | C11 on T32, 813ff3f | open |
+| longest single-layer run into a gate, top | reported, no limit since release 1.2 | 743 um of met4, 956 runs over 200 um on the final top; after the detailed route 1,030 runs, and 71 of the 194 nets over the antenna ratio carry one | C11 on T32; T39, 0d2f32c | reported |
 | counter wraps | SAMPLE_COUNT and TRIG_RATE wrap exactly | exact after a preset near the wrap, own bench | W1, 7710c79 | met |
 | hold buffers, both levels | under 8% of standard-cell area | 1.08% (T29: 1.02%) | C11 on T32, 813ff3f | met |
 | static IR drop | 3% per rail (partition 1%, top 2%) | partition 0.012%, top 0.317%, 0.329% per rail together | C11 on T32, 813ff3f | met |
@@ -110,29 +111,20 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
 
 ## Open items
 
-- antenna-runs (the plan's section Antennas, review item R21): 956 single-layer runs over 200 um on the release's
-  final top, the longest 743 um of met4 and 646 um of met3 (C11). The antenna rule itself is met after the ECO's
-  rounds (0 nets), but the detailed route leaves 194 nets over the ratio for them to mend, against the plan's aim
-  of 0 or a handful. Attempts after the release, each on T31's tree: a 200 um wire limit at placement put 7,803
-  buffers into the spine and the global route did not converge (T34); four passes that split the long runs on the
-  global route's guides left 355 runs after the detailed route (T36), and 297 when they follow the timing repair
-  (T37, 118e391, now the flow's default), with 203 antenna nets; through the ECO T37's final top has 270 runs, 0
-  antenna nets, and meets the flat clock (5.422 and 0.658 ns at ss) and flat timing; a plain sign-off run of its top
-  passed 28 checks (drc, antenna, slack at +0.273 ns) and could not judge lvs, levels and record, since the
-  partition's report in its build came from another checkout. Blockages of the die's margin
-  on top of that (T38, not in the flow) left 239 after the detailed route. The rest are clock nets (52 to 64) and
-  lanes past the SRAMs, which stand flush with the core's edge, where no buffer can be placed.
-- The flow at this commit (118e391 on) has not run through `make signoff`; the next step is one `make signoff` from
-  a clean checkout with the split passes, then `--record` and `--release`.
+- Release 1.2's ECO is not closed. The patch stage copies the change and places it, but its detailed route stalls
+  at about 600 violations after 13 passes (E4, E6), mostly met1 and met2 shorts in the spine beside the new select
+  gates and wires of the 64 counts over SRAM 6. Attempts: whole trigger cones copied (E1, E2: the route did not
+  finish, setup -8.6 ns); the select in the top's wiring at the mean of its connections (E3: 53,000 violations); at
+  its loads (E4: 625); with the SRAMs closed to the patch's global route on met4 and met5 (E6: 622); bins under 45%
+  with a band along the SRAM faces (E5); a second route from the nets in violation (E7) and a free site on each side
+  of every new cell (E9) are in runs/eco1.rst. Until the route closes, `tracklet_trigger_eco1` has no verdict, the
+  project's scripts have not run on an ECO'd top, and `make views` has no release 1.2 top to write views from.
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
   The partition's own spread of 0.369 ns sets the earliest sink.
 - The partition's tree was not shortened: every equal-depth version left the read buffer's and the accumulator's
   banks as late as the builder's tree and spread the flops wider (runs/partition_backend.rst).
-- After an idle reset the partition's result fields, outer accumulator and inner counter keep their old values, since
-  those gated banks have no reset value, while the specification, section Resets, says every gated bank is cleared;
-  the sentence or the banks need a decision (found by B5, not checked by any bench).
 - Mutant survivors: top 16, 17, 25, 98 and partition 90, 91, 95, 100, 110 stay, each with the reason it shows at no
   port under the specification's inputs (runs/bench.rst, B5).
 - The counter-wrap bench models the kit's clock gate itself and names the counters by their RTL paths.
