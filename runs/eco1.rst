@@ -80,3 +80,53 @@ took its violations from 19,732 after the first pass to 645 after the eleventh.
 
 Setup at ss on placement parasitics was +0.24 ns over the whole top and +1.43 to +1.72 ns on the ``candidate``
 registers of the triggers, against -8.62 ns in E2.
+
+Runs E5 to E9, the stalled detailed route
+-----------------------------------------
+
+E4's detailed route fell from 19,732 violations to about 600 in 13 passes and then hardly moved, four minutes a pass.
+A diagnostic route of E4's placement stopped after three passes (4,308 violations) shows where they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - violations
+     - what
+   * - spine, x 1,000 to 1,350 um, y 580 to 780 um
+     - 1,983
+     - met1 (1,352) and met2 (541) shorts and spacing between the new select gates' wires and the start's wires
+       beside them
+   * - over and at the south face of SRAM 6
+     - about 650
+     - count wires on met4 and met5 between the SRAM's supply stripes and the grid's straps (169 on the new
+       ``inner_held[4]`` wire alone), and met3 and met4 at the SRAM's pin face
+   * - elsewhere
+     - the rest
+     - shorts with VDD and VSS (135, 130 of them on met5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against E4
+     - violations after passes 1 to 6, and the last read
+   * - E5
+     - bins under 45%, half the met2 to met4 tracks in a band of 15 um round every SRAM for the patch's global route
+     - 20,881, 8,144, 7,462, 4,644, 3,296, 2,292; stopped
+   * - E6 (fabff46)
+     - no met4 or met5 tracks over the SRAMs for the patch's global route
+     - 20,548, 7,620, 6,781, 4,058, 2,397, 1,698, then 622 after 14 passes; stopped
+   * - E7
+     - the first route stops after one pass, the 2,219 nets in violation lose their wires, and the route runs again
+     - 20,548, 7,620, then 42,122 and 16,858: the second route kept the first one's limit of passes, since the
+       router keeps its settings within a session, so it ended after two passes with 13,171 violations
+   * - E9
+     - a free site on each side of every new cell at legalization
+     - 19,695, 7,464, 6,598, 3,682, 2,612, 1,847, then 1,016 after 9 passes; stopped
+
+Keeping the count wires off the SRAMs gave E6 a slightly faster course, and the violations in the spine stayed.
+Spreading the cells further (E5) or padding them (E9) gave the same course. What is left lies beside the new cells
+among the start's wires there. Whether the router leaves those wires in place, or cannot find room for them
+elsewhere, was not established; E7b repeats E7 with the second route's limit set back to 64 passes, so that the
+nets in violation are laid out afresh together.

@@ -864,3 +864,47 @@ area after the stage, utilization as the specification defines it.
      - 625
      - the same cells; violations after the passes 19,732, 7,745, 7,124, 4,308 ... 645, 642, 625
      - eco1
+   * - E5
+     - E4 with bins under 45% and a band round the SRAMs
+     - top, ECO
+     - patch stage; detailed route stopped after six passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,292
+     - no better than E4
+     - eco1
+   * - E6
+     - fabff46
+     - top, ECO
+     - patch stage, no met4 or met5 tracks over the SRAMs for the patch's global route; stopped after 14 passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 622
+     - violations over SRAM 6 gone, the spine's stayed
+     - eco1
+   * - E7
+     - fabff46 with a second route from the 2,219 nets in violation
+     - top, ECO
+     - patch stage, both routes to their end
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,171
+     - the second route kept the first one's limit of two passes
+     - eco1
+   * - E9
+     - fabff46 with a free site beside every new cell
+     - top, ECO
+     - patch stage; stopped after nine passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,016
+     - the same course as E6
+     - eco1

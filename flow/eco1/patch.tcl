@@ -145,6 +145,21 @@ foreach entry $gates {
   dict set new_cells $name $inst
 }
 
+# a pin of a new cell or of the start
+proc patch_pin {name pin} {
+  global new_cells
+  if {[dict exists $new_cells $name]} {
+    set inst [dict get $new_cells $name]
+  } else {
+    set inst [start_cell $name]
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "patch: no pin $pin on $name"
+  }
+  return $iterm
+}
+
 # a reference of the patch as a net of the database
 proc reference_net {ref} {
   global new_nets new_cells block
@@ -163,15 +178,7 @@ proc reference_net {ref} {
     pin {
       set name [file dirname $path]
       set pin [file tail $path]
-      if {[dict exists $new_cells $name]} {
-        set inst [dict get $new_cells $name]
-      } else {
-        set inst [start_cell $name]
-      }
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "patch: no pin $pin on $name"
-      }
+      set iterm [patch_pin $name $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "eco1_[string map {/ _} $name]_$pin"]
@@ -196,15 +203,7 @@ foreach entry $sinks {
   if {$name eq "port"} {
     error "patch: output port $pin rewired, which the patch does not do"
   }
-  if {[dict exists $new_cells $name]} {
-    set inst [dict get $new_cells $name]
-  } else {
-    set inst [start_cell $name]
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "patch: no pin $pin on $name"
-  }
+  set iterm [patch_pin $name $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
