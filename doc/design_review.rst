@@ -254,14 +254,18 @@ the new configuration whole.
        differs.
      - the digest check on the release run's build and on a rebuild from a clean checkout; ``make
        bad-base-check`` on a base with one cell resized
-     - {R22}
+     - covered: 13 of 13 digests equal on the release run's build and on T39's rebuild from a clean
+       checkout of 0d2f32c; on a copy whose netlist has one nand2 resized the check stops with ``base
+       digests: FAIL ... tracklet_trigger/6_final.v differs from release 1.1``
    * - R23
      - The final top is filled, so with the unchanged cells locked the first new cell has nowhere to go, and
        taking out all fill would count every filler against the ECO's bounds.
      - serious
      - The ECO and its [frozen] start are the base's repaired routed database without fill (``6_4_eco.odb``).
      - the ECO's placement with no unplaced or moved unchanged cell; sign-off's frozen check and figures
-     - {R23}
+     - open: the patch starts from ``6_4_eco.odb`` and places its 985 new cells with every cell of the start
+       locked (0 moved, 104 removed, by the DEFs of the start and of the placed patch, E4 to E9); the ECO'd top
+       is not finished, so sign-off's frozen check has not judged it
    * - R24
      - With the patched synthesis as the equivalence reference alone, a synthesis fault in the new select would
        be in both the layout and the reference.
@@ -269,7 +273,9 @@ the new configuration whole.
      - The ECO's sign-off configuration names the patched RTL as its design, so the rtl check ties the patched
        RTL to the layout, and the patched synthesis is ``files.synth`` for the equiv check.
      - the ECO configuration's rtl and equiv checks
-     - {R24}
+     - open: ``designs/tracklet_trigger_eco1.json`` names the patched RTL and ``files.synth`` the patched
+       synthesis, which passes the gate-level bench from every start; rtl and equiv need the ECO'd top, which
+       is not finished
    * - R25
      - The plan said that the global route's margin keeps the detailed route under the antenna ratio, while
        about 200 nets are over it after every detailed route, and withdrawing the run-length limit does not show

@@ -572,3 +572,22 @@ and P13's.
     clock tree: ss all 11407 sinks  insertion 5.473 ns (limit 6.0)  skew 0.718 ns (limit 0.8), late arrivals with derates
     antenna runs: FAIL 956 components over 200.0 um, the longest 743.2 um of met4 on net net7797
     signoff scripts: FAIL: antenna-runs
+
+antenna-runs as a report, release 1.2 (commit 0d2f32c)
+------------------------------------------------------
+
+The plan's limit of about 200 um on the longest single-layer run is withdrawn at 1.2, so antenna-runs now measures
+and reports, and fails only where a net can't be measured. With the detailed route's antenna report beside the
+database it also counts the nets over the ratio that carry a run over 200 um. On the base's detailed route, in
+T32's build and again in T39's rebuild:
+
+::
+
+    antenna runs: met3 longest 923.7 um on net u_boundary_merge/net8400 (677 components over 200.0 um)
+    antenna runs: met4 longest 743.2 um on net net7797 (353 components over 200.0 um)
+    antenna runs: 194 nets over the antenna ratio, 71 of them with a run over 200.0 um
+    antenna runs: measured
+
+``make bad-antenna-runs`` on the routed partition: the 800 um meander added to ``code_valid`` is reported as its
+longest run (``antenna runs: met3 longest 804.7 um on net code_valid``), and with the net's wire taken away the
+script fails (``antenna runs: FAIL 1 nets into a gate could not be decoded``).

@@ -163,19 +163,31 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the lock, runs the model tests and the counter-wrap bench (and sees it fail on a bad expectation), runs
-`signoff run --only lock,design,bench,coverage,mutants` at both
-levels, takes the partition through global placement with the flow checks and the early sign-off run, and places
-the top on views of the placed partition with the floorplan check and its early sign-off run.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, applies the ECO's patch to a copy under build/
+and runs `signoff run --only lock,design,bench` on the ECO's configuration, takes the partition through global
+placement with the flow checks and the early sign-off run, and places the top on views of the placed partition with
+the floorplan check and its early sign-off run. The ECO configuration's coverage and mutants would take CI further
+past its aim of 20 minutes, so they run in `make signoff` and at `--release` only.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts,
-each step even when an earlier verdict failed, and fails at the end if any did
-(`make signoff-scripts`: flat timing, flat clock insertion delay and skew, hold-buffer share, scan shift and
-four-state reset simulations, IR budget, the check that the top holds one partition cell placed four times at
-R0, and the longest single-layer run of met3 or met4 on the routed top). `make check-scripts-fail` shows each script failing on a bad input. `make views` then writes the hand-off
-views of both levels under build/views (GDS, LEF with antenna areas, Liberty at ss, tt and ff for the partition and
+`make signoff` rebuilds both levels to GDS, checks the rebuilt base against release 1.1's digests and stops there if
+it differs, then runs `signoff run` on the partition, on the base top beside the ECO, and on the ECO'd top, and the
+project's own scripts on the ECO'd top, each step even when an earlier verdict failed, and fails at the end if any
+did (`make signoff-scripts`: flat timing, flat clock insertion delay and skew, hold-buffer share, scan shift and
+four-state reset simulations, IR budget, the check that the top holds one partition cell placed four times at R0,
+and the report of the longest single-layer runs of met3 and met4 on the routed top). Up to the ECO, T39 took 1 h 59
+min from an empty build folder (15:18 to 17:17 for both levels to GDS), and the partition's and the base top's
+sign-off runs 10 and 11 minutes; the
+ECO itself has not run to its end (runs/eco1.rst). `make check-scripts-fail` shows each script failing on a bad
+input, and `make bad-base-check` shows the digest check stopping on a base with one cell resized. `make views` writes
+the hand-off views under build/views (GDS, LEF with antenna areas, Liberty at ss, tt and ff for the partition and
 at ss and ff for the top, netlists with and without supply pins, SPEF per corner and per partition instance, SDC of
-both modes), and fails on a missing or empty view (`make bad-views` shows it). The integration notes are in
-doc/integration.rst and the release notes in doc/release_notes.rst.
+both modes), the top's from the ECO'd top, and fails on a missing or empty view (`make bad-views` shows it). The
+integration notes are in doc/integration.rst and the release notes in doc/release_notes.rst.
+
+The ECO's stages: `make eco1-source` (the patched copy), `eco1-synth` (its synthesis), `eco1-base-check` (the
+digests), `eco1-patch` (the cone copy, placement and route on release 1.1's routed top without fill), `eco1-eco`
+(the top's ECO rounds on it), `eco1-gds` (fill, extraction and GDS) and `eco1-except-check` (the start's cells that
+the ECO changed against the exceptions that its sign-off names).
 
 Stage targets rebuild from committed files: `make qm-place qm-views` for the partition and `make top-place` for
 the top, `make top-gds` for the routed top (`TOP_ECO=1`, the default, takes the ECO stage in rounds; `TOP_ECO=0` leaves it out; `TOP_ECO_BALANCE=0` leaves out its first round, the balance on the extracted tree),
