@@ -7,6 +7,37 @@ RTL, the model and the bench, ``make eco1-synth`` synthesizes the copy with the 
 ``flow/eco1/cone_patch.py`` compares the two synthesized netlists. ``flow/eco1/patch.tcl`` copies the result into the
 start, and the top's own ECO rounds (timing, then antennas) follow on the extracted wires before fill and the GDS.
 
+Run T39, release 1.1 rebuilt (commit 0d2f32c)
+---------------------------------------------
+
+A fresh clone of 0d2f32c, whose flow has the global route's split passes taken out again, ran ``make qm-gds qm-views
+top-gds`` with an empty build folder (15:18 to 17:17). The digest check of ``eco/base.sha256`` then passed on it as
+on T32's build; the SPEFs and the GDS are compared without their dates of writing, and the databases by the DEF
+they give:
+
+::
+
+    base digests: tracklet_trigger/6_4_eco.odb matches release 1.1
+    base digests: tracklet_trigger/6_final.def matches release 1.1
+    base digests: tracklet_trigger/6_final.v matches release 1.1
+    base digests: quadrant_matcher/6_final.def matches release 1.1
+    ...
+    base digests: PASS, 13 files
+
+The rebuilt detailed route reads as T32's (1,030 runs over 200 um, 194 nets over the antenna ratio, 71 of them with
+a run over 200 um). The checkout was then moved to 9539c7d and ran ``make signoff``: nothing of the base was rebuilt,
+the digest check passed again, the partition and the base top gave SIGNOFF PASS (28 and 30 checks, lock not
+applicable, since the checkout had no lock folder beside it; 146.71 mW at the top, as recorded), and its ECO was
+stopped in the patch's route (E4's course). Run again with the lock folder in place, the partition gave SIGNOFF PASS
+with 29 checks and the top with 31.
+
+``make bad-base-check`` resizes one nand2 in a copy of the base's netlist, and the check stops:
+
+::
+
+    base digests: FAIL build/tracklet_trigger_eco1_bad_base/tracklet_trigger/6_final.v differs from release 1.1 (...)
+    bad base check: the changed base stops the ECO
+
 Runs E1 and E2, whole trigger cones copied (at 7044a1c and after it, uncommitted)
 ---------------------------------------------------------------------------------
 
@@ -37,7 +68,10 @@ Runs E3 and E4, the select in the top's wiring (E3 uncommitted after 7044a1c, E4
 --------------------------------------------------------------------------------------------
 
 The patch now selects each trigger's count in the top (``gen_count``), in front of an unchanged trigger unit, so the
-eight trigger units synthesize as before. The generator compares the cells of modules whose synthesized netlist is
+eight trigger units synthesize exactly as before. Four modules of the patched synthesis differ from the frozen one:
+the top, ``control_registers``, ``multiplicity`` and ``boundary_merge``, the last by nine cells fewer and new names
+throughout although its RTL is unchanged (the cause was not traced). Every
+sink of ``boundary_merge`` compares equal by value, so none of its cells is patched. The generator compares the cells of modules whose synthesized netlist is
 the same in both netlists by their drivers, and every other sink by the values of its cone over 8,192 patterns at
 the leaves (a quarter each with ones at 50%, 90%, 10% and 50%), which sign-off's equiv and rtl checks then prove.
 It reads a frozen gate instead of copying it only where the gate's values are neither nearly constant nor missing
@@ -128,5 +162,12 @@ A diagnostic route of E4's placement stopped after three passes (4,308 violation
 Keeping the count wires off the SRAMs gave E6 a slightly faster course, and the violations in the spine stayed.
 Spreading the cells further (E5) or padding them (E9) gave the same course. What is left lies beside the new cells
 among the start's wires there. Whether the router leaves those wires in place, or cannot find room for them
-elsewhere, was not established; E7b repeats E7 with the second route's limit set back to 64 passes, so that the
-nets in violation are laid out afresh together.
+elsewhere, was not established. E7b repeated E7 with the second route's limit set back to 64 passes, so that the
+2,219 nets in violation were laid out afresh together: that route went 42,122, 16,858, 15,322, 12,357, 10,994,
+9,864, 9,212 and 8,842, slower than E6, and was stopped. A full detailed route of the base fell from 34,252 to 3,478
+in its first four passes.
+
+Next steps that these runs point to, none tried yet: free the spine's rows beside the trigger units' reading gates
+of the start's wires before the route (a local route of every net with a pin within a few microns of a new cell),
+so that the router lays old and new wires out together as in a full route; or keep the count's select in fewer,
+larger cells (one ``mux2`` a bit in place of three ``nand2``), which needs the patched synthesis to map it so.

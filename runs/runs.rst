@@ -807,7 +807,8 @@ area after the stage, utilization as the specification defines it.
      - 0
      - 0
      - 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks,
-       146.71 mW); lock not applicable, the build had no lock folder
+       146.71 mW); lock not applicable, the build had no lock folder; run again with the lock folder beside the
+       checkout: partition SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 31 checks
      - eco1
    * - B6
      - 9539c7d
@@ -907,4 +908,15 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - 1,016
      - the same course as E6
+     - eco1
+   * - E7b
+     - E7 with the second route's limit of 64 passes
+     - top, ECO
+     - patch stage; the second route stopped after eight passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,842
+     - slower than E6
      - eco1

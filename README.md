@@ -19,9 +19,9 @@ multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's
 is rebuilt exactly: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
 partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
 partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
-9539c7d: partition 28 checks, top 30 checks, lock not applicable there). The ECO's patch, its bench and the copy of the
+9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO's patch, its bench and the copy of the
 changed cones are done; its detailed route is not closed: every attempt so far stalls at about 600 router violations
-in the spine (runs E1 to E9, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
+in the spine (runs E1 to E9 and E7b, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
 not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -64,7 +64,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF OPEN, T27) | T32, 813ff3f | met |
 | top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T32 release, 4de0a55 | met |
 | release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
-| base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks (lock not applicable, the build had no lock folder) | T39, 9539c7d | met |
+| base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
 | ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | not reached: the patch's detailed route stalls at about 600 violations (E4 to E9) | runs/eco1.rst | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
@@ -116,9 +116,11 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   gates and wires of the 64 counts over SRAM 6. Attempts: whole trigger cones copied (E1, E2: the route did not
   finish, setup -8.6 ns); the select in the top's wiring at the mean of its connections (E3: 53,000 violations); at
   its loads (E4: 625); with the SRAMs closed to the patch's global route on met4 and met5 (E6: 622); bins under 45%
-  with a band along the SRAM faces (E5); a second route from the nets in violation (E7) and a free site on each side
-  of every new cell (E9) are in runs/eco1.rst. Until the route closes, `tracklet_trigger_eco1` has no verdict, the
-  project's scripts have not run on an ECO'd top, and `make views` has no release 1.2 top to write views from.
+  with a band along the SRAM faces (E5); a second route from the nets in violation (E7, E7b: 8,842 after eight passes) and a free
+  site on each side of every new cell (E9: 1,016 after nine) gave no better course; runs/eco1.rst has each run and
+  the next steps they point to. Until the route closes, `tracklet_trigger_eco1` has no verdict, the
+  project's scripts have not run on an ECO'd top, and `make views` has no release 1.2 top to write views from
+  (`make views VIEWS_TOP_BUILD=build/tracklet_trigger` writes release 1.1's).
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
