@@ -167,7 +167,11 @@ elsewhere, was not established. E7b repeated E7 with the second route's limit se
 9,864, 9,212 and 8,842, slower than E6, and was stopped. A full detailed route of the base fell from 34,252 to 3,478
 in its first four passes.
 
-Next steps that these runs point to, none tried yet: free the spine's rows beside the trigger units' reading gates
-of the start's wires before the route (a local route of every net with a pin within a few microns of a new cell),
-so that the router lays old and new wires out together as in a full route; or keep the count's select in fewer,
-larger cells (one ``mux2`` a bit in place of three ``nand2``), which needs the patched synthesis to map it so.
+E10 took the wires off the nets of the 3,394 start cells within 3 um of a new cell as well (4,610 nets with the
+new ones, nets of over 40 pins and the trunk's left alone) and gave them and the new nets one full global route
+together, in place of the incremental one. The global route ended with congestion, and the detailed route went
+36,153, 13,617, 12,797, 9,637, 7,913, 7,137, 6,795 and 6,578 in its first eight passes; stopped.
+
+A next step that these runs point to, not tried: keep the count's select in fewer, larger cells (one ``mux2`` a bit
+in place of three ``nand2`` and their inverted select), which needs the patched synthesis to map it so, and halves
+the new cells and nets in the spine.

@@ -920,3 +920,14 @@ area after the stage, utilization as the specification defines it.
      - 8,842
      - slower than E6
      - eco1
+   * - E10
+     - fabff46 with the nets beside the new cells routed again in one full global route
+     - top, ECO
+     - patch stage; stopped after eight passes
+     - n/a
+     - n/a
+     - n/a
+     - congestion left by the global route
+     - 6,578
+     - 3,394 start cells beside the new ones, 4,610 nets routed
+     - eco1

@@ -21,7 +21,7 @@ partition whose 13 digests (`eco/base.sha256`: the repaired routed top without f
 partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
 9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO's patch, its bench and the copy of the
 changed cones are done; its detailed route is not closed: every attempt so far stalls at about 600 router violations
-in the spine (runs E1 to E9 and E7b, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
+in the spine (runs E1 to E10 and E7b, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
 not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -117,7 +117,8 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   finish, setup -8.6 ns); the select in the top's wiring at the mean of its connections (E3: 53,000 violations); at
   its loads (E4: 625); with the SRAMs closed to the patch's global route on met4 and met5 (E6: 622); bins under 45%
   with a band along the SRAM faces (E5); a second route from the nets in violation (E7, E7b: 8,842 after eight passes) and a free
-  site on each side of every new cell (E9: 1,016 after nine) gave no better course; runs/eco1.rst has each run and
+  site on each side of every new cell (E9: 1,016 after nine) and a fresh global route of the nets beside the new
+  cells with them (E10: 6,578 after eight) gave no better course; runs/eco1.rst has each run and
   the next steps they point to. Until the route closes, `tracklet_trigger_eco1` has no verdict, the
   project's scripts have not run on an ECO'd top, and `make views` has no release 1.2 top to write views from
   (`make views VIEWS_TOP_BUILD=build/tracklet_trigger` writes release 1.1's).
