@@ -136,9 +136,9 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   read), each folded stage run again and found byte-identical. Pairs in rtl/ stay, since the RTL is frozen; pairs
   in tb/ and between the benches stay, since folding would change the benches that the sign-off runs judged; the
   hold-buffer counts of the partition's reports and the top's tree stage (D26) count different cells, and the
-  stage-target lists of partition.mk and top.mk (D16) name different stages. Of the code added for release 1.2 it
-  lists one pair (run on 0085047): the ECO's rounds in flow/eco1.mk repeat the shape of the top's ECO recipe in
-  flow/top.mk, which stays as release 1.1 built it.
+  stage-target lists of partition.mk and top.mk (D16) name different stages. Run again on bfe4a81 it lists 78 pairs; the one
+  that release 1.2's code adds (D45) is the ECO's rounds in flow/eco1.mk, which repeat the shape of the top's ECO
+  recipe in flow/top.mk, and that recipe stays as release 1.1 built it. The other flow pairs are D16 and D26 as before.
 
 ## Layout of the repository
 
