@@ -18,11 +18,13 @@ $(ECO_SOURCE)/applied: $(call stamp,$(wildcard rtl/*.sv) $(wildcard model/*.py) 
 	cat $(ECO_SOURCE)/patch.log
 	touch $@
 
-# the patched synthesis, with the settings of the frozen one
+# the patched synthesis, with the settings of the frozen one and one step more: each trigger's count select becomes
+# one mux2 cell a bit (flow/eco1/select_cells.tcl), which the patch places beside the gates that read it
+ECO_SELECT_TCL := flow/eco1/select_cells.tcl flow/eco1/select_mux2.v
 eco1-synth: $(ECO_BUILD)/synth/1_synth.v
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth/synth.done ;
-$(ECO_BUILD)/synth/synth.done: $(ECO_SOURCE)/applied $(call stamp,flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk)
-	$(call top_synthesis,$(ECO_BUILD),RTL_DIR=$(CURDIR)/$(ECO_SOURCE)/rtl)
+$(ECO_BUILD)/synth/synth.done: $(ECO_SOURCE)/applied $(call stamp,flow/orfs/synthesis.mk flow/orfs/tracklet_trigger.mk $(ECO_SELECT_TCL))
+	$(call top_synthesis,$(ECO_BUILD),RTL_DIR=$(CURDIR)/$(ECO_SOURCE)/rtl SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/eco1/select_cells.tcl)
 
 # digests of release 1.1: the top's routed database without fill (the ECO's start), its final DEF and netlist, and
 # the partition's layout and views; the ECO stops when a rebuilt base differs
@@ -44,6 +46,11 @@ ECO_BASE ?= build/tracklet_trigger
 ECO_START := $(ECO_BASE)/6_4_eco.odb
 ECO_STAGE_TCL := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routing_resources.tcl $(TOP_FLOW)/extract.tcl \
   flow/extract_corners.tcl $(TOP_FLOW)/clock_slew.tcl constraints/tracklet_trigger.func.sdc
+# the ECO's route (flow/eco1/route.tcl): the top's, with a limit of passes and the nets left in violation routed
+# afresh; the patch sources it, and the rounds run the top's round script through flow/eco1/round.tcl
+ECO_ROUTE_TCL := flow/eco1/route.tcl flow/eco1/round.tcl
+eco1_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_LOG=$(TOP_BUILD)/logs/$(3).log $(TOP_OPENROAD) \
+  flow/eco1/round.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(3).log; exit 1; }
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
   SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) PARTITION_RUN_LEF=$(PARTITION_RUN_LEF) TOP_FINAL_INPUT=7_eco
 
@@ -60,7 +67,7 @@ $(ECO_BUILD)/cone_patch.txt: $(ECO_BASE)/synth/1_synth.v $(ECO_BUILD)/synth/1_sy
 
 eco1-patch: $(ECO_BUILD)/7_1_patch.odb
 $(ECO_BUILD)/7_1_patch.odb: $(ECO_BUILD)/base.checked $(ECO_BUILD)/cone_patch.txt $(ECO_BASE)/chains.txt \
-    $(call stamp,flow/eco1/patch.tcl $(ECO_STAGE_TCL))
+    $(call stamp,flow/eco1/patch.tcl $(ECO_STAGE_TCL) $(ECO_ROUTE_TCL))
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/cone_patch.txt ECO_CHAINS_IN=$(ECO_BASE)/chains.txt \
 	  ECO_CHAINS_OUT=$(ECO_BUILD)/chains.txt ECO_OUTPUT=7_1_patch ECO_LOG=$(ECO_BUILD)/logs/7_1_patch.log \
@@ -75,24 +82,24 @@ $(ECO_BUILD)/chains.txt: $(ECO_BUILD)/7_1_patch.odb
 # stage; the recipe's TOP_BUILD is the ECO's build, and stays so for this target alone
 eco1-eco: $(ECO_BUILD)/7_eco.odb
 $(ECO_BUILD)/7_eco.odb: private TOP_BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL))
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL) $(ECO_ROUTE_TCL))
 	$(call top_extract,7_1_patch)
-	$(call top_eco_round,timing,7_1_patch,7_2_timing)
+	$(call eco1_round,timing,7_1_patch,7_2_timing)
 	input=7_2_timing; \
 	for pass in 1 2 3; do \
 	  $(call top_extract,$${input}); \
-	  $(call top_eco_round,antenna,$${input},7_3_antenna$${pass}); \
+	  $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
 	  input=7_3_antenna$${pass}; \
 	  if grep -qx 'eco antenna: antenna nets after the round: 0' $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
 	done; \
 	if ! grep -qx 'eco antenna: antenna nets after the round: 0' $(ECO_BUILD)/logs/$${input}.log; then \
 	  $(call top_extract,$${input}); \
-	  $(call top_eco_round,split,$${input},7_4_split); \
+	  $(call eco1_round,split,$${input},7_4_split); \
 	  input=7_4_split; \
 	  for pass in 4 5; do \
 	    if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
 	    $(call top_extract,$${input}); \
-	    $(call top_eco_round,antenna,$${input},7_3_antenna$${pass}); \
+	    $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
 	    input=7_3_antenna$${pass}; \
 	  done; \
 	fi; \

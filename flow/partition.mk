@@ -54,8 +54,10 @@ top-synth: $(TOP_BUILD)/synth/1_synth.v
 
 $(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/synth/synth.done ;
 
-# the slang front end copies the partition's parameters onto its black-box instances, which no netlist reader takes
+# the flow's own rules don't follow a changed setting or hook, so its folder starts empty each time; the slang front
+# end copies the partition's parameters onto its black-box instances, which no netlist reader takes
 define top_synthesis
+	rm -rf $(1)/orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/orfs/tracklet_trigger.mk \
 	  WORK_HOME=$(CURDIR)/$(1)/orfs NUM_CORES=$(THREADS) $(2) $(CURDIR)/$(1)/orfs/results/sky130hd/tracklet_trigger/base/1_2_yosys.v
 	mkdir -p $(1)/synth

@@ -13,15 +13,15 @@ gds = "build/tracklet_trigger_eco1/6_final.gds"
 start = "build/tracklet_trigger/6_4_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# bounds from the synthesized difference, set before the ECO ran: 985 cells copied from the patched synthesis (945
-# gates, 40 registers), 346 pins of the start rewired onto them and 3 frozen gates left unread. The repair rounds'
-# buffers, resized cells and diodes get 30% on top of the copied cells; a removed cell is an unread gate or a repair
-# buffer or diode of the start that fed only rewired pins, so fewer than the two together; a moved cell is one of
-# the start's that a repair round resized next to the change, at most one for each rewired pin; rerouted nets are
-# at most twice the cells added and removed
+# bounds from the synthesized difference, set before the ECO ran: 345 cells copied from the patched synthesis (305
+# gates, 256 of them the count selects' mux2 cells, and 40 registers), 346 pins of the start rewired onto them and 3
+# frozen gates left unread. The repair rounds' buffers, resized cells and diodes get 30% on top of the copied cells;
+# a removed cell is an unread gate or a repair buffer or diode of the start that fed only rewired pins, so fewer than
+# the two together; a moved cell is one of the start's that a repair round resized next to the change, at most one
+# for each rewired pin; rerouted nets are at most twice the cells added and removed
 [[goal]]
 figure = "cells_added"
-max = 1281
+max = 449
 
 [[goal]]
 figure = "cells_removed"
@@ -33,4 +33,4 @@ max = 346
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2668
+max = 1388

@@ -1,0 +1,95 @@
+# The ECO's route: the top's (reroute in flow/top/eco.tcl) with a limit of passes, after which the nets that the
+# router leaves in violation, and those of the cells beside each violation, lose their wires and are routed afresh,
+# three times at most. The patch's first route (E11) fell to 9 violations in 12 passes and then stayed there for 34
+# more, each pass slower than the last: the router had ripped up the start's wires beside the new cells (shorts
+# between two start nets of u_trigger5, spacing at a u_frame_input register) and did not lay them out again.
+# Sourced after the top's procedures and route_arguments.
+set eco_route_passes 16
+lappend route_arguments -droute_end_iter $eco_route_passes
+set eco_route_report [lindex $route_arguments [expr {[lsearch -exact $route_arguments -output_drc] + 1}]]
+rename reroute top_reroute
+
+proc reroute {changed label {extra {}}} {
+  global eco_route_report
+  top_reroute $changed $label $extra
+  set reach [expr {round(2.0 * [[ord::get_db_block] getDefUnits])}]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    lassign [violation_nets $eco_route_report $reach] count nets
+    puts "eco $label: $count router violations after route $attempt"
+    if {$count == 0} {
+      return
+    }
+    if {[llength $nets] == 0} {
+      puts "eco $label: the violations left name no signal net, none routed again"
+      return
+    }
+    global_route -start_incremental
+    top_reroute {} "$label, violations" $nets
+  }
+  lassign [violation_nets $eco_route_report $reach] count nets
+  puts "eco $label: $count router violations after route 4"
+}
+
+# the violations' count, and the signal nets that the router's report names or that cells within reach of a
+# violation connect (the partitions and SRAMs left out), but for the trunk's double-width nets
+proc violation_nets {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count [llength [regexp -all -inline {violation type:} $text]]
+  set cells {}
+  set nets {}
+  foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach source $sources {
+      if {![regexp {^(net|inst):(.*)$} $source -> kind name]} {
+        error "eco route: unread source $source in $report"
+      }
+      set plain [string map {\\ {}} $name]
+      if {$kind eq "net"} {
+        set net [$block findNet $plain]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+          error "eco route: no net $name of $report"
+        }
+        lappend nets $net
+      } else {
+        set inst [$block findInst $plain]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL"} {
+          error "eco route: no cell $name of $report"
+        }
+        lappend cells $inst
+      }
+    }
+  }
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {[llength $boxes] != 5 * $count} {
+    error "eco route: [expr {[llength $boxes] / 5}] boxes for $count violations in $report"
+  }
+  foreach {line x1 y1 x2 y2} $boxes {
+    set x1 [expr {round($x1 * $dbu) - $reach}]
+    set y1 [expr {round($y1 * $dbu) - $reach}]
+    set x2 [expr {round($x2 * $dbu) + $reach}]
+    set y2 [expr {round($y2 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2 && \
+          ![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+      }
+    }
+  }
+  set chosen [dict create]
+  foreach net [concat $nets [instance_nets $cells]] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getNonDefaultRule] eq "NULL"} {
+      dict set chosen [$net getName] $net
+    }
+  }
+  return [list $count [dict values $chosen]]
+}
