@@ -147,14 +147,15 @@ foreach entry $gates {
   dict set new_cells $name $inst
 }
 
-# a pin of a new cell or of the start
+# the new cells by their own names: a gate's key is its name in the patched synthesis, which can be a start cell's
+set new_names [dict create]
+foreach inst [dict values $new_cells] {
+  dict set new_names [$inst getName] 1
+}
+
+# a pin of the start or of a new register, by its name in the block; the patch names new gates by their nets
 proc patch_pin {name pin} {
-  global new_cells
-  if {[dict exists $new_cells $name]} {
-    set inst [dict get $new_cells $name]
-  } else {
-    set inst [start_cell $name]
-  }
+  set inst [start_cell $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "patch: no pin $pin on $name"
@@ -304,7 +305,7 @@ proc load_places {inst} {
 }
 set placed_at [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
     dict set placed_at [$inst getName] [$inst getLocation]
   }
 }
@@ -369,7 +370,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $new_cells [$inst getName]] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
   lassign [$inst getLocation] x y
   set key "[expr {$x / $bin}],[expr {$y / $bin}]"
   if {[dict exists $room $key]} {
@@ -528,15 +529,31 @@ set file [open $build_dir/removed_cells.txt w]
 puts $file [join [lsort $removed] \n]
 close $file
 # the start's cells are held for the repair rounds that follow, so that they only add buffers and diodes, and the
-# start keeps every cell that the patch did not remove, in its place and at its size
+# start keeps every cell that the patch did not remove, in its place and at its size; but for the cells on the new
+# cells' signal nets, since the resizer buffers no net with a held load (RSZ-3006 on multiplicity[29], whose scan
+# successor was held), and such cells that a round resizes are counted and named as the ECO's exceptions
+set on_new_nets [dict create]
+foreach net [instance_nets [dict values $new_cells]] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    dict set on_new_nets [[$iterm getInst] getName] 1
+  }
+}
 set held 0
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![string match *eco1* [$inst getName]]} {
+  if {![dict exists $new_names [$inst getName]] && ![string match *eco1* [$inst getName]] && \
+      ![dict exists $on_new_nets [$inst getName]]} {
     $inst setDoNotTouch 1
     incr held
   }
 }
-puts "patch: $held cells of the start held for the repair rounds"
+set free 0
+foreach name [dict keys $on_new_nets] {
+  if {![dict exists $new_names $name] && ![string match *eco1* $name]} {
+    incr free
+  }
+}
+puts "patch: $held cells of the start held for the repair rounds, $free on the new cells' nets left free"
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas.rpt]
 puts "patch: antenna nets after the route: $antennas"
 if {![design_is_routed]} {
