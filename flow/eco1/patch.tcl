@@ -26,7 +26,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -save_guide_updates -verbose 1]
-# the ECO's route in place of the top's
+# the ECO's route and legalization in place of the top's
 source [file join [file dirname [file normalize [info script]]] route.tcl]
 source $::env(FLOW_DIR)/routing_resources.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -422,35 +422,7 @@ foreach inst $new_insts {
   }
   place_in_room $inst {*}[dict get $placed_at [$inst getName]]
 }
-# the trunk's double-width wires stay as the start has them (held as fixed metal for the route), so no new cell goes
-# under their met1: in run E11 the select cells' pins beside them left 9 spacing violations that no route pass mended.
-# Hard blockages over those shapes keep them clear while the new cells are legalized, and go again before the check
-set blockages {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-  foreach shape [wire_boxes [$net getWire]] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      if {[[$via getBottomLayer] getName] ne "met1"} continue
-      set box [list [expr {$x - $dbu / 2}] [expr {$y - $dbu / 4}] [expr {$x + $dbu / 2}] [expr {$y + $dbu / 4}]]
-    } else {
-      lassign $shape kind layer x1 y1 x2 y2
-      if {[$layer getName] ne "met1"} continue
-      set box [list [expr {$x1 - $dbu}] [expr {$y1 - $dbu / 4}] [expr {$x2 + $dbu}] [expr {$y2 + $dbu / 4}]]
-    }
-    lappend blockages [odb::dbBlockage_create $block {*}$box]
-  }
-}
-puts "patch: [llength $blockages] blockages over the trunk's met1 for the legalization"
-# the start's cells under the blockages fail the legalizer's own check (DPL-0033), which runs again without them
-set failed [catch {legalize $before} message]
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-if {$failed && $message ne "DPL-0033"} {
-  error $message
-}
-check_placement -verbose
+legalize $before
 global_connect
 
 # scan: each new register goes into the chain of its nearest neighbour, just ahead of it, in chains under 600

@@ -3,11 +3,47 @@
 # three times at most. The patch's first route (E11) fell to 9 violations in 12 passes and then stayed there for 34
 # more, each pass slower than the last: the router had ripped up the start's wires beside the new cells (shorts
 # between two start nets of u_trigger5, spacing at a u_frame_input register) and did not lay them out again.
-# Sourced after the top's procedures and route_arguments.
+# The legalization too is the top's (legalize), with the trunk's met1 kept clear of new cells. Sourced after the top's
+# procedures and route_arguments.
 set eco_route_passes 16
 lappend route_arguments -droute_end_iter $eco_route_passes
 set eco_route_report [lindex $route_arguments [expr {[lsearch -exact $route_arguments -output_drc] + 1}]]
 rename reroute top_reroute
+rename legalize top_legalize
+
+# the trunk's double-width wires stay as the start has them (held as fixed metal for the route), so no new cell goes
+# under their met1: in run E11 the select cells' pins beside them left 9 spacing violations that no route pass mended.
+# Hard blockages over those shapes keep them clear while the new cells are legalized, and go again before the check
+proc legalize {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_boxes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        if {[[$via getBottomLayer] getName] ne "met1"} continue
+        set box [list [expr {$x - $dbu / 2}] [expr {$y - $dbu / 4}] [expr {$x + $dbu / 2}] [expr {$y + $dbu / 4}]]
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        if {[$layer getName] ne "met1"} continue
+        set box [list [expr {$x1 - $dbu}] [expr {$y1 - $dbu / 4}] [expr {$x2 + $dbu}] [expr {$y2 + $dbu / 4}]]
+      }
+      lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+  }
+  puts "eco route: [llength $blockages] blockages over the trunk's met1 for the legalization"
+  # the start's cells under the blockages fail the legalizer's own check (DPL-0033), which runs again without them
+  set failed [catch {top_legalize $before} message]
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {$failed && $message ne "DPL-0033"} {
+    error $message
+  }
+  check_placement -verbose
+}
 
 proc reroute {changed label {extra {}}} {
   global eco_route_report
