@@ -172,6 +172,52 @@ new ones, nets of over 40 pins and the trunk's left alone) and gave them and the
 together, in place of the incremental one. The global route ended with congestion, and the detailed route went
 36,153, 13,617, 12,797, 9,637, 7,913, 7,137, 6,795 and 6,578 in its first eight passes; stopped.
 
-A next step that these runs point to, not tried: keep the count's select in fewer, larger cells (one ``mux2`` a bit
-in place of three ``nand2`` and their inverted select), which needs the patched synthesis to map it so, and halves
-the new cells and nets in the spine.
+Runs E11 to E13, the select in mux2 cells
+------------------------------------------
+
+The patched synthesis now maps each trigger's count select to one ``mux2_1`` a bit before the generic passes
+(``flow/eco1/select_cells.tcl``, the flow's canonicalize hook, with the map ``flow/eco1/select_mux2.v``; the step
+stops unless it finds exactly the eight selects of ``gen_count`` and leaves 256 mux2 cells). Every other cell keeps
+the frozen settings. The top module of the patched synthesis then has 284 cells in place of 924, and the patch:
+
+::
+
+    cone patch: sinks rewired 346, gates copied 305, registers added 40, sinks gone 0, frozen gates unread 3
+
+(256 mux2 cells, 33 buffers and inverters, 16 gates of the read-back and 40 registers). The ECO's goals were set
+again from this difference before the runs below: cells added at most 449, removed 349, moved 346, nets rerouted
+1,388.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - detailed route of the patch
+   * - E11
+     - the select in mux2 cells, E6's placement and route otherwise
+     - 11,299, 2,843, 2,462, 911, 359, 268, 197, 59, 58, 58, 11 and 9 violations after passes 0 to 11, then 9 or 10
+       up to pass 46, each pass slower than the one before (about 5 minutes at the end); stopped
+   * - E11b
+     - the route stops after 16 passes, and the nets that it leaves in violation, with those of the cells within
+       2 um of each violation, lose their wires and are routed again (``flow/eco1/route.tcl``)
+     - 9 violations after 16 passes, all spacing on met1 between the trunk net ``clock_u_quadrant1_branch_out`` and
+       the select net ``u_control_registers/eco1_3646__X``, 0.085 um apart, beside five mux2 cells whose pins lie
+       under the trunk's met1 segments (y 621.89 to 622.17 and 623.59 to 623.87 um); the second route of 48 nets went
+       1,983, 171, 122, 69 in slow passes; stopped
+   * - E12
+     - hard placement blockages over the trunk's met1 wires and vias while the new cells are legalized (433
+       blockages; the trunk is held as fixed metal in every route of the ECO, so its shapes can't move)
+     - clean: 32, 8, 8 and 0 violations after its last four passes (the earlier passes' log was overwritten by
+       E13's), 74 antenna nets after the route; the timing round then stopped with RSZ-3006: the resizer inserts no
+       buffer in front of a held load, and ``multiplicity[29]``, now driving eight mux2 inputs along the spine at a
+       slew of up to 1.76 ns (the start's buffers on the counts were swept with the rewired pins), fed the held scan
+       input of its chain successor
+   * - E13
+     - the patch's pins of the start found by their names in the block: a gate's key in the patch is its name in
+       the patched synthesis, which two references of the start (``u_control_registers/_1801_`` and ``_2732_``)
+       shared, so E12 had wired those two inputs to the new gates of the same name, and left 34 start cells of
+       shared names out of the hold, the placement's neighbours and the bins' room; the start's cells on the new
+       cells' signal nets (568) are left free for the repair rounds
+     - 11,999, 3,172, 2,590, 1,129, 506, 268, 200, 76, 25, 25, 17, 17, 1, 1, 1, 1 and 0 violations in 16 passes:
+       clean; 80 antenna nets after the route

@@ -485,7 +485,8 @@ foreach entry $registers {
 }
 set file [open $::env(ECO_CHAINS_OUT) w]
 dict for {index flops} $chains {
-  puts $file "$index $flops"
+  # plain words, as the start's chains are written, not a Tcl list with braces
+  puts $file [join [concat $index $flops] " "]
 }
 close $file
 
@@ -500,32 +501,11 @@ puts "patch: cells added [dict size $new_cells], removed [llength $removed], mov
 set file [open $build_dir/removed_cells.txt w]
 puts $file [join [lsort $removed] \n]
 close $file
-# the start's cells are held for the repair rounds that follow, so that they only add buffers and diodes, and the
-# start keeps every cell that the patch did not remove, in its place and at its size; but for the cells on the new
-# cells' signal nets, since the resizer buffers no net with a held load (RSZ-3006 on multiplicity[29], whose scan
-# successor was held), and such cells that a round resizes are counted and named as the ECO's exceptions
-set on_new_nets [dict create]
-foreach net [instance_nets [dict values $new_cells]] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    dict set on_new_nets [[$iterm getInst] getName] 1
-  }
-}
-set held 0
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && ![string match *eco1* [$inst getName]] && \
-      ![dict exists $on_new_nets [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held
-  }
-}
-set free 0
-foreach name [dict keys $on_new_nets] {
-  if {![dict exists $new_names $name] && ![string match *eco1* $name]} {
-    incr free
-  }
-}
-puts "patch: $held cells of the start held for the repair rounds, $free on the new cells' nets left free"
+# no cell is held for the repair rounds that follow (set_dont_touch): the resizer stops with an error where a path
+# that it repairs has a held load (RSZ-3006 on multiplicity[29] in E12, whose scan successor was held; RSZ-3009 in
+# E13's hold repair on the start's scan link u_boundary_merge/held_inner[71] to held_inner[19], 0.048 ns against
+# the margin of 0.06). The rounds keep the start's placement (legalize locks it), and what they resize or buffer
+# in the start is named among the ECO's exceptions and bounded by its goals
 set antennas [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antennas.rpt]
 puts "patch: antenna nets after the route: $antennas"
 if {![design_is_routed]} {
