@@ -3,7 +3,8 @@
 # three times at most. The patch's first route (E11) fell to 9 violations in 12 passes and then stayed there for 34
 # more, each pass slower than the last: the router had ripped up the start's wires beside the new cells (shorts
 # between two start nets of u_trigger5, spacing at a u_frame_input register) and did not lay them out again.
-# The legalization too is the top's (legalize), with the trunk's met1 kept clear of new cells. Sourced after the top's
+# The legalization too is the top's (legalize), with the trunk's met1 kept clear of new cells, and the antenna repair
+# the kit's (repair_antennas), with the start's diode names kept clear of its counter. Sourced after the top's
 # procedures and route_arguments.
 set eco_route_passes 16
 lappend route_arguments -droute_end_iter $eco_route_passes
@@ -128,4 +129,61 @@ proc violation_nets {report reach} {
     }
   }
   return [list $count [dict values $chosen]]
+}
+
+# repair_antennas names its diodes ANTENNA_<n> from a counter that starts at the first free name and then takes every
+# next number unchecked, so a gap in the start's names (the diodes that the patch swept) stopped E13's first antenna
+# round with a crash in the diodes' placement (dbInst::getBBox on a diode it could not create). For the repair, the
+# start's diodes of the highest numbers take the gaps' names; the new diodes then get names of their own
+# (ANTENNA_eco1_<n>), and the start's diodes their names again
+rename repair_antennas kit_repair_antennas
+proc repair_antennas {args} {
+  set block [ord::get_db_block]
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer $numbers]
+  set count [llength $numbers]
+  set present [dict create]
+  foreach number $numbers {
+    dict set present $number 1
+  }
+  set gaps {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $present $number]} {
+      lappend gaps $number
+    }
+  }
+  set above [lrange [lsort -integer -decreasing $numbers] 0 [expr {[llength $gaps] - 1}]]
+  set moved {}
+  foreach gap $gaps number $above {
+    set inst [$block findInst ANTENNA_$number]
+    if {![$inst rename ANTENNA_$gap]} {
+      error "eco route: ANTENNA_$number not renamed to ANTENNA_$gap"
+    }
+    lappend moved $inst ANTENNA_$number
+  }
+  puts "eco route: [llength $gaps] of the start's $count diodes renamed into the gaps below ANTENNA_$count for the repair"
+  set failed [catch {kit_repair_antennas {*}$args} message]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] && $number > $count} {
+      if {![$inst rename ANTENNA_eco1_$number]} {
+        error "eco route: the new diode ANTENNA_$number not renamed"
+      }
+      incr added
+    }
+  }
+  foreach {inst name} $moved {
+    if {![$inst rename $name]} {
+      error "eco route: the start's diode [$inst getName] not renamed back to $name"
+    }
+  }
+  puts "eco route: $added new diodes named ANTENNA_eco1_<n>, the start's diodes' names restored"
+  if {$failed} {
+    error $message
+  }
 }
