@@ -100,12 +100,40 @@ set before [instance_state]
 set touched [dict create]
 global_route -start_incremental
 
-# new registers take the scan twin of a neighbour of the same bank, with its clock, reset and scan enable
+# names as the start's database keeps them: a cell inside a unit belongs to that unit's module, under its full name
+# with brackets escaped, and a net has a plain name at the top. Created in the top under names with a '/', E13's new
+# cells and nets were not found when the rounds read back their extracted parasitics (STA-1648 and STA-1650 on
+# every new register, select cell and net), so their wires went unannotated
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+proc database_name {name} {
+  regsub -all {([][])} $name {\\\1} escaped
+  return $escaped
+}
+proc net_name {name} {
+  regsub -all {[^A-Za-z0-9_]} $name _ plain_name
+  return "eco1_$plain_name"
+}
+proc unit_module {unit} {
+  set block [ord::get_db_block]
+  if {$unit eq "."} {
+    return [$block getTopModule]
+  }
+  set modinst [$block findModInst $unit]
+  if {$modinst eq "NULL"} {
+    error "patch: no module instance $unit in the start"
+  }
+  return [$modinst getMaster]
+}
+
+# new registers take the scan twin of a neighbour of the same bank, with its clock, reset and scan enable, in its
+# module
 set new_cells [dict create]
 foreach entry $registers {
   lassign $entry name kind like
   set sibling [start_cell $like]
-  set inst [odb::dbInst_create $block [$sibling getMaster] $name]
+  set inst [odb::dbInst_create $block [$sibling getMaster] [database_name $name] 0 [$sibling getModule]]
   if {$inst eq "NULL"} {
     error "patch: cannot create register $name"
   }
@@ -122,11 +150,12 @@ foreach entry $registers {
   dict set new_cells $name $inst
 }
 
-# new gates, named after the patched synthesis with an eco1 prefix, since its names repeat the start's
+# new gates, in the module of their unit, named after the patched synthesis with an eco1 prefix, since its names
+# repeat the start's, and with only letters, digits and underscores in the leaf
 proc new_name {name} {
   set unit [file dirname $name]
-  set leaf "eco1[file tail $name]"
-  return [expr {$unit eq "." ? $leaf : "$unit/$leaf"}]
+  regsub -all {[^A-Za-z0-9_]} [file tail $name] _ leaf
+  return [expr {$unit eq "." ? "eco1$leaf" : "$unit/eco1$leaf"}]
 }
 set new_nets [dict create]
 foreach entry $gates {
@@ -135,12 +164,12 @@ foreach entry $gates {
   if {$master eq "NULL"} {
     error "patch: no master $kind"
   }
-  set inst [odb::dbInst_create $block $master [new_name $name]]
+  set inst [odb::dbInst_create $block $master [new_name $name] 0 [unit_module [file dirname $name]]]
   if {$inst eq "NULL"} {
     error "patch: cannot create gate [new_name $name]"
   }
   foreach pin [lrange $entry 2 end] {
-    set net [odb::dbNet_create $block "[new_name $name]_$pin"]
+    set net [odb::dbNet_create $block [net_name "$name/$pin"]]
     [$inst findITerm $pin] connect $net
     dict set new_nets "$name/$pin" $net
   }
@@ -184,7 +213,7 @@ proc reference_net {ref} {
       set iterm [patch_pin $name $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_[string map {/ _} $name]_$pin"]
+        set net [odb::dbNet_create $block [net_name "$name/$pin"]]
         $iterm connect $net
       }
       return $net
@@ -311,7 +340,7 @@ foreach inst [$block getInsts] {
 }
 foreach entry $registers {
   lassign $entry name kind like
-  dict set placed_at $name [[start_cell $like] getLocation]
+  dict set placed_at [[dict get $new_cells $name] getName] [[start_cell $like] getLocation]
 }
 set new_gates {}
 foreach inst [dict values $new_cells] {
@@ -447,7 +476,7 @@ foreach entry $registers {
   set best ""
   set best_distance inf
   foreach other [$block getInsts] {
-    set other_name [$other getName]
+    set other_name [plain [$other getName]]
     if {![dict exists $chain_of $other_name]} continue
     set index [dict get $chain_of $other_name]
     set flops [dict get $chains $index]
@@ -464,24 +493,24 @@ foreach entry $registers {
   if {$best eq ""} {
     error "patch: no chain for $name"
   }
-  set index [dict get $chain_of [$best getName]]
+  set index [dict get $chain_of [plain [$best getName]]]
   set scan_in [$best findITerm SCD]
   set net [$scan_in getNet]
   $scan_in disconnect
   [$inst findITerm SCD] connect $net
   set output [[$inst findITerm Q] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "eco1_scan_[string map {/ _} $name]"]
+    set output [odb::dbNet_create $block [net_name "scan_$name"]]
     [$inst findITerm Q] connect $output
   }
   $scan_in connect $output
   dict set touched [$net getName] $net
   dict set touched [$output getName] $output
   set flops [dict get $chains $index]
-  set position [lsearch -exact $flops [$best getName]]
+  set position [lsearch -exact $flops [plain [$best getName]]]
   dict set chains $index [linsert $flops $position $name]
   dict set chain_of $name $index
-  puts "patch: $name ahead of [$best getName] in chain $index, [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  puts "patch: $name ahead of [plain [$best getName]] in chain $index, [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 set file [open $::env(ECO_CHAINS_OUT) w]
 dict for {index flops} $chains {
