@@ -67,6 +67,16 @@ proc reroute {changed label {extra {}}} {
   puts "eco $label: $count router violations after route 4"
 }
 
+# a net or cell that the router's report names, with its brackets escaped as the database may keep them or not
+proc report_object {find name report} {
+  foreach candidate [list [string map {\\ {}} $name] $name] {
+    set object [[ord::get_db_block] $find $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  error "eco route: $find found nothing for $name of $report"
+}
 # the violations' count, and the signal nets that the router's report names or that cells within reach of a
 # violation connect (the partitions and SRAMs left out), but for the trunk's double-width nets
 proc violation_nets {report reach} {
@@ -80,28 +90,19 @@ proc violation_nets {report reach} {
   set nets {}
   foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
     foreach source $sources {
-      if {![regexp {^(net|inst):(.*)$} $source -> kind name]} {
+      if {![regexp {^(net|inst|term):(.*)$} $source -> kind name]} {
         error "eco route: unread source $source in $report"
       }
-      set plain [string map {\\ {}} $name]
-      if {$kind eq "net"} {
-        set net [$block findNet $plain]
-        if {$net eq "NULL"} {
-          set net [$block findNet $name]
+      switch $kind {
+        net {
+          lappend nets [report_object findNet $name $report]
         }
-        if {$net eq "NULL"} {
-          error "eco route: no net $name of $report"
+        inst {
+          lappend cells [report_object findInst $name $report]
         }
-        lappend nets $net
-      } else {
-        set inst [$block findInst $plain]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst $name]
+        term {
+          lappend nets [[report_object findBTerm $name $report] getNet]
         }
-        if {$inst eq "NULL"} {
-          error "eco route: no cell $name of $report"
-        }
-        lappend cells $inst
       }
     }
   }
@@ -124,7 +125,7 @@ proc violation_nets {report reach} {
   }
   set chosen [dict create]
   foreach net [concat $nets [instance_nets $cells]] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getNonDefaultRule] eq "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getNonDefaultRule] eq "NULL"} {
       dict set chosen [$net getName] $net
     }
   }
