@@ -221,3 +221,49 @@ again from this difference before the runs below: cells added at most 449, remov
        cells' signal nets (568) are left free for the repair rounds
      - 11,999, 3,172, 2,590, 1,129, 506, 268, 200, 76, 25, 25, 17, 17, 1, 1, 1, 1 and 0 violations in 16 passes:
        clean; 80 antenna nets after the route
+
+E13's rounds (commits 427c00e to 42cd62f, with the start's cells held at first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - outcome
+   * - timing, every start cell held (``set_dont_touch``)
+     - stopped in the hold repair with RSZ-3009: the resizer inserts no buffer in front of a held load, and six
+       endpoints of the start's own scan links (``u_boundary_merge/held_inner[71]`` into ``held_inner[19]``,
+       0.048 ns against the margin of 0.06 ns) asked for one
+   * - timing, nothing held (c558079)
+     - before it, setup -3.32 ns at ss on ``u_trigger6/candidate`` from ``u_multiplicity/multiplicity[10]``, whose
+       net drives 1.05 pF at a slew of 8.1 ns (the start's buffers on the counts went with the rewired pins); the
+       round inserted 39 buffers in 67 nets and resized 42 cells for slew, resized 7 for setup (worst +0.043 ns
+       after it), inserted 6 hold buffers (worst +0.060 ns), and its route of 193 nets ended clean; 97 antenna
+       nets after it
+   * - antenna 1 (c558079)
+     - crashed in the kit's antenna repair (``dbInst::getBBox`` in the diodes' placement): its counter of diode
+       names starts at the first free ``ANTENNA_<n>`` and takes each next number unchecked, and the patch's sweep
+       had left 25 gaps among the start's 7,290 diode names
+   * - antenna 1 (42cd62f)
+     - the start's highest-numbered diodes take the gaps' names for the repair; 349 diodes and 2 by hand; the
+       route of 153 nets went 8,724, 3,573, 3,206, 1,904, 1,243, 660, 360, 225, 148, 119 and 95 violations in
+       its first eleven passes; stopped
+   * - every round
+     - the read-back of the extracted parasitics found none of the new cells and nets (STA-1648 and STA-1650,
+       over 1,000 each): the start's database keeps the units' hierarchy, and the patch had created its cells in
+       the top under names with a '/'. The slack and slew figures above rest on that partial annotation, and E13
+       was stopped
+
+Run E14 (66a2ea2): the new cells in their units' modules
+--------------------------------------------------------
+
+The patch now creates each new register in its sibling's module and each new gate in its unit's module, under the
+start's form of names (brackets escaped), with plain names for the new nets. The rounds' read-back of the extracted
+parasitics then finds every new cell and net (no STA-1648 or STA-1650). The patch's route went 10,665, 3,056, 2,549,
+1,066, 462, 181, 95, 67, 57, 57, 16, 16 and 0 violations (clean after 13 passes), with 81 antenna nets after it.
+
+On the patch's extracted wires, setup at ss is -7.82 ns (TNS -52.28 ns) and hold at ff +0.05 ns. The worst path
+starts at the new ``u_control_registers/gen_trigger[3].source_held``: its output net reaches the select buffer of
+trigger 3 at x 1,386 um and the read-back gate at x 97 um from the register at x 700 um (1.02 pF, a slew of 9.2 ns),
+and the buffer drives the 32 select pins of that trigger. The timing round inserted 93 buffers in 106 nets and
+resized 50 cells for slew and capacitance, resized 49 for setup and inserted 5 hold buffers; setup after its repair,
+on the same extracted wires, was still -2.985 ns at ``u_trigger3/candidate`` (4 endpoints), hold +0.060 ns.

@@ -931,3 +931,59 @@ area after the stage, utilization as the specification defines it.
      - 6,578
      - 3,394 start cells beside the new ones, 4,610 nets routed
      - eco1
+   * - E11
+     - fabff46 with the count select in mux2 cells (committed as 042669c)
+     - top, ECO
+     - patch stage; 9 violations from pass 11, stopped after pass 46
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9
+     - 305 gates copied in place of 945
+     - eco1
+   * - E11b
+     - E11 with 16 passes and the nets left in violation routed again (042669c without the blockages)
+     - top, ECO
+     - patch stage; the second route stopped after four passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 after the first route (spacing to the trunk's met1)
+     - 48 nets routed again
+     - eco1
+   * - E12
+     - 042669c
+     - top, ECO
+     - patch stage clean; timing round stopped with RSZ-3006
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 74 antenna nets after the route
+     - eco1
+   * - E13
+     - 427c00e to 42cd62f
+     - top, ECO
+     - patch stage clean, timing round clean, first antenna round stopped after eleven passes
+     - +0.043 after the timing round's repair, on unsound annotation
+     - n/a
+     - +0.060 after it, same annotation
+     - n/a
+     - 0, 0, then 95 after eleven passes
+     - 80 antenna nets after the patch, 97 after the timing round, 351 diodes
+     - eco1
+   * - E14
+     - 66a2ea2
+     - top, ECO
+     - patch stage clean after 13 passes; the timing round's route at 790 violations after seven passes when this
+       record was written
+     - -7.82 on the patch's extracted wires; -2.985 after the round's repair
+     - -52.28 before the round
+     - +0.05 before, +0.060 after the repair
+     - n/a
+     - 0 after the patch
+     - 81 antenna nets after the patch; 93 buffers, 5 hold buffers, 99 cells resized in the timing round
+     - eco1

@@ -20,8 +20,11 @@ is rebuilt exactly: one `make` from a clean checkout of 0d2f32c with an empty bu
 partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
 partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
 9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO's patch, its bench and the copy of the
-changed cones are done; its detailed route is not closed: every attempt so far stalls at about 600 router violations
-in the spine (runs E1 to E10 and E7b, runs/eco1.rst), so `tracklet_trigger_eco1` has no sign-off verdict yet and release 1.2 is
+changed cones are done, and since the count select went into one mux2 cell a bit (E11) the patch's detailed route
+closes (0 violations after 16 passes in E12 and E13, where the nand2 form had stalled at about 600 in E4 to E10); the
+repair rounds after it are not closed yet (runs E11 to E14, runs/eco1.rst: E14's timing round leaves setup at
+-2.985 ns), so `tracklet_trigger_eco1` has no
+sign-off verdict yet and release 1.2 is
 not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -38,11 +41,15 @@ not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_TH
   multiplicity register holds, so the eight trigger units synthesize exactly as before; the source bits sit in
   TRIG_CONFIG_t on its clock gate, and read back. The bench of the patched copy passes with coverage 100% and 98.3%
   and mutants 27 of 30 and 19 of 20 (B6).
-- The ECO (`flow/eco1/`): `cone_patch.py` compares the frozen and the patched synthesis, cells of unchanged modules
-  by their drivers and other sinks by value, and lists 346 pins to rewire, 945 gates and 40 registers to copy, and 3
-  frozen gates left unread; `patch.tcl` copies them into the start, sweeps 104 cells that nothing reads any more,
-  places the new gates at the cells they drive in bins under 60%, stitches each new register into its nearest chain,
-  holds every other cell of the start, and routes; the top's own ECO rounds, fill and the GDS follow.
+- The ECO (`flow/eco1/`): the patched synthesis maps each trigger's count select to one mux2 cell a bit
+  (`select_cells.tcl`, the flow's canonicalize hook; every other cell keeps the frozen settings); `cone_patch.py`
+  compares the frozen and the patched synthesis, cells of unchanged modules by their drivers and other sinks by
+  value, and lists 346 pins to rewire, 305 gates and 40 registers to copy, and 3 frozen gates left unread;
+  `patch.tcl` copies them into the start in their units' modules, sweeps 104 cells that nothing reads any more,
+  places the new gates at the cells they drive in bins under 60%, keeps them off the trunk's double-width met1,
+  stitches each new register into its nearest chain and routes; the top's own ECO round script follows
+  (`round.tcl`), with the ECO's route (16 passes, then the nets left in violation routed again), legalization and
+  antenna repair (`route.tcl`), then fill and the GDS.
 
 The RTL is frozen at commit ef6d436. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outlines are fixed from the measured areas:
@@ -66,7 +73,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
 | base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
-| ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | not reached: the patch's detailed route stalls at about 600 violations (E4 to E9) | runs/eco1.rst | open |
+| ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | not reached: the patch routes clean since the select is in mux2 cells (E14: 0 violations after 13 passes), and its timing round leaves setup at -2.985 ns at ss on the extracted wires (u_trigger3/candidate, from the new source register 690 um from its trigger's selects) | E14, 66a2ea2; runs/eco1.rst | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns, as P12 (P10: +0.057 ns) | P14, 813ff3f | met |
@@ -111,17 +118,22 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
 
 ## Open items
 
-- Release 1.2's ECO is not closed. The patch stage copies the change and places it, but its detailed route stalls
-  at about 600 violations after 13 passes (E4, E6), mostly met1 and met2 shorts in the spine beside the new select
-  gates and wires of the 64 counts over SRAM 6. Attempts: whole trigger cones copied (E1, E2: the route did not
-  finish, setup -8.6 ns); the select in the top's wiring at the mean of its connections (E3: 53,000 violations); at
-  its loads (E4: 625); with the SRAMs closed to the patch's global route on met4 and met5 (E6: 622); bins under 45%
-  with a band along the SRAM faces (E5); a second route from the nets in violation (E7, E7b: 8,842 after eight passes) and a free
-  site on each side of every new cell (E9: 1,016 after nine) and a fresh global route of the nets beside the new
-  cells with them (E10: 6,578 after eight) gave no better course; runs/eco1.rst has each run and
-  the next steps they point to. Until the route closes, `tracklet_trigger_eco1` has no verdict, the
-  project's scripts have not run on an ECO'd top, and `make views` has no release 1.2 top to write views from
-  (`make views VIEWS_TOP_BUILD=build/tracklet_trigger` writes release 1.1's).
+- Release 1.2's ECO is not closed. With the select in three nand2 cells a bit the patch's detailed route stalled at
+  about 600 violations in the spine (E1 to E10, E7b); with one mux2 cell a bit (E11) it fell to 9, spacing between
+  select cells' pins and the trunk's double-width met1, which the ECO's route holds as fixed metal, and with new
+  cells kept off those shapes it closes (E12, E13). The rounds after it then met, in turn: the resizer refusing to
+  buffer a net with a held load (E12, E13: the start's cells are no longer held; the rounds keep their placement,
+  and what they resize is named among the exceptions), the kit's antenna repair crashing on the gaps that the sweep
+  left among the start's diode names (fixed by a wrapper in `flow/eco1/route.tcl`), and the new cells missing from
+  the read-back of the extracted parasitics, since they had been created outside their units' modules (E13, fixed
+  in E14). With the wires read in full, E14's timing round leaves setup at -2.985 ns at ss: each new source
+  register sits by its bank in the control registers, 690 um from its trigger's 32 selects and 600 um from its
+  read-back gate, and the round's buffering of that 1 pF net does not recover it. The next step is to place each
+  source register by its trigger's select buffer (its D and read-back paths have the cycle to spare). E13's first
+  antenna round put 349 diodes in, which took the cells added past the goal of 449 set before the run (345
+  copied, 45 buffers, 351 diodes), so that goal is expected to miss. Until the rounds close,
+  `tracklet_trigger_eco1` has no verdict, the project's scripts have not run on an ECO'd top, and `make views` has
+  no release 1.2 top to write views from (`make views VIEWS_TOP_BUILD=build/tracklet_trigger` writes release 1.1's).
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
@@ -136,9 +148,10 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   read), each folded stage run again and found byte-identical. Pairs in rtl/ stay, since the RTL is frozen; pairs
   in tb/ and between the benches stay, since folding would change the benches that the sign-off runs judged; the
   hold-buffer counts of the partition's reports and the top's tree stage (D26) count different cells, and the
-  stage-target lists of partition.mk and top.mk (D16) name different stages. Run again on bfe4a81 it lists 78 pairs; the one
+  stage-target lists of partition.mk and top.mk (D16) name different stages. Run again on 66a2ea2 it lists 78 pairs; the one
   that release 1.2's code adds (D45) is the ECO's rounds in flow/eco1.mk, which repeat the shape of the top's ECO
-  recipe in flow/top.mk, and that recipe stays as release 1.1 built it. The other flow pairs are D16 and D26 as before.
+  recipe in flow/top.mk, and that recipe stays as release 1.1 built it; the repeated lookup of the router report's
+  nets and cells in flow/eco1/route.tcl was folded. The other flow pairs are D16 and D26 as before.
 
 ## Layout of the repository
 
