@@ -348,69 +348,30 @@ foreach inst [dict values $new_cells] {
     lappend new_gates $inst
   }
 }
-proc place_gates {} {
-  global new_gates placed_at
-  for {set pass 0} {$pass < 64} {incr pass} {
-    set places {}
-    foreach inst $new_gates {
-      set points [load_places $inst]
-      if {[llength $points] == 0} continue
-      set x 0
-      set y 0
-      foreach point $points {
-        lassign $point px py
-        incr x $px
-        incr y $py
-      }
-      lappend places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+for {set pass 0} {$pass < 64} {incr pass} {
+  set places {}
+  foreach inst $new_gates {
+    set points [load_places $inst]
+    if {[llength $points] == 0} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      lassign $point px py
+      incr x $px
+      incr y $py
     }
-    set moved 0
-    foreach {name place} $places {
-      if {![dict exists $placed_at $name] || [dict get $placed_at $name] ne $place} {
-        incr moved
-      }
-      dict set placed_at $name $place
-    }
-    if {$moved == 0} break
+    lappend places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
-  return $pass
+  set moved 0
+  foreach {name place} $places {
+    if {![dict exists $placed_at $name] || [dict get $placed_at $name] ne $place} {
+      incr moved
+    }
+    dict set placed_at $name $place
+  }
+  if {$moved == 0} break
 }
-puts "patch: new gates placed at their loads in [place_gates] rounds"
-
-# a new register whose output mostly fans out through one of its loads goes beside that load, and the gates are
-# placed again: each source register drives its trigger's select buffer, which drives 32 select pins, and its
-# read-back gate, which drives one, and by its bank in the control registers it sat 690 um from the buffer, which
-# left E14's timing round at -2.985 ns; the inner counts' registers, whose eight loads drive one pin each, stay by
-# their bank
-set beside 0
-foreach entry $registers {
-  set inst [dict get $new_cells [lindex $entry 0]]
-  set total 0
-  set heaviest ""
-  set heaviest_pins 0
-  set output [[$inst findITerm Q] getNet]
-  if {$output eq "NULL"} continue
-  foreach other [$output getITerms] {
-    set load [$other getInst]
-    if {$load eq $inst || ![$other isInputSignal] || ![dict exists $new_names [$load getName]]} continue
-    set pins 0
-    foreach load_pin [$load getITerms] {
-      if {[$load_pin isOutputSignal] && [$load_pin getNet] ne "NULL"} {
-        incr pins [expr {[llength [[$load_pin getNet] getITerms]] - 1}]
-      }
-    }
-    incr total $pins
-    if {$pins > $heaviest_pins} {
-      set heaviest $load
-      set heaviest_pins $pins
-    }
-  }
-  if {$heaviest ne "" && 2 * $heaviest_pins > $total && [dict exists $placed_at [$heaviest getName]]} {
-    dict set placed_at [$inst getName] [dict get $placed_at [$heaviest getName]]
-    incr beside
-  }
-}
-puts "patch: $beside new registers placed beside the load that carries most of their fanout, gates placed again in [place_gates] rounds"
+puts "patch: new gates placed at their loads in $pass rounds"
 set new_insts [dict values $new_cells]
 
 # each new cell then goes to the bin of 20 um nearest that place with room under the target utilization, counting
