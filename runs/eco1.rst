@@ -267,3 +267,10 @@ trigger 3 at x 1,386 um and the read-back gate at x 97 um from the register at x
 and the buffer drives the 32 select pins of that trigger. The timing round inserted 93 buffers in 106 nets and
 resized 50 cells for slew and capacitance, resized 49 for setup and inserted 5 hold buffers; setup after its repair,
 on the same extracted wires, was still -2.985 ns at ``u_trigger3/candidate`` (4 endpoints), hold +0.060 ns.
+
+Run E15 (248b310, reverted in 05681a7): each new register beside the load that carries most of its fanout, so
+the eight source registers by their select buffers. The patch's route ended clean after 15 passes (12,393 violations
+after the first, 82 antenna nets), but the registers took their bank's clock leaf along: on the patch's extracted
+wires hold at ff was -2.21 ns (TNS -3.17 ns) and setup at ss -8.12 ns, and after the timing round's repair (95
+buffers, 50 cells resized, 12 cloned, 10 hold buffers) setup was -7.221 ns at ``u_trigger3/candidate``, worse than
+E14's -2.985 ns. The placement was reverted; E14's patch stands.

@@ -987,3 +987,14 @@ area after the stage, utilization as the specification defines it.
      - 0 after the patch
      - 81 antenna nets after the patch; 93 buffers, 5 hold buffers, 99 cells resized in the timing round
      - eco1
+   * - E15
+     - 248b310 (reverted in 05681a7)
+     - top, ECO
+     - patch stage clean; timing round stopped after its repair
+     - -8.12 on the patch's extracted wires; -7.221 after the round's repair
+     - -45.14 before the round
+     - -2.21 before the round (the source registers away from their clock leaf)
+     - n/a
+     - 0 after the patch
+     - source registers beside their select buffers; worse than E14, reverted
+     - eco1

@@ -128,8 +128,11 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   the read-back of the extracted parasitics, since they had been created outside their units' modules (E13, fixed
   in E14). With the wires read in full, E14's timing round leaves setup at -2.985 ns at ss: each new source
   register sits by its bank in the control registers, 690 um from its trigger's 32 selects and 600 um from its
-  read-back gate, and the round's buffering of that 1 pF net does not recover it. The next step is to place each
-  source register by its trigger's select buffer (its D and read-back paths have the cycle to spare). E13's first
+  read-back gate, and the round's buffering of that 1 pF net does not recover it. Placing each source register by
+  its select buffer instead (E15) took its bank's clock leaf along and left hold at -2.21 ns and setup at -7.221 ns
+  after the repair, so it was reverted. Next: buffer the source registers' nets along their route to the triggers
+  ahead of the timing round, as the frozen flow's placement did for the configuration banks' nets (release 1.1
+  closes the same distance from the banks to the triggers). E13's first
   antenna round put 349 diodes in, which took the cells added past the goal of 449 set before the run (345
   copied, 45 buffers, 351 diodes), so that goal is expected to miss. Until the rounds close,
   `tracklet_trigger_eco1` has no verdict, the project's scripts have not run on an ECO'd top, and `make views` has
