@@ -270,7 +270,7 @@ on the same extracted wires, was still -2.985 ns at ``u_trigger3/candidate`` (4 
 
 Run E15 (248b310, reverted in 05681a7): each new register beside the load that carries most of its fanout, so
 the eight source registers by their select buffers. The patch's route ended clean after 15 passes (12,393 violations
-after the first, 82 antenna nets), but the registers took their bank's clock leaf along: on the patch's extracted
-wires hold at ff was -2.21 ns (TNS -3.17 ns) and setup at ss -8.12 ns, and after the timing round's repair (95
+after the first, 82 antenna nets), and on the patch's extracted wires hold at ff was -2.21 ns (TNS -3.17 ns) and setup at ss -8.12 ns, and after the timing round's repair (95
 buffers, 50 cells resized, 12 cloned, 10 hold buffers) setup was -7.221 ns at ``u_trigger3/candidate``, worse than
-E14's -2.985 ns. The placement was reverted; E14's patch stands.
+E14's -2.985 ns. The registers keep their bank's clock leaf, which now reaches 690 um further; the failing hold
+paths were not read before the run was stopped. The placement was reverted; E14's patch stands.

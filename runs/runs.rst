@@ -993,7 +993,7 @@ area after the stage, utilization as the specification defines it.
      - patch stage clean; timing round stopped after its repair
      - -8.12 on the patch's extracted wires; -7.221 after the round's repair
      - -45.14 before the round
-     - -2.21 before the round (the source registers away from their clock leaf)
+     - -2.21 before the round
      - n/a
      - 0 after the patch
      - source registers beside their select buffers; worse than E14, reverted

@@ -129,8 +129,8 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   in E14). With the wires read in full, E14's timing round leaves setup at -2.985 ns at ss: each new source
   register sits by its bank in the control registers, 690 um from its trigger's 32 selects and 600 um from its
   read-back gate, and the round's buffering of that 1 pF net does not recover it. Placing each source register by
-  its select buffer instead (E15) took its bank's clock leaf along and left hold at -2.21 ns and setup at -7.221 ns
-  after the repair, so it was reverted. Next: buffer the source registers' nets along their route to the triggers
+  its select buffer instead (E15), on its bank's clock leaf 690 um away, left hold at -2.21 ns and setup at
+  -7.221 ns after the repair, so it was reverted. Next: buffer the source registers' nets along their route to the triggers
   ahead of the timing round, as the frozen flow's placement did for the configuration banks' nets (release 1.1
   closes the same distance from the banks to the triggers). E13's first
   antenna round put 349 diodes in, which took the cells added past the goal of 449 set before the run (345
