@@ -274,3 +274,8 @@ after the first, 82 antenna nets), and on the patch's extracted wires hold at ff
 buffers, 50 cells resized, 12 cloned, 10 hold buffers) setup was -7.221 ns at ``u_trigger3/candidate``, worse than
 E14's -2.985 ns. The registers keep their bank's clock leaf, which now reaches 690 um further; the failing hold
 paths were not read before the run was stopped. The placement was reverted; E14's patch stands.
+
+The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
+top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
+size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed
+outside the list.
