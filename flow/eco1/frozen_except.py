@@ -37,13 +37,22 @@ def main():
     resized = sorted(name for name in start if name in final and final[name][0] != start[name][0])
     moved = sorted(name for name in start if name in final and final[name][1] != start[name][1])
     names = sorted(set(removed) | set(resized) | set(moved))
+    # the rounds lock every cell of the start that keeps its master, so a cell moved without being resized means that
+    # the reason below no longer holds
+    unresized = sorted(set(moved) - set(resized))
+    if unresized:
+        sys.exit(f"frozen except: {len(unresized)} cells of the start moved without being resized, "
+                 f"{unresized[0]} first")
     with open(args.output, "w") as out:
         out.write("# written by flow/eco1/frozen_except.py from the DEFs of the ECO's start and of the ECO'd top\n")
         out.write(f"# {len(removed)} cells removed, {len(resized)} resized, {len(moved)} moved\n")
         out.write("[frozen]\n")
-        out.write('reason = "the repair buffers, antenna diodes and gates of the start that fed only the pins rewired '
-                  'onto the patched cones, swept once nothing read them; the repair rounds hold every other cell of the '
-                  'start, and make stops when a rebuilt ECO changes other cells"\n')
+        out.write(f'reason = "removed ({len(removed)}): the repair buffers, antenna diodes and gates of the start that '
+                  'fed only the pins rewired onto the patched cones, swept once nothing read them; resized '
+                  f'({len(resized)}) and moved ({len(moved)}): cells of the start that the timing and antenna rounds '
+                  'sized up on the paths through the new cells, which the legalization alone may move, next to their '
+                  'place; every other cell of the start is locked through the rounds, and make stops when a rebuilt '
+                  'ECO changes other cells"\n')
         out.write("except = [\n")
         for name in names:
             out.write(f'  "{name}",\n')

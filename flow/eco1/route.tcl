@@ -89,7 +89,8 @@ proc violation_nets {report reach} {
   set cells {}
   set nets {}
   foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach source $sources {
+    # words, not a Tcl list: a list would take the backslashes out of names such as multiplicity\[21\]
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^(net|inst|term):(.*)$} $source -> kind name]} {
         error "eco route: unread source $source in $report"
       }
