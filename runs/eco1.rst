@@ -275,6 +275,26 @@ buffers, 50 cells resized, 12 cloned, 10 hold buffers) setup was -7.221 ns at ``
 E14's -2.985 ns. The registers keep their bank's clock leaf, which now reaches 690 um further; the failing hold
 paths were not read before the run was stopped. The placement was reverted; E14's patch stands.
 
+Run E16 (ccf41e9, reverted in the next commit): each source register by the start register of its bank nearest
+the load that carries most of its fanout (its select buffer), and on that register's clock. Release 1.1's flow copied
+the configuration clock gates of triggers 2, 3, 6 and 7 (``u_config_gate/u_cell_copy1`` and ``_copy2``) where their
+mask registers sit by the triggers (trigger 3's at x 1,150 um), and a register on a copy is the bank's as much as
+one on the first gate; so the source registers came to 19 to 286 um from their select buffers (140 to 800 um in
+E14), with the clock of a neighbour 5 to 30 um away. On the placement's estimated wires, setup was +0.41 ns on the
+source path of trigger 6 before any repair, and no path failed after ``repair_design`` (scratch run, not part of the
+flow). The patch's route went 12,028, 3,312, 2,690 and 1,188 violations, stopped with DRT-1231 on a reset pin of
+``gen_trigger[7].prescale_held[13]`` (no new cell within 3 um; its reset net was one of those routed again), routed
+the nets around it again and went 12,566, 3,196, ... 1,005, 938 and 934 over 16 passes, with 748 shorts and 184
+spacing violations on met1 and met2 in the band y 600 to 700 um, x 1,050 to 1,450 um by the triggers. Against E14,
+the new registers' reset and scan-enable pins joined six reset and four scan-enable nets of 100 to 316 um span and
+15 to 44 pins (three and two in E14), each routed again whole, two of them (41 and 44 pins) across that band. The
+reroute of the 1,289 nets in and around the violations was stopped, and the placement reverted.
+
+The same scratch estimate on E14's placement: the source paths meet setup by 1.80 ns once the changed nets are
+repaired as the top's placement stage repairs its nets (79 buffers on the 378 changed nets), where the extracted
+wires of E14's route had left the resizer unable to buffer them. That repair is now part of the patch, ahead of its
+route (run E17).
+
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
 size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed

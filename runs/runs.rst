@@ -998,3 +998,15 @@ area after the stage, utilization as the specification defines it.
      - 0 after the patch
      - source registers beside their select buffers; worse than E14, reverted
      - eco1
+   * - E16
+     - ccf41e9 (reverted in the next commit)
+     - top, ECO
+     - patch's route stalled: 934 violations from the 13th to the 16th pass; the reroute of 1,289 nets around
+       them was stopped
+     - on the placement's estimate: +0.41 before any repair, met after repair_design
+     - n/a
+     - -0.05 on the estimate before repair
+     - n/a
+     - 934 after 16 passes
+     - source registers by the bank's registers nearest their select buffers, on those registers' clock gate copies
+     - eco1

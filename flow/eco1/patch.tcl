@@ -127,10 +127,9 @@ proc unit_module {unit} {
   return [$modinst getMaster]
 }
 
-# new registers take the scan twin of a neighbour of the same bank, in its module; their clock, reset and scan
-# enable are those of the bank's register that they are placed by, chosen once the gates are placed (below)
+# new registers take the scan twin of a neighbour of the same bank, with its clock, reset and scan enable, in its
+# module
 set new_cells [dict create]
-set neighbours [dict create]
 foreach entry $registers {
   lassign $entry name kind like
   set sibling [start_cell $like]
@@ -138,8 +137,17 @@ foreach entry $registers {
   if {$inst eq "NULL"} {
     error "patch: cannot create register $name"
   }
+  foreach pin {CLK RESET_B SET_B SCE} {
+    set from [$sibling findITerm $pin]
+    if {$from ne "NULL" && [$from getNet] ne "NULL"} {
+      [$inst findITerm $pin] connect [$from getNet]
+      dict set touched [[$from getNet] getName] [$from getNet]
+    }
+  }
+  if {[$sibling getGroup] ne "NULL"} {
+    [$sibling getGroup] addInst $inst
+  }
   dict set new_cells $name $inst
-  dict set neighbours $name $sibling
 }
 
 # new gates, in the module of their unit, named after the patched synthesis with an eco1 prefix, since its names
@@ -340,162 +348,30 @@ foreach inst [dict values $new_cells] {
     lappend new_gates $inst
   }
 }
-proc place_gates {} {
-  global new_gates placed_at
-  for {set pass 0} {$pass < 64} {incr pass} {
-    set places {}
-    foreach inst $new_gates {
-      set points [load_places $inst]
-      if {[llength $points] == 0} continue
-      set x 0
-      set y 0
-      foreach point $points {
-        lassign $point px py
-        incr x $px
-        incr y $py
-      }
-      lappend places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+for {set pass 0} {$pass < 64} {incr pass} {
+  set places {}
+  foreach inst $new_gates {
+    set points [load_places $inst]
+    if {[llength $points] == 0} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      lassign $point px py
+      incr x $px
+      incr y $py
     }
-    set moved 0
-    foreach {name place} $places {
-      if {![dict exists $placed_at $name] || [dict get $placed_at $name] ne $place} {
-        incr moved
-      }
-      dict set placed_at $name $place
-    }
-    if {$moved == 0} break
+    lappend places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
-  return $pass
+  set moved 0
+  foreach {name place} $places {
+    if {![dict exists $placed_at $name] || [dict get $placed_at $name] ne $place} {
+      incr moved
+    }
+    dict set placed_at $name $place
+  }
+  if {$moved == 0} break
 }
-puts "patch: new gates placed at their loads in [place_gates] rounds"
-
-# a new register whose output mostly fans out through one of its loads goes by the register of its bank nearest that
-# load, on that register's clock gate, and the gates are placed again. Each source register drives its trigger's
-# select buffer (32 select pins) and its read-back gate (one). By the bank's register that the patch names (the
-# trigger's enable, by the bank's first clock gate at x 714 um) it sat 690 um from trigger 3's select buffer, and E14's
-# timing round left setup at -2.985 ns on that path; beside the buffer but on that first gate (E15) its clock came
-# over the same 690 um and hold missed by 2.21 ns at ff. The top's flow copies a bank's clock gate where its registers
-# sit far apart (trigger 3's masks sit at x 1,150 um on two copies of its configuration gate), and the registers on
-# the copies are the bank's as well. The inner counts' registers, whose eight loads drive one pin each, stay by theirs
-proc is_flop {inst} {
-  return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
-}
-proc is_clock_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
-}
-# the clock gate above a register, through the clock buffers between them, or none
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$cell getMaster] getName]]} {
-      return $cell
-    }
-    if {![is_clock_buffer $cell]} {
-      return ""
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-# the registers below a clock net, through clock buffers
-proc clock_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set cell [$iterm getInst]
-    if {[is_flop $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend found $cell
-    } elseif {[is_clock_buffer $cell]} {
-      set output [[$cell findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[clock_sinks $output]
-      }
-    }
-  }
-  return $found
-}
-# the start's registers of a register's bank: those on its clock gate and on that gate's copies (<gate>_copy<n>)
-proc bank_registers {register} {
-  set gate [clock_gate_of $register]
-  if {$gate eq ""} {
-    return [list $register]
-  }
-  regsub {_copy[0-9]+$} [$gate getName] {} family
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string equal -length [string length $family] $family $name] && \
-        [regexp {^(_copy[0-9]+)?$} [string range $name [string length $family] end]]} {
-      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    }
-  }
-  return $found
-}
-set rehomed 0
-foreach entry $registers {
-  set name [lindex $entry 0]
-  set inst [dict get $new_cells $name]
-  set total 0
-  set heaviest ""
-  set heaviest_pins 0
-  set output [[$inst findITerm Q] getNet]
-  if {$output eq "NULL"} continue
-  foreach other [$output getITerms] {
-    set load [$other getInst]
-    if {$load eq $inst || ![$other isInputSignal] || ![dict exists $new_names [$load getName]]} continue
-    set pins 0
-    foreach load_pin [$load getITerms] {
-      if {[$load_pin isOutputSignal] && [$load_pin getNet] ne "NULL"} {
-        incr pins [expr {[llength [[$load_pin getNet] getITerms]] - 1}]
-      }
-    }
-    incr total $pins
-    if {$pins > $heaviest_pins} {
-      set heaviest $load
-      set heaviest_pins $pins
-    }
-  }
-  if {$heaviest eq "" || 2 * $heaviest_pins <= $total || ![dict exists $placed_at [$heaviest getName]]} continue
-  lassign [dict get $placed_at [$heaviest getName]] lx ly
-  set best ""
-  set best_distance inf
-  foreach candidate [bank_registers [dict get $neighbours $name]] {
-    lassign [$candidate getLocation] cx cy
-    set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
-    if {$distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  set like [dict get $neighbours $name]
-  if {$best ne $like} {
-    puts "patch: $name by [plain [$best getName]] on [plain [[clock_gate_of $best] getName]], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$heaviest getName] ([plain [$like getName]] is [format %.1f [expr {(abs([lindex [$like getLocation] 0] - $lx) + abs([lindex [$like getLocation] 1] - $ly)) / double($dbu)}]] um)"
-    dict set neighbours $name $best
-    incr rehomed
-  }
-}
-foreach entry $registers {
-  set name [lindex $entry 0]
-  set inst [dict get $new_cells $name]
-  set sibling [dict get $neighbours $name]
-  foreach pin {CLK RESET_B SET_B SCE} {
-    set from [$sibling findITerm $pin]
-    if {$from ne "NULL" && [$from getNet] ne "NULL"} {
-      [$inst findITerm $pin] connect [$from getNet]
-      dict set touched [[$from getNet] getName] [$from getNet]
-    }
-  }
-  if {[$sibling getGroup] ne "NULL"} {
-    [$sibling getGroup] addInst $inst
-  }
-  dict set placed_at [$inst getName] [$sibling getLocation]
-}
-puts "patch: $rehomed new registers by the bank's register nearest the load that carries most of their fanout, gates placed again in [place_gates] rounds"
+puts "patch: new gates placed at their loads in $pass rounds"
 set new_insts [dict values $new_cells]
 
 # each new cell then goes to the bin of 20 um nearest that place with room under the target utilization, counting
@@ -642,6 +518,27 @@ dict for {index flops} $chains {
   puts $file [join [concat $index $flops] " "]
 }
 close $file
+
+# the top's placement repair (flow/top/place.tcl: slew and capacitance with margins of 20%, no wire over 800 um) on
+# the signal nets that the patch changed, on wires estimated from the placement, ahead of the route. The source
+# registers sit by their bank, 140 to 800 um from their select buffers, and trigger 3's read-back gate 600 um the other
+# way: in E14 the routed net of trigger 3's source came to 1.02 pF, and the timing round's resizer, on the extracted
+# wires, could not buffer it (RSZ-0075 on each source register) and left setup at -2.985 ns. On E14's placement this
+# repair put 79 buffers on the changed nets, and the source paths then met setup by 1.80 ns on the estimate; moving
+# the registers to the bank's registers by the triggers instead (E16) made the route stall at 934 violations
+estimate_parasitics -placement
+set repaired_nets 0
+foreach net [dict values $touched] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    error "patch: no single timing net for [$net getName]"
+  }
+  rsz::repair_net_cmd $sta_net 800e-6 20 20
+  incr repaired_nets
+}
+legalize $before
+puts "patch: placement repair of $repaired_nets changed nets, [llength [changed_instances $before]] new, resized or moved cells after it"
 
 # the placed patch, ahead of its route
 write_db $build_dir/$::env(ECO_OUTPUT)_placed.odb
