@@ -105,10 +105,13 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL)
 	fi; \
 	cp $(ECO_BUILD)/$${input}.odb $@
 
-# fill, extraction, the final reports and the GDS, by the top's own rules on the ECO's build
+# fill, extraction, the final reports and the GDS, by the top's own rules on the ECO's build: a make of its own with
+# the ECO's build as the top's, in which these two rules are left out, since there they would call that make again
 eco1-gds: $(ECO_BUILD)/6_final.gds
+ifneq ($(TOP_BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_eco.odb FORCE
 	$(ECO_MAKE) $@
+endif
 
 # the start's cells that the ECO removed, moved or resized, against the exceptions that the ECO's sign-off names
 ECO_EXCEPT := signoff/tracklet_trigger_eco1.except.toml
@@ -125,8 +128,10 @@ $(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/6_final.gds $(ECO_START) $(call st
 	python3 flow/eco1/frozen_except.py --start $(ECO_BUILD)/start.def --final $(ECO_BUILD)/6_final.def --output $@
 
 eco1-picture: $(ECO_BUILD)/routed.png
+ifneq ($(TOP_BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/routed.png: $(ECO_BUILD)/6_final.gds
 	$(ECO_MAKE) $@
+endif
 
 # the project's scripts on the ECO'd top, against the partition's final views as before
 ECO_CHECK_PATHS = CHECKS_BUILD=build/checks_eco1 TOP_FINAL_ODB=$(ECO_BUILD)/6_final.odb TOP_FINAL_NETLIST=$(ECO_BUILD)/6_final.v \

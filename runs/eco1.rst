@@ -295,6 +295,56 @@ repaired as the top's placement stage repairs its nets (79 buffers on the 378 ch
 wires of E14's route had left the resizer unable to buffer them. That repair is now part of the patch, ahead of its
 route (run E17).
 
+Run E17 (8dcf252): E14's placement, with the top's placement repair on the 448 changed signal nets ahead of the
+patch's route (slew and capacitance margins of 20%, wires of at most 800 um, on wires estimated from the
+placement): 86 buffers and 35 resized cells more than E14, 466 new, resized or moved cells and 600 nets routed
+again. The route went 11,827, 3,256, 2,697, 1,087, 724, 519, 389, 228, 156, 72, 16, 15, 15 and 0 violations (clean
+after 15 passes), with 91 antenna nets.
+
+On the patch's extracted wires setup at ss was -9.23 ns (TNS -52.72 ns) and hold at ff +0.05 ns. The worst path
+starts at ``u_multiplicity/inner_held[7]``, whose net of 10 pins in a box of 740 by 56 um was routed over 8,125 um
+(1.47 pF); 50 signal nets of the patch were routed over three times their pins' half perimeter plus 200 um (2 in
+the start), and their global-route guides were as long (9,972 um for that net), so the global route, not the
+detailed route, took them round. A global route of the whole patched top from scratch (scratch run, wires of all
+signal and clock nets removed) reached no overflow only after 50 and 21 congestion iterations (17 min 48 s, against
+13 iterations and 1 min 7 s for the start), for 3,830 mm of wire against 3,602 mm, with the overflow of its first
+iterations in x 1,150 to 1,400 um, y 600 to 800 um, by the triggers, on edges of 0 to 6 tracks.
+
+The rounds (flow/eco1.mk, unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - what it did
+     - after it
+   * - timing
+     - 14 buffers and 24 cells resized for slew and capacitance, 65 resized for setup (RSZ-0075 on
+       ``multiplicity[18]``), 8 hold buffers; 95 cells changed, 244 nets routed again, clean route
+     - setup -4.18 ns at ss on its extracted wires (TNS -21.51 ns, every trigger's ``candidate``; the source
+       path of trigger 3 -1.847 ns), 95 antenna nets
+   * - antenna 1
+     - 250 diodes by the kit's repair, 1 gate given a diode by hand, 11 cells resized; 122 nets routed again
+     - 23 antenna nets
+   * - antenna 2
+     - diodes at the failing gates; clean route after two passes
+     - 3 antenna nets
+   * - antenna 3
+     - 6 failing gates given diodes by hand
+     - 2 antenna nets
+   * - split
+     - 26 nets over the slew limit or the antenna ratio, 25 split by a buffer halfway along the wire
+     - 6 antenna nets
+   * - antenna 4, 5
+     - diodes at the failing gates
+     - 3, then 0 antenna nets; every route clean
+
+On the extracted wires of the rounds' result (7_eco, scratch extraction by the flow's script) setup at ss is
++0.28 ns (the path-delay group; core_clk +0.98 ns at ``u_trigger3/candidate``), TNS 0, and hold at ff +0.06 ns:
+the split round's buffers halfway along the long count nets repaired what the timing round's resizer could not.
+The ECO's final stage (fill, extraction and reports, flow/top/final.tcl) gives +0.28 ns and +0.06 ns in the
+functional mode and +0.28 ns and +0.02 ns in shift.
+
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
 size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed

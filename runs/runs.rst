@@ -1010,3 +1010,16 @@ area after the stage, utilization as the specification defines it.
      - 934 after 16 passes
      - source registers by the bank's registers nearest their select buffers, on those registers' clock gate copies
      - eco1
+   * - E17
+     - 8dcf252
+     - top, ECO
+     - patch clean after 15 passes; timing round left setup failing; three antenna rounds, the split round and
+       two more: 0 antenna nets, every route clean
+     - -9.23 on the patch's extracted wires, -4.18 after the timing round, +0.28 after the rounds (final stage
+       +0.28)
+     - -52.72 before the timing round, 0 after the rounds
+     - +0.05 before, +0.06 after the rounds (final stage +0.06, shift +0.02)
+     - n/a
+     - 0 after each stage
+     - 91 antenna nets after the patch; 250 diodes in the first antenna round; 25 nets split
+     - eco1
