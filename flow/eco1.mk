@@ -81,8 +81,8 @@ $(ECO_BUILD)/chains.txt: $(ECO_BUILD)/7_1_patch.odb
 # three at most, and, where nets are left, the split of long wires and two antenna rounds more, as in the top's ECO
 # stage; the recipe's TOP_BUILD is the ECO's build, and stays so for this target alone
 eco1-eco: $(ECO_BUILD)/7_eco.odb
-$(ECO_BUILD)/7_eco.odb: private TOP_BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL) $(ECO_ROUTE_TCL))
+$(ECO_BUILD)/7_5_rounds.odb: private TOP_BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/7_5_rounds.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL) $(ECO_ROUTE_TCL))
 	$(call top_extract,7_1_patch)
 	$(call eco1_round,timing,7_1_patch,7_2_timing)
 	input=7_2_timing; \
@@ -104,6 +104,13 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE_TCL)
 	  done; \
 	fi; \
 	cp $(ECO_BUILD)/$${input}.odb $@
+
+# the rounds' new cells that took the names of cells that the patch removed get names of their own
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_5_rounds.odb $(call stamp,flow/eco1/names.tcl)
+	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_REMOVED=$(ECO_BUILD)/removed_cells.txt \
+	  openroad -no_init -no_splash -exit -threads 1 flow/eco1/names.tcl > $(ECO_BUILD)/logs/7_eco_names.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/7_eco_names.log; exit 1; }
+	grep '^eco1 names:' $(ECO_BUILD)/logs/7_eco_names.log
 
 # fill, extraction, the final reports and the GDS, by the top's own rules on the ECO's build: a make of its own with
 # the ECO's build as the top's, in which these two rules are left out, since there they would call that make again
