@@ -105,8 +105,27 @@ $(ECO_BUILD)/7_5_rounds.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE
 	fi; \
 	cp $(ECO_BUILD)/$${input}.odb $@
 
+# the ECO's slew round (flow/eco1/slew.tcl) on the rounds' result: clock leaves over the limit split, long wires over
+# 0.9 ns split again, then slew, capacitance, setup and hold, and antenna rounds, two at most, while nets are over
+# the ratio
+ECO_SLEW_TCL := flow/eco1/slew.tcl $(TOP_FLOW)/local_tree.tcl
+$(ECO_BUILD)/7_6_slewed.odb: private TOP_BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/7_6_slewed.odb: $(ECO_BUILD)/7_5_rounds.odb $(call stamp,$(ECO_SLEW_TCL) $(ECO_STAGE_TCL) $(ECO_ROUTE_TCL))
+	$(call top_extract,7_5_rounds)
+	ECO_INPUT=7_5_rounds ECO_OUTPUT=7_6_slew ECO_LOG=$(ECO_BUILD)/logs/7_6_slew.log $(TOP_OPENROAD) flow/eco1/slew.tcl \
+	  > $(ECO_BUILD)/logs/7_6_slew.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/7_6_slew.log; exit 1; }
+	grep -E '^(eco slew|clock slew repair)' $(ECO_BUILD)/logs/7_6_slew.log
+	input=7_6_slew; \
+	for pass in 6 7; do \
+	  if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
+	  $(call top_extract,$${input}); \
+	  $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
+	  input=7_3_antenna$${pass}; \
+	done; \
+	cp $(ECO_BUILD)/$${input}.odb $@
+
 # the rounds' new cells that took the names of cells that the patch removed get names of their own
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_5_rounds.odb $(call stamp,flow/eco1/names.tcl)
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_6_slewed.odb $(call stamp,flow/eco1/names.tcl)
 	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_REMOVED=$(ECO_BUILD)/removed_cells.txt \
 	  openroad -no_init -no_splash -exit -threads 1 flow/eco1/names.tcl > $(ECO_BUILD)/logs/7_eco_names.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/7_eco_names.log; exit 1; }

@@ -1,35 +1,8 @@
 # written by flow/eco1/frozen_except.py from the DEFs of the ECO's start and of the ECO'd top
-# 104 cells removed, 87 resized, 41 moved
+# 104 cells removed (27 of them antenna diodes, not listed), 87 resized, 41 of them moved (the 46 resized in place not listed)
 [frozen]
-reason = "removed (104): the repair buffers, antenna diodes and gates of the start that fed only the pins rewired onto the patched cones, swept once nothing read them; resized (87) and moved (41): cells of the start that the timing and antenna rounds sized up on the paths through the new cells, which the legalization alone may move, next to their place; every other cell of the start is locked through the rounds, and make stops when a rebuilt ECO changes other cells"
+reason = "removed (77): the repair buffers and gates of the start that fed only the pins rewired onto the patched cones, swept once nothing read them; moved (41): cells of the start that the timing and antenna rounds sized up on the paths through the new cells and that the legalization moved next to their place; every other cell of the start is locked through the rounds, and make stops when a rebuilt ECO changes other cells"
 except = [
-  "ANTENNA_2408",
-  "ANTENNA_2409",
-  "ANTENNA_2742",
-  "ANTENNA_2743",
-  "ANTENNA_2744",
-  "ANTENNA_3781",
-  "ANTENNA_3782",
-  "ANTENNA_3783",
-  "ANTENNA_626",
-  "ANTENNA_627",
-  "ANTENNA_628",
-  "ANTENNA_6730",
-  "ANTENNA_6748",
-  "ANTENNA_6749",
-  "ANTENNA_6750",
-  "ANTENNA_6751",
-  "ANTENNA_6764",
-  "ANTENNA_6765",
-  "ANTENNA_6766",
-  "ANTENNA_6767",
-  "ANTENNA_6768",
-  "ANTENNA_7028",
-  "ANTENNA_7029",
-  "ANTENNA_7030",
-  "ANTENNA_7031",
-  "eco_diode_43",
-  "eco_diode_44",
   "place5043",
   "place5044",
   "place5045",
@@ -95,98 +68,52 @@ except = [
   "place5105",
   "place5106",
   "u_ahb_bridge/place4372",
-  "u_boundary_merge/boundary_count[2]$_DFF_P_",
-  "u_boundary_merge/inner_total[10]$_DFF_P_",
-  "u_boundary_merge/inner_total[11]$_DFF_P_",
-  "u_boundary_merge/inner_total[12]$_DFF_P_",
   "u_boundary_merge/inner_total[13]$_DFF_P_",
-  "u_boundary_merge/inner_total[14]$_DFF_P_",
   "u_boundary_merge/inner_total[15]$_DFF_P_",
-  "u_boundary_merge/inner_total[16]$_DFF_P_",
-  "u_boundary_merge/inner_total[17]$_DFF_P_",
-  "u_boundary_merge/inner_total[18]$_DFF_P_",
   "u_boundary_merge/inner_total[19]$_DFF_P_",
-  "u_boundary_merge/inner_total[21]$_DFF_P_",
-  "u_boundary_merge/inner_total[22]$_DFF_P_",
-  "u_boundary_merge/inner_total[23]$_DFF_P_",
   "u_boundary_merge/inner_total[4]$_DFF_P_",
-  "u_boundary_merge/inner_total[6]$_DFF_P_",
-  "u_boundary_merge/inner_total[7]$_DFF_P_",
-  "u_boundary_merge/inner_total[8]$_DFF_P_",
   "u_boundary_merge/inner_total[9]$_DFF_P_",
-  "u_boundary_merge/place6649",
   "u_control_registers/_1800_",
   "u_control_registers/_1801_",
   "u_control_registers/_2623_",
   "u_control_registers/_2654_",
-  "u_control_registers/_2674_",
   "u_control_registers/_2675_",
   "u_control_registers/_2676_",
   "u_control_registers/_2680_",
   "u_control_registers/_2681_",
   "u_control_registers/_2682_",
-  "u_control_registers/_2732_",
   "u_control_registers/place4389",
   "u_control_registers/place4518",
   "u_control_registers/wire9031",
-  "u_map_sequencer/_0501_",
   "u_multiplicity/multiplicity[10]$_DFF_P_",
   "u_multiplicity/multiplicity[11]$_DFF_P_",
-  "u_multiplicity/multiplicity[13]$_DFF_P_",
-  "u_multiplicity/multiplicity[14]$_DFF_P_",
   "u_multiplicity/multiplicity[16]$_DFF_P_",
   "u_multiplicity/multiplicity[18]$_DFF_P_",
-  "u_multiplicity/multiplicity[19]$_DFF_P_",
-  "u_multiplicity/multiplicity[21]$_DFF_P_",
-  "u_multiplicity/multiplicity[22]$_DFF_P_",
-  "u_multiplicity/multiplicity[23]$_DFF_P_",
-  "u_multiplicity/multiplicity[28]$_DFF_P_",
   "u_multiplicity/multiplicity[29]$_DFF_P_",
-  "u_multiplicity/multiplicity[31]$_DFF_P_",
-  "u_multiplicity/multiplicity[4]$_DFF_P_",
-  "u_multiplicity/multiplicity[5]$_DFF_P_",
-  "u_multiplicity/multiplicity[7]$_DFF_P_",
   "u_multiplicity/multiplicity[8]$_DFF_P_",
   "u_multiplicity/multiplicity[9]$_DFF_P_",
-  "u_trigger0/_1241_",
-  "u_trigger0/_1258_",
   "u_trigger0/_1265_",
   "u_trigger0/_1339_",
   "u_trigger0/_1381_",
   "u_trigger0/_1382_",
-  "u_trigger0/_1459_",
   "u_trigger0/_1481_",
-  "u_trigger1/_1339_",
   "u_trigger1/_1381_",
-  "u_trigger1/_1475_",
-  "u_trigger1/place4309",
-  "u_trigger3/_1289_",
-  "u_trigger3/_1303_",
   "u_trigger3/_1333_",
-  "u_trigger3/_1481_",
   "u_trigger3/_1842_",
   "u_trigger3/place4307",
-  "u_trigger4/_1241_",
   "u_trigger4/_1258_",
-  "u_trigger4/_1265_",
   "u_trigger4/_1280_",
   "u_trigger4/_1339_",
   "u_trigger4/_1381_",
   "u_trigger4/_1382_",
   "u_trigger4/_1403_",
   "u_trigger4/_1416_",
-  "u_trigger4/_1475_",
-  "u_trigger4/_1481_",
-  "u_trigger4/_1835_",
-  "u_trigger4/_1842_",
   "u_trigger5/_1280_",
   "u_trigger5/_1339_",
   "u_trigger5/_1382_",
   "u_trigger5/_1403_",
   "u_trigger5/_1459_",
-  "u_trigger5/_1475_",
   "u_trigger5/_1533_",
-  "u_trigger5/_1835_",
   "u_trigger6/place4306",
   "wire9194",
   "wire9195",

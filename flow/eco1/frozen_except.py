@@ -36,7 +36,11 @@ def main():
     removed = sorted(name for name in start if name not in final)
     resized = sorted(name for name in start if name in final and final[name][0] != start[name][0])
     moved = sorted(name for name in start if name in final and final[name][1] != start[name][1])
-    names = sorted(set(removed) | set(resized) | set(moved))
+    # sign-off's [frozen] placement counts the removed and the moved cells, but neither antenna diodes nor a cell
+    # resized in its place; a name that matches no change fails it (E17's list named 27 removed diodes and 46 cells
+    # resized in place)
+    diodes = sorted(name for name in removed if start[name][0].startswith("sky130_fd_sc_hd__diode"))
+    names = sorted((set(removed) - set(diodes)) | set(moved))
     # the rounds lock every cell of the start that keeps its master, so a cell moved without being resized means that
     # the reason below no longer holds
     unresized = sorted(set(moved) - set(resized))
@@ -45,19 +49,20 @@ def main():
                  f"{unresized[0]} first")
     with open(args.output, "w") as out:
         out.write("# written by flow/eco1/frozen_except.py from the DEFs of the ECO's start and of the ECO'd top\n")
-        out.write(f"# {len(removed)} cells removed, {len(resized)} resized, {len(moved)} moved\n")
+        out.write(f"# {len(removed)} cells removed ({len(diodes)} of them antenna diodes, not listed), {len(resized)} "
+                  f"resized, {len(moved)} of them moved (the {len(resized) - len(moved)} resized in place not listed)\n")
         out.write("[frozen]\n")
-        out.write(f'reason = "removed ({len(removed)}): the repair buffers, antenna diodes and gates of the start that '
-                  'fed only the pins rewired onto the patched cones, swept once nothing read them; resized '
-                  f'({len(resized)}) and moved ({len(moved)}): cells of the start that the timing and antenna rounds '
-                  'sized up on the paths through the new cells, which the legalization alone may move, next to their '
-                  'place; every other cell of the start is locked through the rounds, and make stops when a rebuilt '
-                  'ECO changes other cells"\n')
+        out.write(f'reason = "removed ({len(removed) - len(diodes)}): the repair buffers and gates of the start that '
+                  'fed only the pins rewired onto the patched cones, swept once nothing read them; moved '
+                  f'({len(moved)}): cells of the start that the timing and antenna rounds sized up on the paths through '
+                  'the new cells and that the legalization moved next to their place; every other cell of the start '
+                  'is locked through the rounds, and make stops when a rebuilt ECO changes other cells"\n')
         out.write("except = [\n")
         for name in names:
             out.write(f'  "{name}",\n')
         out.write("]\n")
-    print(f"frozen except: {len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
+    print(f"frozen except: {len(removed)} removed ({len(diodes)} diodes), {len(resized)} resized, {len(moved)} moved, "
+          f"{len(names)} listed")
 
 
 if __name__ == "__main__":
