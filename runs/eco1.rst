@@ -345,6 +345,28 @@ the split round's buffers halfway along the long count nets repaired what the ti
 The ECO's final stage (fill, extraction and reports, flow/top/final.tcl) gives +0.28 ns and +0.06 ns in the
 functional mode and +0.28 ns and +0.02 ns in shift.
 
+Sign-off of E17's ECO'd top (``signoff run signoff/tracklet_trigger_eco1.toml`` at c300c08, 07:40 to 08:04,
+SIGNOFF FAIL): every check that the pending list held open for want of an ECO'd top now passes (gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, corners, parasitics, slack, sdc,
+constrained, exceptions; each failed only on its pending row, which names nothing that fails), with setup
++0.261 ns and hold +0.022 ns, 101.11 mW and 3.154 m of wire. What fails:
+
+* frozen: 73 names of the exception list match no change. [frozen] placement counts removed and moved cells, but
+  neither antenna diodes (27 of the 104 removed cells) nor a cell resized in its place (46 of the 87 resized); the
+  generator now lists the 77 other removed cells and the 41 moved ones (46af20b).
+* electrical: 6 data pins over 1 ns at ss, worst 1.811 ns at ``wire10081/A`` and the select cell of trigger 7's
+  bit 23 on the same net, the far half of ``multiplicity[23]`` that the split round had halved once.
+* clocks: 48 of 4,567 clock pins over 150 ps at tt, worst 193.16 ps at ``u_multiplicity/inner_held[22]/CLK``:
+  the patch put the 32 new count registers on the leaf of the register that the patch names for their bank
+  (``multiplicity[0]``), 48 sinks where it had 16; the timing round's clock slew repair found 7 clock nets over
+  220 ps at ss and, allowed no split, changed none.
+* lvs and levels: the partition's GDS was written again in the dev build by a make that ran the partition's last
+  stages (the same DEF, views and layout digests as release 1.1, but a GDS file of a new date inside), so the
+  partition's own sign-off report no longer names this GDS; its sign-off runs again.
+* goals: cells added 477 (bound 449) and nets rerouted 3,489 (bound 1,388), both set before the ECO ran; cells
+  removed and moved are within theirs.
+* record: no row for the ECO in runs/signoff.csv yet.
+
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
 size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed
