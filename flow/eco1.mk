@@ -48,9 +48,16 @@ ECO_STAGE_TCL := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routi
   flow/extract_corners.tcl $(TOP_FLOW)/clock_slew.tcl constraints/tracklet_trigger.func.sdc
 # the ECO's route (flow/eco1/route.tcl): the top's, with a limit of passes and the nets left in violation routed
 # afresh; the patch sources it, and the rounds run the top's round script through flow/eco1/round.tcl
-ECO_ROUTE_TCL := flow/eco1/route.tcl flow/eco1/round.tcl
+ECO_ROUTE_TCL := flow/eco1/route.tcl flow/eco1/round.tcl flow/eco1/top_procedures.tcl
 eco1_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_LOG=$(TOP_BUILD)/logs/$(3).log $(TOP_OPENROAD) \
   flow/eco1/round.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(3).log; exit 1; }
+# antenna rounds on the shell's $input, one for each pass named, while its last round left nets over the ratio
+eco1_antenna_passes = for pass in $(1); do \
+  if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
+  $(call top_extract,$${input}); \
+  $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
+  input=7_3_antenna$${pass}; \
+  done
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
   SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) PARTITION_RUN_LEF=$(PARTITION_RUN_LEF) TOP_FINAL_INPUT=7_eco
 
@@ -96,12 +103,7 @@ $(ECO_BUILD)/7_5_rounds.odb: $(ECO_BUILD)/7_1_patch.odb $(call stamp,$(ECO_STAGE
 	  $(call top_extract,$${input}); \
 	  $(call eco1_round,split,$${input},7_4_split); \
 	  input=7_4_split; \
-	  for pass in 4 5; do \
-	    if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
-	    $(call top_extract,$${input}); \
-	    $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
-	    input=7_3_antenna$${pass}; \
-	  done; \
+	  $(call eco1_antenna_passes,4 5); \
 	fi; \
 	cp $(ECO_BUILD)/$${input}.odb $@
 
@@ -116,12 +118,7 @@ $(ECO_BUILD)/7_6_slewed.odb: $(ECO_BUILD)/7_5_rounds.odb $(call stamp,$(ECO_SLEW
 	  > $(ECO_BUILD)/logs/7_6_slew.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/7_6_slew.log; exit 1; }
 	grep -E '^(eco slew|clock slew repair)' $(ECO_BUILD)/logs/7_6_slew.log
 	input=7_6_slew; \
-	for pass in 6 7; do \
-	  if grep -qx "eco [a-z]*: antenna nets after the round: 0" $(ECO_BUILD)/logs/$${input}.log; then break; fi; \
-	  $(call top_extract,$${input}); \
-	  $(call eco1_round,antenna,$${input},7_3_antenna$${pass}); \
-	  input=7_3_antenna$${pass}; \
-	done; \
+	$(call eco1_antenna_passes,6 7); \
 	cp $(ECO_BUILD)/$${input}.odb $@
 
 # the rounds' new cells that took the names of cells that the patch removed get names of their own

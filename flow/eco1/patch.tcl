@@ -13,18 +13,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # the procedures of the top's ECO stage, which its own rounds run as a script
-set file [open $::env(FLOW_DIR)/eco.tcl]
-set command ""
-foreach line [split [read $file] \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^proc } $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-close $file
+source [file join [file dirname [file normalize [info script]]] top_procedures.tcl]
 set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -save_guide_updates -verbose 1]
 # the ECO's route and legalization in place of the top's
 source [file join [file dirname [file normalize [info script]]] route.tcl]

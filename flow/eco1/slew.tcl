@@ -20,18 +20,7 @@ foreach scene {slow fast} {
 }
 
 # the procedures of the top's ECO stage, then the ECO's route and legalization, as in the patch
-set file [open $::env(FLOW_DIR)/eco.tcl]
-set command ""
-foreach line [split [read $file] \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^proc } $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-close $file
+source [file join [file dirname [file normalize [info script]]] top_procedures.tcl]
 set diode_index 0
 set split_index 0
 set route_arguments [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt -save_guide_updates -verbose 1]
