@@ -27,8 +27,8 @@ Release 1.2 in progress
 Release 1.2 adds a source bit per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's routed top. Software
 that leaves the bit at 0 sees release 1.1's behaviour. Setting it makes trigger t sum the matched inner chips of
 its classes without ghost suppression, with the same thresholds, prescaler and rate counter. Drivers that wrote
-TRIG_CONFIG_t with bit 4 set on 1.1, where it was ignored and read 0, must clear it. The ECO's layout is not
-closed yet, so every figure below is release 1.1's and the hand-off views are 1.1's.
+TRIG_CONFIG_t with bit 4 set on 1.1, where it was ignored and read 0, must clear it. The ECO'd top is built
+(run E17) but its sign-off is still open, so every figure below is release 1.1's and the hand-off views are 1.1's.
 
 Outline
 =======

@@ -15,10 +15,11 @@ ignored on a write and read 0, so software that writes it as 0 sees no differenc
 The change is made as an ECO on release 1.1's repaired routed top, and the frozen RTL, model, bench and flow still
 build release 1.1: a ``make`` from a clean checkout of 0d2f32c (run T39) gave a base whose digests equal release
 1.1's, and ``signoff run`` passed on it at both levels. The ECO's patch, its bench (B6) and the copy of the changed
-cones are done, and with each trigger's count select in one mux2 cell a bit the patch's detailed route closes (runs
-E12 and E13, where the earlier form stalled in E1 to E10); the repair rounds after it have not closed yet (E13, E14:
-setup -2.985 ns at ss after the timing round's repair, on the path from each new source register to its trigger's
-selects), so 1.2 is not handed off and release 1.1's views stand.
+cones are done, and since run E17 the ECO runs through its GDS: the patch repairs its changed nets at placement as
+the top's placement stage does, the top's own rounds follow, and a slew round of the ECO's own splits the clock leaf
+and the long wires that the rounds left over their limits. On E17's ECO'd top setup and hold are met at every
+corner, but 48 clock pins of one leaf stay over 150 ps at tt (178.45 ps), and the ECO's own bounds on cells added
+and nets rerouted are missed (runs/eco1.rst). So 1.2 is not handed off and release 1.1's views stand.
 
 Other changes since 1.1:
 

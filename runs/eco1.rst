@@ -367,6 +367,53 @@ constrained, exceptions; each failed only on its pending row, which names nothin
   removed and moved are within theirs.
 * record: no row for the ECO in runs/signoff.csv yet.
 
+Run E17's slew round (flow/eco1/slew.tcl, 46af20b) on the rounds' result: the top's clock slew repair, allowed to
+split, split 5 of the 7 clock nets over 220 ps at ss (the multiplicity leaf into two clkbuf_8 halves of 24 sinks)
+and left 2; the split of long wires took 4 of the 5 nets over 0.9 ns; then 3 hold buffers, 17 cells changed, 29
+nets routed again (clean), 2 antenna nets, and one antenna round more to 0. The rounds' new diodes that had taken
+two swept start names were renamed (flow/eco1/names.tcl), and fill, extraction and GDS followed (final stage:
+setup +0.28 ns, hold +0.02 ns functional, +0.01 ns in shift).
+
+The partition's sign-off ran again in the dev build (46af20b, SIGNOFF PASS, 29 checks), since its GDS had been
+written again (its digests, against release 1.1: equal).
+
+Sign-off of the ECO'd top with its slew round, ``signoff run signoff/tracklet_trigger_eco1.toml --record`` at
+2805548 (08:33 to 08:57): SIGNOFF OPEN, 29 checks passed, open clocks and goals. Setup +0.261 ns, hold
++0.002 ns, 146.94 mW, 3.149 m of wire, cell area 313,350 um2; its figures are runs/signoff.csv's row for the ECO.
+
+* clocks: 48 clock pins still over 150 ps at tt, 178.45 ps at ``u_multiplicity/inner_held[22]/CLK``: the leaf's
+  two halves, clkbuf_8 each over 24 sinks in 89 by 54 um. Next: put each new count register on the leaf of its own
+  bit's register, or size the halves' drivers up.
+* goals: cells added 494 (bound 449), nets rerouted 3,557 (bound 1,388); cells removed 77 (349), moved 41 (346).
+
+The ECO's figures before and after, at the flow's and sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (release 1.1, T32)
+     - E17's ECO'd top
+   * - cells added, removed, moved (sign-off's count)
+     - n/a
+     - 494, 77, 41 (bounds 449, 349, 346)
+   * - nets rerouted
+     - n/a
+     - 3,557 (bound 1,388)
+   * - setup at ss, sign-off
+     - met (T32)
+     - +0.261 ns
+   * - hold at ff, sign-off
+     - met (T32)
+     - +0.002 ns
+   * - antenna rounds
+     - n/a
+     - 91 nets after the patch, 95 after the timing round; 23, 3, 2 after rounds 1 to 3, 6 after the split, 3 and
+       0 after rounds 4 and 5; 2 after the slew round and 0 after round 6
+   * - flat insertion and skew
+     - C11 on T32
+     - see runs/project_scripts.rst (the project's scripts on the ECO'd top)
+
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
 size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed

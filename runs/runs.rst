@@ -1023,3 +1023,14 @@ area after the stage, utilization as the specification defines it.
      - 0 after each stage
      - 91 antenna nets after the patch; 250 diodes in the first antenna round; 25 nets split
      - eco1
+   * - E17 sign-off
+     - 2805548 (slew round 46af20b)
+     - ECO
+     - SIGNOFF OPEN with --record: 29 checks pass, open clocks (48 pins at 178.45 ps at tt) and goals
+     - +0.261
+     - 0
+     - +0.002
+     - n/a
+     - 0
+     - cells added 494, removed 77, moved 41, nets rerouted 3,557; partition signed off again (SIGNOFF PASS)
+     - eco1

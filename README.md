@@ -11,7 +11,9 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 
 The routed top of release 1.1 (run T32 at 813ff3f, the two-tier clock through the ECO): the west SRAM bank and the
 pair under the notch, the spine, and the four placements of the partition along the south edge. The routed partition
-alone is in [doc/images/partition_routed.png](doc/images/partition_routed.png); the placed top and partition are in
+alone is in [doc/images/partition_routed.png](doc/images/partition_routed.png), and the ECO'd top of release 1.2 as far as it
+stands (run E17 with its slew round, written by `make eco1-picture` at 46af20b, not from a release run) in
+[doc/images/eco1_routed.png](doc/images/eco1_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
 Status: release 1.1 stands on run T32 (813ff3f), both levels SIGNOFF PASS with `--release`. Release 1.2 adds a
@@ -19,13 +21,13 @@ multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's
 is rebuilt exactly: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
 partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
 partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
-9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO's patch, its bench and the copy of the
-changed cones are done, and since the count select went into one mux2 cell a bit (E11) the patch's detailed route
-closes (0 violations after 16 passes in E12 and E13, where the nand2 form had stalled at about 600 in E4 to E10); the
-repair rounds after it are not closed yet (runs E11 to E14, runs/eco1.rst: E14's timing round leaves setup at
--2.985 ns), so `tracklet_trigger_eco1` has no
-sign-off verdict yet and release 1.2 is
-not handed off. Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
+9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO runs
+through its GDS since run E17 (runs/eco1.rst): the patch with the top's placement repair on its changed nets, the
+top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on it
+is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
+added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet, and the
+project's scripts, the views and a clean-checkout `make signoff` have not run on the ECO'd top.
+Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
 - Release 1.2's base: the global route's split passes (118e391) are out of the flow again, since they took the runs
@@ -73,7 +75,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
 | base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
-| ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | not reached: the patch routes clean since the select is in mux2 cells (E14: 0 violations after 13 passes), and its timing round leaves setup at -2.985 ns at ss on the extracted wires (u_trigger3/candidate, from the new source register 690 um from its trigger's selects) | E14, 66a2ea2; runs/eco1.rst | open |
+| ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.261 ns, hold +0.002 ns, DRC, LVS, equivalence, frozen, antenna, IR); open are clocks, 48 pins of the multiplicity leaf at 178.45 ps at tt against 150, and goals, cells added 494 against 449 and nets rerouted 3,557 against 1,388 (cells removed 77 and moved 41 within theirs) | E17 sign-off, 2805548; runs/eco1.rst | open |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns, as P12 (P10: +0.057 ns) | P14, 813ff3f | met |
@@ -118,25 +120,19 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
 
 ## Open items
 
-- Release 1.2's ECO is not closed. With the select in three nand2 cells a bit the patch's detailed route stalled at
-  about 600 violations in the spine (E1 to E10, E7b); with one mux2 cell a bit (E11) it fell to 9, spacing between
-  select cells' pins and the trunk's double-width met1, which the ECO's route holds as fixed metal, and with new
-  cells kept off those shapes it closes (E12, E13). The rounds after it then met, in turn: the resizer refusing to
-  buffer a net with a held load (E12, E13: the start's cells are no longer held; the rounds keep their placement,
-  and what they resize is named among the exceptions), the kit's antenna repair crashing on the gaps that the sweep
-  left among the start's diode names (fixed by a wrapper in `flow/eco1/route.tcl`), and the new cells missing from
-  the read-back of the extracted parasitics, since they had been created outside their units' modules (E13, fixed
-  in E14). With the wires read in full, E14's timing round leaves setup at -2.985 ns at ss: each new source
-  register sits by its bank in the control registers, 690 um from its trigger's 32 selects and 600 um from its
-  read-back gate, and the round's buffering of that 1 pF net does not recover it. Placing each source register by
-  its select buffer instead (E15), on its bank's clock leaf 690 um away, left hold at -2.21 ns and setup at
-  -7.221 ns after the repair, so it was reverted. Next: buffer the source registers' nets along their route to the triggers
-  ahead of the timing round, as the frozen flow's placement did for the configuration banks' nets (release 1.1
-  closes the same distance from the banks to the triggers). E13's first
-  antenna round put 349 diodes in, which took the cells added past the goal of 449 set before the run (345
-  copied, 45 buffers, 351 diodes), so that goal is expected to miss. Until the rounds close,
-  `tracklet_trigger_eco1` has no verdict, the project's scripts have not run on an ECO'd top, and `make views` has
-  no release 1.2 top to write views from (`make views VIEWS_TOP_BUILD=build/tracklet_trigger` writes release 1.1's).
+- Release 1.2's ECO: run E17 (runs/eco1.rst) is the first ECO'd top with every stage through the GDS. Its path
+  there: with the select in three nand2 cells a bit the patch's route stalled (E1 to E10); with one mux2 cell a bit
+  and new cells kept off the trunk's double-width met1 it closes (E11 to E13); the new cells belong in their units'
+  modules for the extracted wires to be read back (E14); E14's timing round left setup at -2.985 ns on the source
+  registers' nets, which the resizer could not buffer on extracted wires; moving those registers (E15 beside their
+  select buffers, E16 by their bank's registers near the triggers) failed on hold or stalled the route; E17 repairs
+  the changed nets at placement, as the top's placement stage does, ahead of the patch's route. Its global route
+  takes the count nets round the congested band by the triggers (guides of up to 10 mm for 800 um of pins), the
+  timing round leaves -4.18 ns, and the split round's buffers halfway along the long wires close it (+0.28 ns after
+  the rounds). A slew round then splits the multiplicity leaf, which the 32 new count registers had taken from 16
+  to 48 sinks (193 ps at tt against 150), and the long wires still over 0.9 ns (1.811 ns against 1). The bounds on
+  cells added (449) and nets rerouted (1,388), set from the synthesized difference before the ECO ran, are missed
+  (494 and 3,557 on E17 with its slew round) and stay as misses. See the table for the ECO's sign-off.
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
@@ -154,7 +150,7 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   stage-target lists of partition.mk and top.mk (D16) name different stages. Run again on 66a2ea2 it lists 78 pairs; the one
   that release 1.2's code adds (D45) is the ECO's rounds in flow/eco1.mk, which repeat the shape of the top's ECO
   recipe in flow/top.mk, and that recipe stays as release 1.1 built it; the repeated lookup of the router report's
-  nets and cells in flow/eco1/route.tcl was folded. The other flow pairs are D16 and D26 as before.
+  nets and cells in flow/eco1/route.tcl was folded. The other flow pairs are D16 and D26 as before. Run again after the ECO's slew round (on the tree of this README's commit) it lists 78 pairs; the two that the slew round brought (the reading of the top's ECO procedures in patch.tcl and slew.tcl, the antenna-round loop twice in eco1.mk) were folded into flow/eco1/top_procedures.tcl and the make function eco1_antenna_passes, after E17 ran, with make's expanded commands unchanged; the flow pairs left are D16, D26 and D57 (the ECO's rounds against the top's ECO recipe, D45 before).
 
 ## Layout of the repository
 
