@@ -411,8 +411,17 @@ The ECO's figures before and after, at the flow's and sign-off's extraction:
      - 91 nets after the patch, 95 after the timing round; 23, 3, 2 after rounds 1 to 3, 6 after the split, 3 and
        0 after rounds 4 and 5; 2 after the slew round and 0 after round 6
    * - flat insertion and skew
-     - C11 on T32
-     - see runs/project_scripts.rst (the project's scripts on the ECO'd top)
+     - ss: 5.473 ns latest top register (C11 on T32), flat skew 0.718 ns
+     - ss: insertion 5.544 ns (limit 6.0), skew 0.789 ns (limit 0.8); ff: 2.055 ns, 0.271 ns; each SRAM's
+       skew 0.019 to 0.205 ns at ss, each placement's 0.369 ns
+
+The project's scripts on the ECO'd top (``make eco1-signoff-scripts`` at 17c9167, on the sign-off run's parasitics
+and report): signoff scripts PASS. Flat setup and hold at ss and ff in both modes pass; the clock tree figures are
+those of the table; 606 hold buffers at the top and 48 in the partition, 1.09% of both levels' cell area (limit
+8%); scan shift through the partition's 4 chains and the top's 25 chains of 96 to 590 flops (the 40 new registers
+among them); the four-state reset simulation shows 0 unknown outputs after each of the three resets; the floorplan,
+four-placement and IR checks pass. The partition's databases and views are unchanged: their digests equal release
+1.1's (``flow/eco1/base_digests.sh check``, 13 of 13).
 
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,

@@ -25,8 +25,9 @@ partition's layout and views) equal release 1.1's, and `signoff run` passed at b
 through its GDS since run E17 (runs/eco1.rst): the patch with the top's placement repair on its changed nets, the
 top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on it
 is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
-added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet, and the
-project's scripts, the views and a clean-checkout `make signoff` have not run on the ECO'd top.
+added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet. The
+project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; runs/eco1.rst); `make views`
+for release 1.2, `--release` at the three levels and a clean-checkout `make signoff` have not run.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
