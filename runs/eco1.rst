@@ -419,8 +419,8 @@ The project's scripts on the ECO'd top (``make eco1-signoff-scripts`` at 17c9167
 and report): signoff scripts PASS. Flat setup and hold at ss and ff in both modes pass; the clock tree figures are
 those of the table; 606 hold buffers at the top and 48 in the partition, 1.09% of both levels' cell area (limit
 8%); scan shift through the partition's 4 chains and the top's 25 chains of 96 to 590 flops (the 40 new registers
-among them); the four-state reset simulation shows 0 unknown outputs after each of the three resets; the floorplan,
-four-placement and IR checks pass. The partition's databases and views are unchanged: their digests equal release
+among them); the four-state reset simulation shows 0 unknown outputs after each of the three resets; the
+four-placement check (the four placements of the partition in the GDS and database), the IR budget (worst rail 0.329% against 3%) and antenna-runs pass. The partition's databases and views are unchanged: their digests equal release
 1.1's (``flow/eco1/base_digests.sh check``, 13 of 13).
 
 The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1.toml`` at f4aec4d, with no ECO'd
