@@ -194,8 +194,10 @@ did (`make signoff-scripts`: flat timing, flat clock insertion delay and skew, h
 four-state reset simulations, IR budget, the check that the top holds one partition cell placed four times at R0,
 and the report of the longest single-layer runs of met3 and met4 on the routed top). Up to the ECO, T39 took 1 h 59
 min from an empty build folder (15:18 to 17:17 for both levels to GDS), and the partition's and the base top's
-sign-off runs 10 and 11 minutes; the
-ECO itself has not run to its end (runs/eco1.rst). `make check-scripts-fail` shows each script failing on a bad
+sign-off runs 10 and 11 minutes; in the
+dev build the ECO's stages took, on E17, about 30 min for the patch, 1 h 15 min for the top's rounds, 15 min for
+the slew round and its antenna round, 8 min for fill and GDS, 24 min for its sign-off and 8 min for the scripts; a
+whole `make signoff` from a clean checkout has not run with the ECO (runs/eco1.rst). `make check-scripts-fail` shows each script failing on a bad
 input, and `make bad-base-check` shows the digest check stopping on a base with one cell resized. `make views` writes
 the hand-off views under build/views (GDS, LEF with antenna areas, Liberty at ss, tt and ff for the partition and
 at ss and ff for the top, netlists with and without supply pins, SPEF per corner and per partition instance, SDC of
