@@ -263,9 +263,10 @@ the new configuration whole.
      - serious
      - The ECO and its [frozen] start are the base's repaired routed database without fill (``6_4_eco.odb``).
      - the ECO's placement with no unplaced or moved unchanged cell; sign-off's frozen check and figures
-     - open: the patch starts from ``6_4_eco.odb`` and places its 985 new cells with every cell of the start
-       locked (0 moved, 104 removed, by the DEFs of the start and of the placed patch, E4 to E9); the ECO'd top
-       is not finished, so sign-off's frozen check has not judged it
+     - covered on E17's ECO'd top, not yet at a release: sign-off's frozen check passes (6 of 6 items, run at
+       2805548) against ``6_4_eco.odb`` with 77 removed and 41 moved cells of the start named, each moved one
+       resized by a repair round; the antenna diodes removed and the cells resized in place are not changes to
+       that check
    * - R24
      - With the patched synthesis as the equivalence reference alone, a synthesis fault in the new select would
        be in both the layout and the reference.
@@ -273,9 +274,9 @@ the new configuration whole.
      - The ECO's sign-off configuration names the patched RTL as its design, so the rtl check ties the patched
        RTL to the layout, and the patched synthesis is ``files.synth`` for the equiv check.
      - the ECO configuration's rtl and equiv checks
-     - open: ``designs/tracklet_trigger_eco1.json`` names the patched RTL and ``files.synth`` the patched
-       synthesis, which passes the gate-level bench from every start; rtl and equiv need the ECO'd top, which
-       is not finished
+     - covered on E17's ECO'd top, not yet at a release: the rtl check (7 of 7) and the equiv check (6 of 6)
+       pass in the ECO's sign-off at 2805548, with ``designs/tracklet_trigger_eco1.json`` naming the patched RTL
+       and ``files.synth`` the patched synthesis
    * - R25
      - The plan said that the global route's margin keeps the detailed route under the antenna ratio, while
        about 200 nets are over it after every detailed route, and withdrawing the run-length limit does not show
