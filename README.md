@@ -26,7 +26,7 @@ through its GDS since run E17 (runs/eco1.rst): the patch with the top's placemen
 top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on it
 is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
 added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet. The
-project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; runs/eco1.rst); `make views`
+project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; E17 scripts at 17c9167, runs/eco1.rst); `make views`
 for release 1.2, `--release` at the three levels and a clean-checkout `make signoff` have not run.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
@@ -77,6 +77,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
 | ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.261 ns, hold +0.002 ns, DRC, LVS, equivalence, frozen, antenna, IR); open are clocks, 48 pins of the multiplicity leaf at 178.45 ps at tt against 150, and goals, cells added 494 against 449 and nets rerouted 3,557 against 1,388 (cells removed 77 and moved 41 within theirs) | E17 sign-off, 2805548; runs/eco1.rst | open |
+| ECO'd top, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.544 ns, skew 0.789 ns at ss (2.055 ns, 0.271 ns at ff), hold buffers 1.09%, scan shift through 25 top chains, reset simulation 0 unknown, worst rail drop 0.329% | E17 scripts, 17c9167 | met on the dev build, not at a release |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
 | partition hold at ff, extracted | no negative slack | +0.030 ns, as P12 (P10: +0.057 ns) | P14, 813ff3f | met |
