@@ -361,18 +361,26 @@ def main():
         stack += [pins[pin][0] for pin in pins if directions[pin] == "input"]
     unread = [name for name in frozen.cells if not frozen.is_leaf_cell(name) and name not in kept]
 
-    # flops of the patched netlist only, each with a frozen flop of the same type on the same clock and reset
+    # flops of the patched netlist only, each with a frozen flop of the same type on the same clock and reset, and
+    # of those the first in the same unit with the same indices, so that a bit's new register joins the leaf and the
+    # place of that bit's register: with one sibling for a whole bank, E17's 32 new count registers went onto one
+    # leaf of 16 sinks and broke the clock slew limit there
+    def affinity(name, other):
+        unit, leaf = name.rsplit("/", 1) if "/" in name else (".", name)
+        other_unit, other_leaf = other.rsplit("/", 1) if "/" in other else (".", other)
+        return (unit == other_unit, re.findall(r"\[(\d+)\]", leaf) == re.findall(r"\[(\d+)\]", other_leaf))
+
     siblings = {}
     for name in new_cells:
         kind, pins, directions = patched.cells[name]
         shared = {pin: patched_value(pins[pin][0]) for pin in pins if pin in SHARED_PINS}
-        for other, (other_kind, other_pins, _) in frozen.cells.items():
-            if other_kind == kind and other in placed and all(
-                    pin in other_pins and frozen_value(other_pins[pin][0]) == value for pin, value in shared.items()):
-                siblings[name] = other
-                break
-        else:
+        candidates = [other for other, (other_kind, other_pins, _) in frozen.cells.items()
+                      if other_kind == kind and other in placed and all(
+                          pin in other_pins and frozen_value(other_pins[pin][0]) == value
+                          for pin, value in shared.items())]
+        if not candidates:
             sys.exit(f"cone patch: no frozen flop like {name} ({kind})")
+        siblings[name] = max(candidates, key=lambda other: affinity(name, other))
     for name in new_cells:
         kind, pins, directions = patched.cells[name]
         for pin in pins:
