@@ -427,3 +427,29 @@ The pending list against a full run: ``signoff run signoff/tracklet_trigger_eco1
 top in the build, gave SIGNOFF OPEN. Each of the 26 ``tracklet_trigger_eco1`` rows reads OPEN under its check; lock,
 size, design, bench, coverage and mutants passed, rebuilt and faults had nothing to judge, and no check failed
 outside the list.
+
+Run E18 (6351198): each new register on its own bit's leaf
+------------------------------------------------------------
+
+Cause of E17's open clock class, read on E17's ECO'd top: ``cone_patch.py`` gave every new register the first frozen
+flop of the same type on the same clock as sibling, so all 32 new count registers took
+``u_multiplicity/multiplicity[0]``'s leaf (clkbuf_16, 16 sinks before) and its place. The flow's extraction
+(OpenRCX, nominal rules, scratch STA at tt) reads the slew at that leaf's sinks as 108 ps after E17's patch (48
+sinks) and at the slew round's two halves as 92 ps, where sign-off's own parasitics read 178.45 and 154.94 ps
+(the 16-sink leaf: 52 against 73 ps). The slew round's target of 220 ps at ss on the flow's extraction therefore
+did not see the halves.
+
+Change (6351198): among the frozen flops of the same type, clock and reset, each new register takes the first of its
+own unit with the same indices, so that ``inner_held[b]`` joins ``multiplicity[b]``'s leaf and starts at its place.
+The source registers keep their siblings (``enable_held`` of their trigger); only the 32 ``register`` lines of the
+patch changed.
+
+E18's patch (``make eco1-patch`` in a clone of 6351198 whose base was built at 0d2f32c, 15:03 to 15:34, 8 threads):
+the two leaves of the multiplicity register carry 32 sinks each; the scratch STA above reads 80 ps at their sinks
+(E17's patch: 108 ps on the 48-sink leaf, 52 ps on the other). The placement repair took 445 changed nets (459 new,
+resized or moved cells after it); the route was clean after 16 passes (11,718 violations after the first); cells
+added 345, removed 104, moved or resized 114 by the patch's own count; 85 antenna nets; the patch's closing report
+reads setup +0.24 ns and hold -0.05 ns on its estimate. The top's rounds, the slew round, fill, GDS and the
+sign-off have not run on E18, so whether sign-off's clock slew is under 150 ps at tt on these leaves is not known;
+the scratch STA's figures are not sign-off's and read the same slew at every sink of a leaf, which points to a
+lumped load in that extraction, so they compare runs and do not predict sign-off.

@@ -1034,3 +1034,28 @@ area after the stage, utilization as the specification defines it.
      - 0
      - cells added 494, removed 77, moved 41, nets rerouted 3,557; partition signed off again (SIGNOFF PASS)
      - eco1
+   * - E18
+     - 6351198
+     - ECO
+     - patch only (clone of 6351198 on the base built at 0d2f32c): route clean after 16 passes; the rounds, slew
+       round, GDS and sign-off not run
+     - +0.24 on the patch's estimate
+     - 0 on the patch's estimate
+     - -0.05 on the patch's estimate
+     - n/a
+     - 0
+     - each new count register on its own bit's leaf: two leaves of 32 sinks (80 ps at tt on the flow's
+       extraction); 85 antenna nets; cells added 345, removed 104, moved or resized 114 by the patch's count
+     - eco1
+   * - P release 1.2
+     - 6351198
+     - partition
+     - ``signoff run signoff/quadrant_matcher.toml --release`` in the dev build (the partition of release 1.1,
+       digests equal): SIGNOFF PASS, 29 checks, record 16 of 16
+     - +1.088
+     - 0
+     - +0.030
+     - n/a
+     - 0
+     - 11.432 mW; the release bars at the partition, first of the three levels
+     - runs

@@ -27,7 +27,11 @@ top's timing, antenna and split rounds, and a slew round of the ECO's own. `trac
 is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
 added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet. The
 project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; E17 scripts at 17c9167, runs/eco1.rst); `make views`
-for release 1.2, `--release` at the three levels and a clean-checkout `make signoff` have not run.
+for release 1.2, `--release` at the top and the ECO'd top and a clean-checkout `make signoff` have not run; the
+partition's `--release` passed at 6351198 (SIGNOFF PASS, 29 checks, runs/runs.rst, P release 1.2). The clock slew
+miss has its cause (all 32 new count registers on one leaf) and a fix since 6351198 (each on its own bit's leaf);
+run E18 has taken that fix through the patch only (two leaves of 32 sinks, route clean, runs/eco1.rst), and its
+rounds and sign-off are still to run.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -71,6 +75,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the input diodes (release 1.0: 29 checks, P10) | P14, 813ff3f | met |
 | partition release | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks (release 1.0: 29 checks, P10) | P14 release, 4de0a55 | met |
+| partition release at 1.2 | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, record 16 of 16 (the partition of release 1.1, unchanged) | P release 1.2, 6351198 | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF OPEN, T27) | T32, 813ff3f | met |
 | top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T32 release, 4de0a55 | met |
 | release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
@@ -134,7 +139,11 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   the rounds). A slew round then splits the multiplicity leaf, which the 32 new count registers had taken from 16
   to 48 sinks (193 ps at tt against 150), and the long wires still over 0.9 ns (1.811 ns against 1). The bounds on
   cells added (449) and nets rerouted (1,388), set from the synthesized difference before the ECO ran, are missed
-  (494 and 3,557 on E17 with its slew round) and stay as misses. See the table for the ECO's sign-off.
+  (494 and 3,557 on E17 with its slew round) and stay as misses. See the table for the ECO's sign-off. E17's clock miss came from the
+  patch's choice of sibling (one frozen register for the whole bank); since 6351198 each new count register takes
+  its own bit's register, and E18 has run the patch with it (two leaves of 32 sinks, route clean); its rounds and
+  sign-off are next. The flow's extraction reads these leaves' slew at about half of sign-off's (92 against 178 ps
+  on E17's halves), so the slew round's target cannot judge them on its own.
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
