@@ -51,12 +51,39 @@ proc clock_buffer {master name x y input} {
 }
 # 220 ps at ss, the timing round's limit for the clock drivers (about 140 ps at tt)
 repair_clock_slew eco1 "" 0.220 1
-# 0.9 ns at ss, a tenth under the limit, as the top's split round
+# 0.9 ns at ss, a tenth under the limit, as the top's split round. The split's buffer goes halfway to the load
+# farthest from the driver, not to the pin of the worst slew: on E18, net10093's worst pin lay nearer the driver
+# than all four of its loads, so its buffer took every load and split nothing, and the 210 um net that it drove
+# failed the antenna ratio at three gates; the antenna round's route of it through the triggers' band then stopped
+# at 105 router violations
+proc farthest_load {net} {
+  set driver [net_driver_iterm $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  lassign [iterm_xy $driver] x0 y0
+  set far ""
+  set longest -1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [iterm_xy $iterm] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $longest} {
+      set longest $distance
+      set far $iterm
+    }
+  }
+  return $far
+}
 set boxes [macro_boxes]
 set count 0
 set slow [slow_nets 0.9]
 foreach {net iterm slew} $slow {
   puts "eco slew: [$net getName] [format %.3f $slew] ns at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set far [farthest_load $net]
+  if {$far ne ""} {
+    set iterm $far
+  }
   incr count [split_net $net $iterm $boxes]
 }
 puts "eco slew: [expr {[llength $slow] / 3}] nets over 0.9 ns, $count split"
