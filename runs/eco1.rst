@@ -449,7 +449,111 @@ the two leaves of the multiplicity register carry 32 sinks each; the scratch STA
 (E17's patch: 108 ps on the 48-sink leaf, 52 ps on the other). The placement repair took 445 changed nets (459 new,
 resized or moved cells after it); the route was clean after 16 passes (11,718 violations after the first); cells
 added 345, removed 104, moved or resized 114 by the patch's own count; 85 antenna nets; the patch's closing report
-reads setup +0.24 ns and hold -0.05 ns on its estimate. The top's rounds, the slew round, fill, GDS and the
-sign-off have not run on E18, so whether sign-off's clock slew is under 150 ps at tt on these leaves is not known;
-the scratch STA's figures are not sign-off's and read the same slew at every sink of a leaf, which points to a
-lumped load in that extraction, so they compare runs and do not predict sign-off.
+reads setup +0.24 ns and hold -0.05 ns on its estimate. The scratch STA's figures are not sign-off's and read the
+same slew at every sink of a leaf, which points to a lumped load in that extraction, so they compare runs and do not
+predict sign-off.
+
+E18's rounds (``make eco1-gds eco1-picture`` in the same clone at 911be8b, whose flow equals 6351198's; 16:20 to
+19:18, 8 threads), each figure at ss on the flow's extraction of the round's input, and the antenna nets after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup before it
+     - what it did
+     - antenna nets after it
+   * - timing
+     - -6.81 ns (TNS -31.65 ns)
+     - 12 buffers and 20 cells resized for slew and capacitance, 40 resized for setup (RSZ-0075 on
+       ``multiplicity[9]``), 7 hold buffers; 67 cells changed, 146 nets routed again, clean route
+     - 88
+   * - antenna 1
+     - -8.81 ns
+     - 185 diodes by the kit's repair, 1 gate given a diode by hand; 197 cells, 111 nets; clean
+     - 22
+   * - antenna 2
+     - -3.16 ns
+     - 37 gates given diodes by hand; 51 cells, 24 nets; clean
+     - 4
+   * - antenna 3
+     - -3.19 ns
+     - 5 gates given diodes by hand; clean
+     - 2
+   * - split
+     - -3.19 ns
+     - 35 nets over the slew limit or the antenna ratio, 34 split; 68 nets; clean
+     - 14
+   * - antenna 4, 5
+     - -0.53 ns, then -0.04 ns
+     - 16, then 7 gates given diodes by hand; clean
+     - 6, then 1
+   * - slew
+     - +0.28 ns (hold +0.06 ns)
+     - the clock slew repair split 4 of 6 clock nets over 220 ps at ss; 8 of 9 data nets over 0.9 ns split (one
+       had no free point); 3 hold buffers; 19 cells, 34 nets; clean
+     - 4
+   * - antenna 6
+     - +0.28 ns (hold +0.01 ns)
+     - 6 gates given diodes by hand; the route stopped with DRT-1231 on
+       ``u_control_registers/gen_trigger[7].high_held[0]``'s ``RESET_B``, routed the 35 nets within 5 um of that
+       register again, and then stayed at 105 router violations through four routes (68 on
+       ``eco_split_50_net``, most of them shorts on met1 among the control registers at x 1,290 um, y 684 um)
+     - 13; stopped there
+
+A route that ends in violations fails sign-off's drc, so E18's ECO'd top was not signed off. To read every other
+check on it, the slew round's result was taken through names, fill and GDS without the antenna rounds after it
+(a diagnostic build, not the flow's result) and ``signoff run signoff/tracklet_trigger_eco1.toml --out
+build/signoff/e18_diag`` ran on it (19:27 to 19:40, exceptions regenerated for it, not recorded): SIGNOFF FAIL.
+
+* clocks: every clock pin under 150 ps at tt, worst 134.179 ps, which is the start's own worst (T32: 134 ps); the
+  only item that fails is the pending row, which sign-off asks to remove. The fix of 6351198 closes the class.
+* setup +0.261 ns at ss, hold +0.002 ns at ff, 101.22 mW; drc, equiv, rtl, frozen, gatesim, routing, ir pass.
+* antenna: the 4 nets that the antenna rounds after the slew round were to repair.
+* electrical: 2 pins over 1 ns at ss, ``eco_split_53/A`` at 1.513 ns and ``eco_split_55/A`` at 1.236 ns, the inputs
+  of two of the slew round's split buffers. ``eco_split_53`` halves a net of 228 um from ``eco_split_32`` to
+  ``u_boundary_merge/_3535_``; the near half spans 113 um between two buf_8 cells, yet sign-off's parasitics give
+  it 0.390 pF, the load of some 2 mm of wire: the slew round's incremental global route took it round the
+  triggers' band, as E17's patch route took the count nets round it.
+* goals: cells added 503 (bound 449), nets rerouted 3,444 (bound 1,388); cells removed 77 and moved 23 within
+  theirs.
+* lvs and levels: the clone's partition had no sign-off run of its own (its layout equals release 1.1's by the
+  digests); record: the run was not recorded.
+
+Run E19 (3212337): the slew round's split toward the farthest load
+--------------------------------------------------------------------
+
+E18's slew round split ``net10093`` (0.940 ns at ``eco1count_select_18_select_bit_0__select_cell/A0``) halfway
+between its driver and that pin, which lay nearer the driver than all four loads, so the new buffer took every
+load and the net that it drove spanned 210 um, failed the antenna ratio at three gates, and was the net of round
+6's stall. Since 3212337 the slew round splits toward the load farthest from the driver.
+
+E19 (a copy of E18's build up to the rounds, 3212337, from 19:26): the same clock split; ``net10093`` split at
+(1,295.0, 678.8) um with 2 of its loads moved; 1 antenna net after the slew round (E18: 4),
+``u_map_sequencer/net9149``, a start net far west of the ECO. Round 6 gave it one diode by hand and stopped on the
+same DRT-1231 at ``gen_trigger[7].high_held[0]``'s ``RESET_B``, routed the 37 nets around it again and stayed at 11
+router violations, 9 of them shorts of ``net9149`` with start nets.
+
+That register's reset pin loses its access in both runs, while no cell near it changed in round 6 (only
+``wire10055``, a timing-round buffer two rows above, differs from the start). The router's pin access stage run
+alone on E19's slew round result (``pin_access``, 3 threads, a scratch run) finds access for every pin, both as
+the database is and with the trunk's double-width wires held as fixed metal as the rounds hold them, so the access
+is lost inside the route's passes; the cause was not established. What follows from it: an ECO route whose first
+pass leaves a violation near that register rips up its reset net (``net4996``, 24 pins) and stops.
+
+Run T40, a clean checkout of 911be8b: the base differs
+------------------------------------------------------
+
+``make signoff`` from a clean clone of 911be8b with an empty build folder (16:20 on, beside E18's rounds) rebuilt
+the partition and the top and stopped at the digest check: ``6_4_eco.odb`` differs from release 1.1's. The
+partition's files, the top's synthesis and its chains were equal. Each stage's database, compared by its DEF with
+E18's base (built from 0d2f32c, digests equal), is equal up to the placement and differs from the tree stage on:
+two cells, ``clock_match26`` and ``clock_match27`` (clkbuf_16, stacked in adjacent rows at x 1,455 um), are
+mirrored the other way (FS and FN against S and N). Those orientations come from ``optimize_mirroring`` at the end of
+the tree stage. Run again from T40's placement at 8 threads (flow/top/cts.tcl alone), three times as it is and
+three times with address randomization off (``setarch -R``), the tree stage gave release 1.1's S and N twice and
+FS and FN once in each set. OpenROAD's change "dpl: make
+optimize_mirroring deterministic" describes the cause: the mirroring pass orders net boxes by wirelength alone,
+with ties in heap-address order. The installed OpenROAD (26Q2) behaves so here. A rebuild of release 1.1's base
+therefore equals it only when that tie falls as it fell at T32: T39 and E18's base did, T40 did not. The digest
+check stopped the ECO as it is meant to.

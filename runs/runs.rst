@@ -1035,17 +1035,59 @@ area after the stage, utilization as the specification defines it.
      - cells added 494, removed 77, moved 41, nets rerouted 3,557; partition signed off again (SIGNOFF PASS)
      - eco1
    * - E18
-     - 6351198
+     - 6351198 (rounds at 911be8b, the same flow)
      - ECO
-     - patch only (clone of 6351198 on the base built at 0d2f32c): route clean after 16 passes; the rounds, slew
-       round, GDS and sign-off not run
-     - +0.24 on the patch's estimate
-     - 0 on the patch's estimate
-     - -0.05 on the patch's estimate
+     - patch clean after 16 passes (clone of 6351198 on the base built at 0d2f32c); timing, three antenna, split,
+       two antenna rounds and the slew round, every route clean; the antenna round after the slew round stopped
+       at 105 router violations after DRT-1231 on ``gen_trigger[7].high_held[0]/RESET_B``
+     - +0.24 on the patch's estimate, -6.81 before the timing round, -8.81 after it, +0.28 after the rounds and
+       after the slew round
+     - -31.65 before the timing round, 0 after the rounds
+     - -0.05 on the patch's estimate, +0.06 after the rounds, +0.01 after the slew round
+     - n/a
+     - 0 up to the slew round, 105 after antenna round 6
+     - each new count register on its own bit's leaf: two leaves of 32 sinks; antenna nets 85 after the patch,
+       then 88, 22, 4, 2, 14 (split), 6, 1, 4 (slew round), 13
+     - eco1
+   * - E18 diagnostic sign-off
+     - 911be8b
+     - ECO
+     - the slew round's result taken through names, fill and GDS without the antenna rounds after it (not the
+       flow's result), ``signoff run --out build/signoff/e18_diag``: SIGNOFF FAIL, not recorded
+     - +0.261
+     - 0
+     - +0.002
      - n/a
      - 0
-     - each new count register on its own bit's leaf: two leaves of 32 sinks (80 ps at tt on the flow's
-       extraction); 85 antenna nets; cells added 345, removed 104, moved or resized 114 by the patch's count
+     - clocks pass (134.179 ps at tt, the start's worst); antenna 4 nets; electrical 2 pins over 1 ns at ss
+       (1.513 ns at ``eco_split_53/A``, a 113 um net at 0.390 pF); cells added 503, nets rerouted 3,444; lvs and
+       levels without the partition's own run in that build
+     - eco1
+   * - E19
+     - 3212337
+     - ECO
+     - E18's rounds, then the slew round with each split toward the farthest load: 1 antenna net after it; the
+       antenna round after it stopped on the same DRT-1231 and stayed at 11 router violations
+     - +0.28 after the rounds
+     - 0
+     - +0.06 after the rounds
+     - n/a
+     - 0 up to the slew round, 11 after antenna round 6
+     - ``net10093`` split with 2 of its 4 loads moved (E18: all 4)
+     - eco1
+   * - T40
+     - 911be8b
+     - both
+     - ``make signoff`` from a clean checkout with an empty build folder: partition and top rebuilt, stopped at
+       the digest check (``6_4_eco.odb`` differs from release 1.1's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equal to E18's base up to the placement; from the tree stage on ``clock_match26`` and ``clock_match27``
+       mirrored the other way (optimize_mirroring's tie order); the tree stage run again six times: release
+       1.1's orientation four times
      - eco1
    * - P release 1.2
      - 6351198

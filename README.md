@@ -18,20 +18,27 @@ stands (run E17 with its slew round, written by `make eco1-picture` at 46af20b, 
 
 Status: release 1.1 stands on run T32 (813ff3f), both levels SIGNOFF PASS with `--release`. Release 1.2 adds a
 multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's routed top; it is not out. Its base
-is rebuilt exactly: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
+was rebuilt exactly at T39: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
 partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
 partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
 9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO runs
 through its GDS since run E17 (runs/eco1.rst): the patch with the top's placement repair on its changed nets, the
-top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on it
+top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on E17
 is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
 added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet. The
 project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; E17 scripts at 17c9167, runs/eco1.rst); `make views`
 for release 1.2, `--release` at the top and the ECO'd top and a clean-checkout `make signoff` have not run; the
 partition's `--release` passed at 6351198 (SIGNOFF PASS, 29 checks, runs/runs.rst, P release 1.2). The clock slew
-miss has its cause (all 32 new count registers on one leaf) and a fix since 6351198 (each on its own bit's leaf);
-run E18 has taken that fix through the patch only (two leaves of 32 sinks, route clean, runs/eco1.rst), and its
-rounds and sign-off are still to run.
+miss had its cause (all 32 new count registers on one leaf) and its fix since 6351198 (each on its own bit's leaf):
+on run E18 every clock pin is under 150 ps at tt (worst 134.179 ps, the start's own), read by a diagnostic sign-off
+of E18's slew round (runs/eco1.rst), so that pending row is gone. E18 itself did not reach a signed-off top: its
+antenna round after the slew round stopped at 105 router violations (DRT-1231 on a start register's reset pin,
+then the rip-up around it), and the slew round's incremental global route took two split nets round the triggers'
+band (0.390 pF on a 113 um net), 1.513 ns of slew at ss against 1 ns. E19 (3212337, the split toward the farthest
+load) left 1 antenna net in place of 4, and its antenna round stopped on the same pin at 11 violations. A
+clean-checkout `make signoff` at 911be8b (T40) stopped at the digest check: the tree stage's `optimize_mirroring`
+resolves a tie in heap-address order, and two clock buffers came out mirrored the other way, so release 1.1's base
+is rebuilt exactly only when that tie falls as at T32 (runs/eco1.rst). Release 1.2 is therefore not out.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -82,6 +89,9 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
 | ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.261 ns, hold +0.002 ns, DRC, LVS, equivalence, frozen, antenna, IR); open are clocks, 48 pins of the multiplicity leaf at 178.45 ps at tt against 150, and goals, cells added 494 against 449 and nets rerouted 3,557 against 1,388 (cells removed 77 and moved 41 within theirs) | E17 sign-off, 2805548; runs/eco1.rst | open |
+| ECO clock slew at tt (tracklet_trigger_eco1 clocks) | 150 ps | 134.179 ps, the start's own worst; every check item passes (E17: 178.45 ps on the multiplicity leaf) | E18 diagnostic sign-off (slew round's result without its last antenna rounds), 911be8b; runs/eco1.rst | met on a diagnostic build, not on a finished ECO'd top |
+| ECO'd top E18, the rest | every check | route of the antenna round after the slew round stopped at 105 router violations; on the slew round's result: antenna 4 nets, electrical 2 pins over 1 ns at ss (1.513 ns at eco_split_53/A), goals 503 and 3,444; setup +0.261 ns, hold +0.002 ns, drc, equiv, frozen pass | E18, 911be8b; E19 (3212337): 1 antenna net, 11 router violations | open |
+| release 1.1's base rebuilt at main | the rebuilt base equals release 1.1 | the check stopped at its first file, the top's routed database without fill (its final DEF and netlist differ too, the partition's DEF and the top's synthesis are equal): from the tree stage on, two clock buffers are mirrored the other way (optimize_mirroring's tie order) | T40, clean checkout of 911be8b | open |
 | ECO'd top, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.544 ns, skew 0.789 ns at ss (2.055 ns, 0.271 ns at ff), hold buffers 1.09%, scan shift through 25 top chains, reset simulation 0 unknown, worst rail drop 0.329% | E17 scripts, 17c9167 | met on the dev build, not at a release |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
@@ -141,9 +151,22 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   cells added (449) and nets rerouted (1,388), set from the synthesized difference before the ECO ran, are missed
   (494 and 3,557 on E17 with its slew round) and stay as misses. See the table for the ECO's sign-off. E17's clock miss came from the
   patch's choice of sibling (one frozen register for the whole bank); since 6351198 each new count register takes
-  its own bit's register, and E18 has run the patch with it (two leaves of 32 sinks, route clean); its rounds and
-  sign-off are next. The flow's extraction reads these leaves' slew at about half of sign-off's (92 against 178 ps
+  its own bit's register, and on E18 the clock class passes (134.179 ps at tt, diagnostic sign-off of the slew
+  round's result). The flow's extraction reads these leaves' slew at about half of sign-off's (92 against 178 ps
   on E17's halves), so the slew round's target cannot judge them on its own.
+- What stops the ECO now (E18, E19; runs/eco1.rst): (1) the antenna round after the slew round stops with DRT-1231
+  on the reset pin of ``u_control_registers/gen_trigger[7].high_held[0]``, whose neighbourhood no round changed; the
+  top's response, routing the 35 to 37 nets within 5 um again, leaves 105 (E18) or 11 (E19) router violations.
+  The router's pin access stage alone (`pin_access` on E19's slew round result, with and without the trunk's
+  double-width wires held as fixed metal, as the rounds hold them) finds access for every pin, so the access is
+  lost inside the route's passes; the cause is not established. (2) Nets that the slew round routes again through the triggers' band
+  take long detours (0.390 pF on a two-pin net of 113 um), so its split buffers' inputs miss the 1 ns slew limit at
+  sign-off. Next: find what takes the reset pin's access during the route's passes, and route the slew round's nets with the detour measured after the route, before the antenna rounds.
+- Release 1.1's base is not rebuilt exactly every time: the tree stage's `optimize_mirroring` (installed OpenROAD
+  26Q2) orders equal-wirelength net boxes by heap address, and in 2 of 6 reruns of the tree stage, and in T40's
+  clean-checkout build, two stacked clock buffers came out mirrored the other way, which changes every later
+  stage and stops the ECO at the digest check. T39 and E18's base matched. Until that tie is fixed, a release run
+  of 1.2 passes the digest check only when the tie falls as at T32.
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
