@@ -538,7 +538,9 @@ That register's reset pin loses its access in both runs, while no cell near it c
 ``wire10055``, a timing-round buffer two rows above, differs from the start). The router's pin access stage run
 alone on E19's slew round result (``pin_access``, 3 threads, a scratch run) finds access for every pin, both as
 the database is and with the trunk's double-width wires held as fixed metal as the rounds hold them, so the access
-is lost inside the route's passes; the cause was not established. What follows from it: an ECO route whose first
+is lost inside the route's passes. Round 6 of E19 run again in a scratch build reproduces the stop exactly; with
+the trunk's wires left unheld it stops on the same pin too (and 1,117 violations after the first pass, the
+trunk's own), so the held trunk is not the cause. The cause was not established. What follows from it: an ECO route whose first
 pass leaves a violation near that register rips up its reset net (``net4996``, 24 pins) and stops.
 
 Run T40, a clean checkout of 911be8b: the base differs

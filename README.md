@@ -159,7 +159,8 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   top's response, routing the 35 to 37 nets within 5 um again, leaves 105 (E18) or 11 (E19) router violations.
   The router's pin access stage alone (`pin_access` on E19's slew round result, with and without the trunk's
   double-width wires held as fixed metal, as the rounds hold them) finds access for every pin, so the access is
-  lost inside the route's passes; the cause is not established. (2) Nets that the slew round routes again through the triggers' band
+  lost inside the route's passes, and a scratch round 6 with the trunk left unheld stops on the same pin; the
+  cause is not established. (2) Nets that the slew round routes again through the triggers' band
   take long detours (0.390 pF on a two-pin net of 113 um), so its split buffers' inputs miss the 1 ns slew limit at
   sign-off. Next: find what takes the reset pin's access during the route's passes, and route the slew round's nets with the detour measured after the route, before the antenna rounds.
 - Release 1.1's base is not rebuilt exactly every time: the tree stage's `optimize_mirroring` (installed OpenROAD
