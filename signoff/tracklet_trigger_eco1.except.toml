@@ -1,7 +1,7 @@
 # written by flow/eco1/frozen_except.py from the DEFs of the ECO's start and of the ECO'd top
-# 104 cells removed (27 of them antenna diodes, not listed), 87 resized, 41 of them moved (the 46 resized in place not listed)
+# 104 cells removed (27 of them antenna diodes, not listed), 49 resized, 23 of them moved (the 26 resized in place not listed)
 [frozen]
-reason = "removed (77): the repair buffers and gates of the start that fed only the pins rewired onto the patched cones, swept once nothing read them; moved (41): cells of the start that the timing and antenna rounds sized up on the paths through the new cells and that the legalization moved next to their place; every other cell of the start is locked through the rounds, and make stops when a rebuilt ECO changes other cells"
+reason = "removed (77): the repair buffers and gates of the start that fed only the pins rewired onto the patched cones, swept once nothing read them; moved (23): cells of the start that the timing and antenna rounds sized up on the paths through the new cells and that the legalization moved next to their place; every other cell of the start is locked through the rounds, and make stops when a rebuilt ECO changes other cells"
 except = [
   "place5043",
   "place5044",
@@ -69,9 +69,8 @@ except = [
   "place5106",
   "u_ahb_bridge/place4372",
   "u_boundary_merge/inner_total[13]$_DFF_P_",
-  "u_boundary_merge/inner_total[15]$_DFF_P_",
   "u_boundary_merge/inner_total[19]$_DFF_P_",
-  "u_boundary_merge/inner_total[4]$_DFF_P_",
+  "u_boundary_merge/inner_total[1]$_DFF_P_",
   "u_boundary_merge/inner_total[9]$_DFF_P_",
   "u_control_registers/_1800_",
   "u_control_registers/_1801_",
@@ -85,36 +84,19 @@ except = [
   "u_control_registers/place4389",
   "u_control_registers/place4518",
   "u_control_registers/wire9031",
+  "u_frame_input/load_slew9457",
   "u_multiplicity/multiplicity[10]$_DFF_P_",
   "u_multiplicity/multiplicity[11]$_DFF_P_",
+  "u_multiplicity/multiplicity[13]$_DFF_P_",
   "u_multiplicity/multiplicity[16]$_DFF_P_",
-  "u_multiplicity/multiplicity[18]$_DFF_P_",
   "u_multiplicity/multiplicity[29]$_DFF_P_",
   "u_multiplicity/multiplicity[8]$_DFF_P_",
   "u_multiplicity/multiplicity[9]$_DFF_P_",
-  "u_trigger0/_1265_",
-  "u_trigger0/_1339_",
-  "u_trigger0/_1381_",
   "u_trigger0/_1382_",
-  "u_trigger0/_1481_",
   "u_trigger1/_1381_",
-  "u_trigger3/_1333_",
-  "u_trigger3/_1842_",
-  "u_trigger3/place4307",
-  "u_trigger4/_1258_",
-  "u_trigger4/_1280_",
-  "u_trigger4/_1339_",
-  "u_trigger4/_1381_",
-  "u_trigger4/_1382_",
-  "u_trigger4/_1403_",
-  "u_trigger4/_1416_",
-  "u_trigger5/_1280_",
+  "u_trigger2/place4308",
   "u_trigger5/_1339_",
   "u_trigger5/_1382_",
-  "u_trigger5/_1403_",
-  "u_trigger5/_1459_",
-  "u_trigger5/_1533_",
-  "u_trigger6/place4306",
   "wire9194",
   "wire9195",
   "wire9196",
