@@ -532,7 +532,29 @@ E19 (a copy of E18's build up to the rounds, 3212337, from 19:26): the same cloc
 (1,295.0, 678.8) um with 2 of its loads moved; 1 antenna net after the slew round (E18: 4),
 ``u_map_sequencer/net9149``, a start net far west of the ECO. Round 6 gave it one diode by hand and stopped on the
 same DRT-1231 at ``gen_trigger[7].high_held[0]``'s ``RESET_B``, routed the 37 nets around it again and stayed at 11
-router violations, 9 of them shorts of ``net9149`` with start nets.
+router violations, 9 of them shorts of ``net9149`` with start nets, with 3 antenna nets. The next antenna round
+(round 7) gave those 3 nets' gates diodes by hand and routed the 3 nets again: 0 router violations and 0 antenna
+nets. Names, fill, extraction and GDS followed (``make eco1-gds eco1-picture``, done 20:12; final stage setup
++0.28 ns and hold +0.01 ns on the flow's extraction); the picture in doc/images/eco1_routed.png is this run's.
+
+Sign-off of E19's ECO'd top, ``signoff run signoff/tracklet_trigger_eco1.toml --record`` in that build at 002d229
+(exceptions regenerated for E19), after the partition's own run there (SIGNOFF PASS, 29 checks): SIGNOFF FAIL, 29
+checks pass, failed electrical, open goals (21:38 to 21:52; its figures are runs/signoff.csv's row for the ECO).
+Setup +0.261 ns at ss, hold +0.0015 ns at ff, 146.95 mW, cell area 313,278 um2, 3.150 m of wire; drc, lvs,
+antenna, clocks (worst 134.169 ps at tt), frozen, equiv, rtl, gatesim, ir pass.
+
+* electrical: 1 pin over 1 ns at ss, ``eco_split_54/A`` at 1.368 ns, the input of a slew-round split buffer 98 um
+  from its driver (buf_12) whose net reads 0.368 pF: the same detour through the triggers' band as E18's.
+* goals: cells added 503 (bound 449), nets rerouted 3,577 (bound 1,388); removed 77 and moved 23 within theirs.
+
+A first sign-off of E19 started before the partition's run had written its report: levels failed and the power
+left out the four partitions (101.22 mW), which the project's IR-budget script caught ("does not say that each
+quadrant_matcher counts with its own run's power"); levels alone then passed, and the run above repeats the whole
+sign-off in order. E17's recorded 146.94 mW and its first run's 101.11 mW differ for the same reason.
+
+The project's scripts on E19's ECO'd top (``make eco1-signoff-scripts`` after that sign-off, 21:52 to 21:56):
+signoff scripts PASS; flat insertion 5.533 ns and skew 0.777 ns at ss (2.056 ns and 0.272 ns at ff), worst rail
+drop 0.329%.
 
 That register's reset pin loses its access in both runs, while no cell near it changed in round 6 (only
 ``wire10055``, a timing-round buffer two rows above, differs from the start). The router's pin access stage run

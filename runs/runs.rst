@@ -1067,13 +1067,17 @@ area after the stage, utilization as the specification defines it.
      - 3212337
      - ECO
      - E18's rounds, then the slew round with each split toward the farthest load: 1 antenna net after it; the
-       antenna round after it stopped on the same DRT-1231 and stayed at 11 router violations
+       antenna round after it stopped on the same DRT-1231 and stayed at 11 router violations; the next one
+       routed clean
      - +0.28 after the rounds
      - 0
      - +0.06 after the rounds
      - n/a
-     - 0 up to the slew round, 11 after antenna round 6
-     - ``net10093`` split with 2 of its 4 loads moved (E18: all 4)
+     - 0 up to the slew round, 11 after antenna round 6, 0 after round 7
+     - ``net10093`` split with 2 of its 4 loads moved (E18: all 4); antenna round 7 routed clean, 0 antenna
+       nets; sign-off at 002d229 (--record): SIGNOFF FAIL, 29 checks pass, failed electrical (1.368 ns at
+       ``eco_split_54/A``), open goals (503 cells added, 3,577 nets rerouted); setup +0.261, hold +0.0015 at
+       sign-off; scripts PASS
      - eco1
    * - T40
      - 911be8b

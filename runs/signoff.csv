@@ -30,16 +30,16 @@ tracklet_trigger,timed_endpoints,23802
 tracklet_trigger,wire_length_um,3.05802e+06
 tracklet_trigger_eco1,bench_cycles_per_sample,8
 tracklet_trigger_eco1,bench_latency_cycles,18
-tracklet_trigger_eco1,cell_area_um2,313346
+tracklet_trigger_eco1,cell_area_um2,313278
 tracklet_trigger_eco1,core_area_um2,4.76675e+06
 tracklet_trigger_eco1,die_area_um2,4.86e+06
 tracklet_trigger_eco1,excepted_endpoints,6986
 tracklet_trigger_eco1,exceptions,16
-tracklet_trigger_eco1,hold_slack_ns,0.002163
+tracklet_trigger_eco1,hold_slack_ns,0.001522
 tracklet_trigger_eco1,max_delays_ns,12.5
 tracklet_trigger_eco1,period_ns,12.5
-tracklet_trigger_eco1,power_mw,146.936
-tracklet_trigger_eco1,setup_slack_ns,0.261228
+tracklet_trigger_eco1,power_mw,146.946
+tracklet_trigger_eco1,setup_slack_ns,0.261388
 tracklet_trigger_eco1,synth_cells,17871
 tracklet_trigger_eco1,timed_endpoints,23978
-tracklet_trigger_eco1,wire_length_um,3.14891e+06
+tracklet_trigger_eco1,wire_length_um,3.15032e+06

@@ -12,7 +12,7 @@ quadrant. Control is a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
 The routed top of release 1.1 (run T32 at 813ff3f, the two-tier clock through the ECO): the west SRAM bank and the
 pair under the notch, the spine, and the four placements of the partition along the south edge. The routed partition
 alone is in [doc/images/partition_routed.png](doc/images/partition_routed.png), and the ECO'd top of release 1.2 as far as it
-stands (run E17 with its slew round, written by `make eco1-picture` at 46af20b, not from a release run) in
+stands (run E19, written by `make eco1-picture` at 3212337, not from a release run) in
 [doc/images/eco1_routed.png](doc/images/eco1_routed.png); the placed top and partition are in
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
@@ -35,7 +35,9 @@ of E18's slew round (runs/eco1.rst), so that pending row is gone. E18 itself did
 antenna round after the slew round stopped at 105 router violations (DRT-1231 on a start register's reset pin,
 then the rip-up around it), and the slew round's incremental global route took two split nets round the triggers'
 band (0.390 pF on a 113 um net), 1.513 ns of slew at ss against 1 ns. E19 (3212337, the split toward the farthest
-load) left 1 antenna net in place of 4, and its antenna round stopped on the same pin at 11 violations. A
+load) left 1 antenna net in place of 4, and its antenna round stopped on the same pin at 11 violations. E19's
+ECO'd top routes clean and its sign-off (002d229) fails only electrical (one split buffer's input at 1.368 ns
+against 1 ns) with goals open. A
 clean-checkout `make signoff` at 911be8b (T40) stopped at the digest check: the tree stage's `optimize_mirroring`
 resolves a tie in heap-address order, and two clock buffers came out mirrored the other way, so release 1.1's base
 is rebuilt exactly only when that tie falls as at T32 (runs/eco1.rst). Release 1.2 is therefore not out.
@@ -90,8 +92,10 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
 | ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.261 ns, hold +0.002 ns, DRC, LVS, equivalence, frozen, antenna, IR); open are clocks, 48 pins of the multiplicity leaf at 178.45 ps at tt against 150, and goals, cells added 494 against 449 and nets rerouted 3,557 against 1,388 (cells removed 77 and moved 41 within theirs) | E17 sign-off, 2805548; runs/eco1.rst | open |
 | ECO clock slew at tt (tracklet_trigger_eco1 clocks) | 150 ps | 134.179 ps, the start's own worst; every check item passes (E17: 178.45 ps on the multiplicity leaf) | E18 diagnostic sign-off (slew round's result without its last antenna rounds), 911be8b; runs/eco1.rst | met on a diagnostic build, not on a finished ECO'd top |
+| ECO sign-off on E19 (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass (setup +0.261 ns, hold +0.0015 ns, drc, lvs, antenna, clocks at 134.169 ps, frozen, equivalence, IR, 146.95 mW); failed electrical, eco_split_54/A at 1.368 ns at ss against 1 ns (a split net of 98 um detoured to 0.368 pF); open goals, cells added 503 against 449, nets rerouted 3,577 against 1,388 | E19 sign-off, 002d229; runs/eco1.rst | open |
 | ECO'd top E18, the rest | every check | route of the antenna round after the slew round stopped at 105 router violations; on the slew round's result: antenna 4 nets, electrical 2 pins over 1 ns at ss (1.513 ns at eco_split_53/A), goals 503 and 3,444; setup +0.261 ns, hold +0.002 ns, drc, equiv, frozen pass | E18, 911be8b; E19 (3212337): 1 antenna net, 11 router violations | open |
 | release 1.1's base rebuilt at main | the rebuilt base equals release 1.1 | the check stopped at its first file, the top's routed database without fill (its final DEF and netlist differ too, the partition's DEF and the top's synthesis are equal): from the tree stage on, two clock buffers are mirrored the other way (optimize_mirroring's tie order) | T40, clean checkout of 911be8b | open |
+| ECO'd top E19, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.533 ns, skew 0.777 ns at ss (2.056 ns, 0.272 ns at ff), worst rail drop 0.329% | E19 scripts (make eco1-signoff-scripts), 002d229 | met on E19's build, not at a release |
 | ECO'd top, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.544 ns, skew 0.789 ns at ss (2.055 ns, 0.271 ns at ff), hold buffers 1.09%, scan shift through 25 top chains, reset simulation 0 unknown, worst rail drop 0.329% | E17 scripts, 17c9167 | met on the dev build, not at a release |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
 | partition setup at ss, extracted | no negative slack | +1.088 ns, as P12 (P10: +1.656 ns) | P14, 813ff3f | met |
