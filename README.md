@@ -158,15 +158,16 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   its own bit's register, and on E18 the clock class passes (134.179 ps at tt, diagnostic sign-off of the slew
   round's result). The flow's extraction reads these leaves' slew at about half of sign-off's (92 against 178 ps
   on E17's halves), so the slew round's target cannot judge them on its own.
-- What stops the ECO now (E18, E19; runs/eco1.rst): (1) the antenna round after the slew round stops with DRT-1231
+- What held the ECO up on E18 and E19 (runs/eco1.rst): (1) the antenna round after the slew round stops with DRT-1231
   on the reset pin of ``u_control_registers/gen_trigger[7].high_held[0]``, whose neighbourhood no round changed; the
-  top's response, routing the 35 to 37 nets within 5 um again, leaves 105 (E18) or 11 (E19) router violations.
+  top's response, routing the 35 to 37 nets within 5 um again, leaves 105 (E18) or 11 (E19) router violations;
+  on E19 the next antenna round routed clean, so the ECO'd top was finished, but the cause stays open.
   The router's pin access stage alone (`pin_access` on E19's slew round result, with and without the trunk's
   double-width wires held as fixed metal, as the rounds hold them) finds access for every pin, so the access is
   lost inside the route's passes, and a scratch round 6 with the trunk left unheld stops on the same pin; the
   cause is not established. (2) Nets that the slew round routes again through the triggers' band
   take long detours (0.390 pF on a two-pin net of 113 um), so its split buffers' inputs miss the 1 ns slew limit at
-  sign-off. Next: find what takes the reset pin's access during the route's passes, and route the slew round's nets with the detour measured after the route, before the antenna rounds.
+  sign-off; on E19 this is the one failing check (1.368 ns at eco_split_54/A). Next: route the slew round's nets with the detour measured after the route, before the antenna rounds.
 - Release 1.1's base is not rebuilt exactly every time: the tree stage's `optimize_mirroring` (installed OpenROAD
   26Q2) orders equal-wirelength net boxes by heap address, and in 2 of 6 reruns of the tree stage, and in T40's
   clean-checkout build, two stacked clock buffers came out mirrored the other way, which changes every later
