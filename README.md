@@ -40,7 +40,8 @@ ECO'd top routes clean and its sign-off (002d229) fails only electrical (one spl
 against 1 ns) with goals open. A
 clean-checkout `make signoff` at 911be8b (T40) stopped at the digest check: the tree stage's `optimize_mirroring`
 resolves a tie in heap-address order, and two clock buffers came out mirrored the other way, so release 1.1's base
-is rebuilt exactly only when that tie falls as at T32 (runs/eco1.rst). Release 1.2 is therefore not out.
+is rebuilt exactly only when that tie falls as at T32 (runs/eco1.rst). Release 1.2 is therefore not out. The pending list (signoff/pending) holds the ECO's electrical miss (E19's
+sign-off with it reads electrical OPEN), the goals miss, the base-rebuild miss and the two tree rows.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -190,7 +191,7 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   stage-target lists of partition.mk and top.mk (D16) name different stages. Run again on 66a2ea2 it lists 78 pairs; the one
   that release 1.2's code adds (D45) is the ECO's rounds in flow/eco1.mk, which repeat the shape of the top's ECO
   recipe in flow/top.mk, and that recipe stays as release 1.1 built it; the repeated lookup of the router report's
-  nets and cells in flow/eco1/route.tcl was folded. The other flow pairs are D16 and D26 as before. Run again after the ECO's slew round (on the tree of this README's commit) it lists 78 pairs; the two that the slew round brought (the reading of the top's ECO procedures in patch.tcl and slew.tcl, the antenna-round loop twice in eco1.mk) were folded into flow/eco1/top_procedures.tcl and the make function eco1_antenna_passes, after E17 ran, with make's expanded commands unchanged; the flow pairs left are D16, D26 and D57 (the ECO's rounds against the top's ECO recipe, D45 before).
+  nets and cells in flow/eco1/route.tcl was folded. The other flow pairs are D16 and D26 as before. Run again after the ECO's slew round (on the tree of this README's commit) it lists 78 pairs; the two that the slew round brought (the reading of the top's ECO procedures in patch.tcl and slew.tcl, the antenna-round loop twice in eco1.mk) were folded into flow/eco1/top_procedures.tcl and the make function eco1_antenna_passes, after E17 ran, with make's expanded commands unchanged; the flow pairs left are D16, D26 and D57 (the ECO's rounds against the top's ECO recipe, D45 before). Run again on the tree of this README's last commit (after E19) it lists the same 78 pairs; E18's and E19's changes add none.
 
 ## Layout of the repository
 
