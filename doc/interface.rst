@@ -95,8 +95,8 @@ low contributes no match. ``result_valid`` rises 11 cycles after the edge that t
 into the boundary register (edges 2 and 13 of the specification, section Pipeline and latency).
 
 ``frame_last`` comes at least eight cycles after the previous one, which the top's framing
-guarantees. A ``frame_last`` that comes sooner restarts the eight groups, and the sample before it
-gives no result. ``rst_n`` is taken into the boundary register like every other input, so the
+guarantees. A ``frame_last`` that comes sooner restarts the eight groups with the last beat
+written to each slot, and the sample before it gives no result. ``rst_n`` is taken into the boundary register like every other input, so the
 partition is cleared at the edge after the one that samples ``rst_n`` low, and ``result_valid`` is 0
 from then until the first result after the release.
 
@@ -319,7 +319,9 @@ An effect is guaranteed for every core event that follows the end of the transfe
    * - FRAME_ERRORS or SAMPLE_COUNT write and an increment at one edge
      - The counter is 1.
    * - read of a counter and its increment at one edge
-     - The read returns the value before the increment.
+     - The read returns the value before the increment. SAMPLE_COUNT and TRIG_RATE_t count at edge
+       18, with ``trig_valid``. FRAME_ERRORS counts at the edge after the one that samples the
+       breaking beat.
    * - transfer cut by a reset
      - ERROR for a core reset, and a map write answered so may have been performed whole. Abandoned
        for a fabric reset. What is performed is given in the specification, section Resets.

@@ -358,7 +358,8 @@ The run state is held in the core domain and shown in STATUS.state.
    * - 1
      - STARTING
      - The rotation runs and no frame_start is accepted. After exactly 16 cycles the state is
-       RUNNING. CONTROL.run = 0 leads straight back to PAUSED at the next edge.
+       RUNNING. CONTROL.run = 0 leads straight back to PAUSED at the next edge, also in the 16th
+       cycle.
    * - 2
      - RUNNING
      - Samples are accepted. CONTROL.run = 0 leads to PAUSING.
@@ -366,8 +367,8 @@ The run state is held in the core domain and shown in STATUS.state.
      - PAUSING
      - No new frame_start is accepted. Every accepted sample is matched and decided with its own
        map reads. PAUSED follows after the decision of the last accepted sample, no later than
-       that sample's edge 20 (counted as if it were intact). With no accepted sample in flight,
-       PAUSING lasts one cycle.
+       that sample's edge 20 (counted as if it were intact). An accepted sample that broke may
+       hold PAUSING until its edge 20. With no accepted sample in flight, PAUSING lasts one cycle.
 
 A state change happens at the core edge after the CONTROL write that causes it. Setting run while
 STARTING or RUNNING has no effect. Setting run again while PAUSING does not shorten the pause.
@@ -397,7 +398,9 @@ to back or with gaps.
 * Valid beats while no sample is open are ignored and not counted.
 * ``frame_last`` is given to the partitions only with beat 7 of an intact accepted sample, so only
   intact samples load the read buffer.
-* During a core reset the frame port ignores every beat.
+* During a core reset the frame port ignores every beat. Beats are taken again from the third
+  ``core_clk`` edge after ``core_rst_n`` rises, or the fourth when the reset synchronizer resolves
+  late.
 
 Clocks
 ======
@@ -583,15 +586,18 @@ partitions cleared (two ``rst_n`` registers, then the clearing edge)       62.5 
 fabric end sees the core reset (two ``hclk`` stages)                       65 ns
 fabric end clears its request toggle                                       85 ns
 cleared acknowledge toggle at the fabric end's third stage                 97.5 ns
+cleared request toggle at the core end's second stage                      110 ns
 =========================================================================  ==========
 
-After ``core_rst_n`` rises, the core's request stages sample again no earlier than 25 ns later,
-when core_arst_n has released them. The fabric end takes transfers to the core again no earlier
+The request synchronizer's first two stages have no reset, so the request toggle that the fabric
+end clears at 85 ns still passes them, up to 25 ns more, before it reaches ``request_seen``'s input
+at 110 ns. After ``core_rst_n`` rises, ``request_seen`` samples again once core_srst_n is released,
+no earlier than 25 ns later. The fabric end takes transfers to the core again no earlier
 than 32.5 ns later, because core_srst_n needs at least one core period and the fabric end's
 synchronizer at least one ``hclk`` period. The cleared request
 toggle must be in place by the first time and the cleared acknowledge toggle by the second, so the
-reset must be low for at least 85 - 25 = 60 ns and 97.5 - 32.5 = 65 ns, six core cycles. The
-minimum is set to 16 ``core_clk`` cycles (200 ns), a margin of 135 ns.
+reset must be low for at least 110 - 25 = 85 ns and 97.5 - 32.5 = 65 ns, seven core cycles. The
+minimum is set to 16 ``core_clk`` cycles (200 ns), a margin of 115 ns.
 
 =========================================================================  ==========
 Fabric reset, event after ``hresetn`` falls                                Worst case
