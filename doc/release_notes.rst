@@ -48,6 +48,13 @@ Other changes since 1.1:
      - ``eco/base.sha256`` holds 13 digests of release 1.1's top and partition, and ``make`` stops before the ECO
        when a rebuilt base differs; ``make bad-base-check`` shows it stopping on a base with one cell resized
      - T39: 13 of 13 equal
+   * - specification and interface
+     - Section Minimum reset length now bounds the core reset's request side through the request synchronizer's
+       two stages without reset (85 ns, seven core cycles). The 200 ns minimum is unchanged. The documents also
+       say when each counter counts, that run = 0 in STARTING's 16th cycle leads to PAUSED, that a broken sample
+       may hold PAUSING until its edge 20, from which edge the frame port takes beats after a core reset, and what
+       the partition's read buffer restarts with after an early ``frame_last``
+     - none
 
 1.1
 ===
