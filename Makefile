@@ -59,32 +59,54 @@ bench-partition:
 
 # the whole sign-off: every level from a clean checkout to GDS, the ECO of release 1.2 included, the command at each
 # level, then the project's own scripts on the ECO'd top. The base top's sign-off runs beside the ECO, and the ECO's
-# after the partition's, whose report its levels check reads. A failing verdict does not stop the later steps, so
-# every figure is measured, and the target fails at the end
+# after the partition's, whose report its levels check reads. A failing build, base check or verdict does not stop
+# the later steps that do not need its result, so every figure that can be measured is, and the target fails at the
+# end with each failure named. A level that was not built is not signed off and is named as not built
 SIGNOFF_THREADS ?= 6
 SIGNOFF_VERDICTS := build/signoff_verdicts
+# $(1): the step's verdict file, $(2): what it says when the step fails
+verdict = echo "$(2)" > $(SIGNOFF_VERDICTS)/$(1)
+failed_before = [ -e $(SIGNOFF_VERDICTS)/$(1) ]
 .PHONY: signoff signoff-partition signoff-top eco1-build signoff-eco1 signoff-eco1-scripts
 signoff:
-	$(MAKE) --no-print-directory qm-gds qm-views
-	$(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory eco1-base-check
 	rm -rf $(SIGNOFF_VERDICTS)
 	mkdir -p $(SIGNOFF_VERDICTS)
+	$(MAKE) --no-print-directory qm-gds qm-views || $(call verdict,partition_build,quadrant_matcher build)
+	$(call failed_before,partition_build) || $(MAKE) --no-print-directory top-gds || \
+	  $(call verdict,top_build,tracklet_trigger build)
 	$(MAKE) --no-print-directory -j 3 signoff-top signoff-eco1-scripts
 	@failed=$$(cat $(SIGNOFF_VERDICTS)/* 2>/dev/null | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL: $$failed"; exit 1; fi; echo "signoff: PASS"
 
 signoff-partition:
-	signoff run signoff/quadrant_matcher.toml -j $(SIGNOFF_THREADS) || echo quadrant_matcher > $(SIGNOFF_VERDICTS)/quadrant_matcher
+	if $(call failed_before,partition_build); then $(call verdict,quadrant_matcher,quadrant_matcher not built); \
+	else signoff run signoff/quadrant_matcher.toml -j $(SIGNOFF_THREADS) || $(call verdict,quadrant_matcher,quadrant_matcher); fi
 
 signoff-top: signoff-partition
-	signoff run signoff/tracklet_trigger.toml -j $(SIGNOFF_THREADS) || echo tracklet_trigger > $(SIGNOFF_VERDICTS)/tracklet_trigger
+	if $(call failed_before,partition_build) || $(call failed_before,top_build); then \
+	  $(call verdict,tracklet_trigger,tracklet_trigger not built); \
+	else signoff run signoff/tracklet_trigger.toml -j $(SIGNOFF_THREADS) || $(call verdict,tracklet_trigger,tracklet_trigger); fi
 
+# the ECO starts only from a base that equals release 1.1 (eco1-base-check)
 eco1-build:
-	$(MAKE) --no-print-directory eco1-gds eco1-picture eco1-except-check || echo "tracklet_trigger_eco1 build" > $(SIGNOFF_VERDICTS)/eco1_build
+	if $(call failed_before,partition_build) || $(call failed_before,top_build); then \
+	  $(call verdict,eco1_base,tracklet_trigger_eco1 base not built); \
+	elif ! $(MAKE) --no-print-directory eco1-base-check; then \
+	  $(call verdict,eco1_base,tracklet_trigger_eco1 base differs from release 1.1); \
+	elif ! $(MAKE) --no-print-directory eco1-gds; then \
+	  $(call verdict,eco1_build,tracklet_trigger_eco1 build); \
+	else \
+	  $(MAKE) --no-print-directory eco1-picture || $(call verdict,eco1_picture,tracklet_trigger_eco1 picture); \
+	  $(MAKE) --no-print-directory eco1-except-check || $(call verdict,eco1_except,tracklet_trigger_eco1 exceptions); \
+	fi
 
 signoff-eco1: signoff-partition eco1-build
-	signoff run signoff/tracklet_trigger_eco1.toml -j $(SIGNOFF_THREADS) || echo tracklet_trigger_eco1 > $(SIGNOFF_VERDICTS)/tracklet_trigger_eco1
+	if $(call failed_before,eco1_base) || $(call failed_before,eco1_build); then \
+	  $(call verdict,tracklet_trigger_eco1,tracklet_trigger_eco1 not built); \
+	else signoff run signoff/tracklet_trigger_eco1.toml -j $(SIGNOFF_THREADS) || \
+	  $(call verdict,tracklet_trigger_eco1,tracklet_trigger_eco1); fi
 
 signoff-eco1-scripts: signoff-eco1
-	$(MAKE) --no-print-directory eco1-signoff-scripts || echo scripts > $(SIGNOFF_VERDICTS)/scripts
+	if $(call failed_before,eco1_base) || $(call failed_before,eco1_build); then \
+	  $(call verdict,scripts,project scripts not run for want of an ECO'd top); \
+	else $(MAKE) --no-print-directory eco1-signoff-scripts || $(call verdict,scripts,scripts); fi

@@ -80,10 +80,10 @@ $(TOP_BUILD)/5_2_scan_chains.odb: $(TOP_BUILD)/5_1_global_place.odb $(call stamp
 
 $(TOP_BUILD)/chains.txt: $(TOP_BUILD)/5_2_scan_chains.odb
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_2_scan_chains.odb $(call stamp,$(TOP_FLOW)/place.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_2_scan_chains.odb $(call stamp,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/mirroring.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/5_place.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/5_place.log; exit 1)
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/mirroring.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/6_1_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_1_cts.log; exit 1)
 
 $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(call stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/local_tree.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/routing_resources.tcl constraints/tracklet_trigger.func.sdc)

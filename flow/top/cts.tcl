@@ -6,6 +6,7 @@ set_wire_rc -clock -layer met4
 read_flow_constraints
 source $::env(FLOW_DIR)/local_tree.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
+source $::env(FLOW_DIR)/mirroring.tcl
 source $::env(FLOW_DIR)/routing_resources.tcl
 
 set db [ord::get_db]
@@ -417,7 +418,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 
 detailed_placement
-optimize_mirroring
+fixed_order_mirroring
 check_placement -verbose
 write_db $::env(TOP_BUILD)/6_1_cts.odb
 

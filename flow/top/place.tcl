@@ -1,5 +1,6 @@
 set read_database 1
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/mirroring.tcl
 read_stage $::env(TOP_BUILD)/5_2_scan_chains.odb
 
 read_flow_constraints
@@ -45,7 +46,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-optimize_mirroring
+fixed_order_mirroring
 check_placement -verbose
 write_db $::env(TOP_BUILD)/5_place.odb
 
