@@ -67,9 +67,14 @@ SIGNOFF_VERDICTS := build/signoff_verdicts
 # $(1): the step's verdict file, $(2): what it says when the step fails
 verdict = echo "$(2)" > $(SIGNOFF_VERDICTS)/$(1)
 failed_before = [ -e $(SIGNOFF_VERDICTS)/$(1) ]
+# the command on one level, its output kept in build/signoff_logs; only a last line that starts SIGNOFF PASS is signed
+# off, and any other last line (OPEN, FAIL, ERROR, or none) is named as it stands
+SIGNOFF_LOGS := build/signoff_logs
+signoff_level = mkdir -p $(SIGNOFF_LOGS); signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+  last=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); echo "$$last" | grep -q '^SIGNOFF PASS ' || $(call verdict,$(1),$$last)
 .PHONY: signoff signoff-partition signoff-top eco1-build signoff-eco1 signoff-eco1-scripts
 signoff:
-	rm -rf $(SIGNOFF_VERDICTS)
+	rm -rf $(SIGNOFF_VERDICTS) $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory qm-gds qm-views || $(call verdict,partition_build,quadrant_matcher build)
 	$(call failed_before,partition_build) || $(MAKE) --no-print-directory top-gds || \
@@ -80,12 +85,12 @@ signoff:
 
 signoff-partition:
 	if $(call failed_before,partition_build); then $(call verdict,quadrant_matcher,quadrant_matcher not built); \
-	else signoff run signoff/quadrant_matcher.toml -j $(SIGNOFF_THREADS) || $(call verdict,quadrant_matcher,quadrant_matcher); fi
+	else $(call signoff_level,quadrant_matcher); fi
 
 signoff-top: signoff-partition
 	if $(call failed_before,partition_build) || $(call failed_before,top_build); then \
 	  $(call verdict,tracklet_trigger,tracklet_trigger not built); \
-	else signoff run signoff/tracklet_trigger.toml -j $(SIGNOFF_THREADS) || $(call verdict,tracklet_trigger,tracklet_trigger); fi
+	else $(call signoff_level,tracklet_trigger); fi
 
 # the ECO starts only from a base that equals release 1.1 (eco1-base-check)
 eco1-build:
@@ -103,8 +108,7 @@ eco1-build:
 signoff-eco1: signoff-partition eco1-build
 	if $(call failed_before,eco1_base) || $(call failed_before,eco1_build); then \
 	  $(call verdict,tracklet_trigger_eco1,tracklet_trigger_eco1 not built); \
-	else signoff run signoff/tracklet_trigger_eco1.toml -j $(SIGNOFF_THREADS) || \
-	  $(call verdict,tracklet_trigger_eco1,tracklet_trigger_eco1); fi
+	else $(call signoff_level,tracklet_trigger_eco1); fi
 
 signoff-eco1-scripts: signoff-eco1
 	if $(call failed_before,eco1_base) || $(call failed_before,eco1_build); then \
