@@ -581,3 +581,27 @@ optimize_mirroring deterministic" describes the cause: the mirroring pass orders
 with ties in heap-address order. The installed OpenROAD (26Q2) behaves so here. A rebuild of release 1.1's base
 therefore equals it only when that tie falls as it fell at T32: T39 and E18's base did, T40 did not. The digest
 check stopped the ECO as it is meant to.
+
+Run T41 (0bd56c4, sign-off steps at bebba50): the base rebuilt with the mirroring in a fixed order
+----------------------------------------------------------------------------------------------------
+
+The top's placement and tree stage call ``fixed_order_mirroring`` (flow/top/mirroring.tcl) in place of
+``optimize_mirroring``: the same pass (the nets' pin boxes longest first, each movable core cell with a pin on a box's
+edge taken once, mirrored when its nets' summed half perimeter is no longer, nets of power, ground, special nets and
+nets of over 100 pins left out), with the nets of one length taken in the order of their names. Compared with the
+installed pass on one machine, each from the same database:
+
+- the partition's placement (``5_place.odb``): both mirror the same 734 of 12,290 candidates, every orientation equal;
+- the top's placement, the stage run once with each pass at 8 threads from T41's ``5_2_scan_chains.odb``: both mirror
+  9,201 cells, all 39,929 instances equal in orientation and place;
+- the top's tree stage from T41's placement at 8 threads: the fixed order mirrored 10,145 cells, with
+  ``clock_match26`` S and ``clock_match27`` N, as release 1.1, in both of its runs (the stage's and a scratch rerun,
+  every instance equal); the installed pass, run four times in a scratch folder, mirrored 10,145 cells too and gave FS
+  and FN for those two cells twice and release 1.1's S and N twice, every other instance equal.
+
+``make signoff`` then ran in the dev build with an empty top build folder (the partition's stages had run first at
+5844243, whose partition flow is the same). The digest check passed, 13 of 13 files equal to release 1.1's
+(17:18). The partition's sign-off gave SIGNOFF PASS with 29 checks (setup +1.088 ns at ss, hold +0.030 ns at ff) and
+the top's SIGNOFF PASS with 31 checks (setup +0.260 ns at ss, hold +0.210 ns at ss, +0.082 ns at tt and +0.019 ns at
+ff), the record check within 2% of runs/signoff.csv at both. The ECO's build from that base was still
+running when this record was written.

@@ -1093,6 +1093,21 @@ area after the stage, utilization as the specification defines it.
        mirrored the other way (optimize_mirroring's tie order); the tree stage run again six times: release
        1.1's orientation four times
      - eco1
+   * - T41
+     - 0bd56c4, bebba50
+     - both
+     - ``make signoff`` with an empty top build folder (the partition's stages run first at 5844243, whose
+       partition flow is the same): partition and top rebuilt with the fixed-order mirroring, digest check, the
+       three sign-offs
+     - +0.260
+     - n/a
+     - +0.019
+     - n/a
+     - 0
+     - 31,641 top cells placed
+     - 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks;
+       the ECO's build still running when recorded
+     - eco1
    * - P release 1.2
      - 6351198
      - partition

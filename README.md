@@ -17,17 +17,19 @@ stands (run E19, written by `make eco1-picture` at 3212337, not from a release r
 [doc/images/top_placed.png](doc/images/top_placed.png) and [doc/images/partition_placed.png](doc/images/partition_placed.png).
 
 Status: release 1.1 stands on run T32 (813ff3f), both levels SIGNOFF PASS with `--release`. Release 1.2 adds a
-multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's routed top; it is not out. Its base
-was rebuilt exactly at T39: one `make` from a clean checkout of 0d2f32c with an empty build folder (run T39) gave a top and a
-partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF and netlist, the
-partition's layout and views) equal release 1.1's, and `signoff run` passed at both levels in that build (T39 at
-9539c7d: partition 28 checks, top 30 checks, lock not applicable there; with the lock folder, 29 and 31). The ECO runs
+multiplicity source per trigger (TRIG_CONFIG_t bit 4) as an ECO on release 1.1's routed top; it is not out. Its base,
+release 1.1 built again from the committed files, is exact in every run: the top's placement and tree stage mirror
+cells in a fixed order (flow/top/mirroring.tcl: the installed `optimize_mirroring`'s pass, with nets of one length
+taken by name), and `make signoff` from an empty build folder (run T41, at 0bd56c4 with its sign-off steps at bebba50)
+gave a top and a partition whose 13 digests (`eco/base.sha256`: the repaired routed top without fill, the final DEF
+and netlist, the partition's layout and views) equal release 1.1's; in that run the partition signs off with SIGNOFF
+PASS (29 checks) and the top with SIGNOFF PASS (31 checks), setup +0.260 ns and hold +0.019 ns as at T32. The ECO runs
 through its GDS since run E17 (runs/eco1.rst): the patch with the top's placement repair on its changed nets, the
 top's timing, antenna and split rounds, and a slew round of the ECO's own. `tracklet_trigger_eco1`'s sign-off on E17
 is SIGNOFF OPEN (see the table): every check passes but the clock slew of one leaf at tt, and the bounds on cells
 added and nets rerouted that were set before the ECO ran are missed; so release 1.2 is not handed off yet. The
 project's scripts pass on the ECO'd top (flat insertion 5.544 ns, skew 0.789 ns at ss; E17 scripts at 17c9167, runs/eco1.rst); `make views`
-for release 1.2, `--release` at the top and the ECO'd top and a clean-checkout `make signoff` have not run; the
+for release 1.2 and `--release` at the top and the ECO'd top have not run; the
 partition's `--release` passed at 6351198 (SIGNOFF PASS, 29 checks, runs/runs.rst, P release 1.2). The clock slew
 miss had its cause (all 32 new count registers on one leaf) and its fix since 6351198 (each on its own bit's leaf):
 on run E18 every clock pin is under 150 ps at tt (worst 134.179 ps, the start's own), read by a diagnostic sign-off
@@ -37,11 +39,11 @@ then the rip-up around it), and the slew round's incremental global route took t
 band (0.390 pF on a 113 um net), 1.513 ns of slew at ss against 1 ns. E19 (3212337, the split toward the farthest
 load) left 1 antenna net in place of 4, and its antenna round stopped on the same pin at 11 violations. E19's
 ECO'd top routes clean and its sign-off (002d229) fails only electrical (one split buffer's input at 1.368 ns
-against 1 ns) with goals open. A
-clean-checkout `make signoff` at 911be8b (T40) stopped at the digest check: the tree stage's `optimize_mirroring`
-resolves a tie in heap-address order, and two clock buffers came out mirrored the other way, so release 1.1's base
-is rebuilt exactly only when that tie falls as at T32 (runs/eco1.rst). Release 1.2 is therefore not out. The pending list (signoff/pending) holds the ECO's electrical miss (E19's
-sign-off with it reads electrical OPEN), the goals miss, the base-rebuild miss and the two tree rows.
+against 1 ns) with goals open. In T41 the ECO's build from the checked base was still running when this was written. Release 1.2 is therefore not out. The pending list (signoff/pending)
+holds the ECO's electrical miss (E19's sign-off with it reads electrical OPEN), the goals miss and the two tree rows.
+`make signoff` signs a level off only on a last line of SIGNOFF PASS from the command; a failing build, base check
+or verdict stops only the steps that need its result, and the target ends by naming every level that is not
+signed off, with the command's last line.
 Thread counts are pinned: the top's stages run at eight (`TOP_THREADS`), the partition's at six
 (`QM_THREADS`), and `THREADS`, 8 by default, sets the rest; a run repeats exactly only at the thread count it ran at.
 
@@ -88,14 +90,14 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | partition release at 1.2 | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, record 16 of 16 (the partition of release 1.1, unchanged) | P release 1.2, 6351198 | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF OPEN, T27) | T32, 813ff3f | met |
 | top release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks (release 1.0: SIGNOFF FAIL on antenna and electrical, T27) | T32 release, 4de0a55 | met |
-| release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF); a base with one cell resized stops the ECO | T39, 0d2f32c (check at 9539c7d) | met |
-| base sign-off in the rebuild | SIGNOFF PASS | partition 28 checks, top 30 checks in `make signoff` (lock not applicable, the checkout had no lock folder beside it); run again with it, partition 29 checks and top 31 checks | T39, 9539c7d | met |
+| release 1.1 rebuilt at main | the rebuilt base equals release 1.1 | 13 of 13 digests equal (top's routed database without fill, final DEF and netlist; partition's DEF, GDS, LEF, netlist, Liberty and SPEF), with the mirroring in a fixed order; a base with one cell resized stops the ECO | T41 (`make signoff`), 0bd56c4 | met |
+| base sign-off in the rebuild | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks (setup +0.260 ns at ss, hold +0.019 ns at ff, as T32) | T41 (`make signoff`), bebba50 | met |
 | ECO bench, patched RTL | SIGNOFF PASS of design and bench, mutants 85% and 70%, coverage 90% | 12 runs pass, 27 of 30 and 19 of 20 mutants, 100% lines and 98.3% branches | B6, 9539c7d | met |
 | ECO sign-off (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.261 ns, hold +0.002 ns, DRC, LVS, equivalence, frozen, antenna, IR); open are clocks, 48 pins of the multiplicity leaf at 178.45 ps at tt against 150, and goals, cells added 494 against 449 and nets rerouted 3,557 against 1,388 (cells removed 77 and moved 41 within theirs) | E17 sign-off, 2805548; runs/eco1.rst | open |
 | ECO clock slew at tt (tracklet_trigger_eco1 clocks) | 150 ps | 134.179 ps, the start's own worst; every check item passes (E17: 178.45 ps on the multiplicity leaf) | E18 diagnostic sign-off (slew round's result without its last antenna rounds), 911be8b; runs/eco1.rst | met on a diagnostic build, not on a finished ECO'd top |
 | ECO sign-off on E19 (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass (setup +0.261 ns, hold +0.0015 ns, drc, lvs, antenna, clocks at 134.169 ps, frozen, equivalence, IR, 146.95 mW); failed electrical, eco_split_54/A at 1.368 ns at ss against 1 ns (a split net of 98 um detoured to 0.368 pF); open goals, cells added 503 against 449, nets rerouted 3,577 against 1,388 | E19 sign-off, 002d229; runs/eco1.rst | open |
 | ECO'd top E18, the rest | every check | route of the antenna round after the slew round stopped at 105 router violations; on the slew round's result: antenna 4 nets, electrical 2 pins over 1 ns at ss (1.513 ns at eco_split_53/A), goals 503 and 3,444; setup +0.261 ns, hold +0.002 ns, drc, equiv, frozen pass | E18, 911be8b; E19 (3212337): 1 antenna net, 11 router violations | open |
-| release 1.1's base rebuilt at main | the rebuilt base equals release 1.1 | the check stopped at its first file, the top's routed database without fill (its final DEF and netlist differ too, the partition's DEF and the top's synthesis are equal): from the tree stage on, two clock buffers are mirrored the other way (optimize_mirroring's tie order) | T40, clean checkout of 911be8b | open |
+| `make signoff` from an empty build folder | every level SIGNOFF PASS | digest check passed, partition and top SIGNOFF PASS; the ECO's build was still running when this was written | T41, bebba50 | open |
 | ECO'd top E19, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.533 ns, skew 0.777 ns at ss (2.056 ns, 0.272 ns at ff), worst rail drop 0.329% | E19 scripts (make eco1-signoff-scripts), 002d229 | met on E19's build, not at a release |
 | ECO'd top, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.544 ns, skew 0.789 ns at ss (2.055 ns, 0.271 ns at ff), hold buffers 1.09%, scan shift through 25 top chains, reset simulation 0 unknown, worst rail drop 0.329% | E17 scripts, 17c9167 | met on the dev build, not at a release |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
@@ -169,11 +171,11 @@ Flat clock figures at ss (C11 on T32, equal to C10 on T31): the flops of u_quadr
   cause is not established. (2) Nets that the slew round routes again through the triggers' band
   take long detours (0.390 pF on a two-pin net of 113 um), so its split buffers' inputs miss the 1 ns slew limit at
   sign-off; on E19 this is the one failing check (1.368 ns at eco_split_54/A). Next: route the slew round's nets with the detour measured after the route, before the antenna rounds.
-- Release 1.1's base is not rebuilt exactly every time: the tree stage's `optimize_mirroring` (installed OpenROAD
-  26Q2) orders equal-wirelength net boxes by heap address, and in 2 of 6 reruns of the tree stage, and in T40's
-  clean-checkout build, two stacked clock buffers came out mirrored the other way, which changes every later
-  stage and stops the ECO at the digest check. T39 and E18's base matched. Until that tie is fixed, a release run
-  of 1.2 passes the digest check only when the tie falls as at T32.
+- The fixed-order mirroring (flow/top/mirroring.tcl) repeats the installed `optimize_mirroring`'s pass in Tcl and
+  depends on that pass staying as OpenROAD 26Q2 has it: it was compared with it on the partition's placement (the
+  same 734 cells mirrored), the top's placement (the same 9,201) and the top's tree stage (the same 10,145, where
+  the installed pass flipped the two stacked buffers `clock_match26` and `clock_match27` in 2 of 4 runs on T41's
+  placement and the fixed order gave release 1.1's S and N twice), all on one machine (runs/eco1.rst, T41).
 - Tree stage: the release's global route misses the aims of 5.0 ns (5.236 ns), 0.5 ns of skew (0.543 ns) and 0.3 ns
   of slew on every tree pin (0.353 ns), and the flow goes on to the detailed route all the same; the ECO's balance
   round then mends the skew on the extracted tree. With the split passes T37 read 5.207 ns, 0.491 ns and 0.346 ns.
