@@ -1104,8 +1104,7 @@ area after the stage, utilization as the specification defines it.
      - +0.019
      - n/a
      - 0
-     - 31,641 top cells placed
-     - 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks;
+     - 31,641 top cells placed; 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks;
        the ECO's build still running when recorded
      - eco1
    * - P release 1.2
