@@ -603,5 +603,11 @@ installed pass on one machine, each from the same database:
 5844243, whose partition flow is the same). The digest check passed, 13 of 13 files equal to release 1.1's
 (17:18). The partition's sign-off gave SIGNOFF PASS with 29 checks (setup +1.088 ns at ss, hold +0.030 ns at ff) and
 the top's SIGNOFF PASS with 31 checks (setup +0.260 ns at ss, hold +0.210 ns at ss, +0.082 ns at tt and +0.019 ns at
-ff), the record check within 2% of runs/signoff.csv at both. The ECO's build from that base was still
-running when this record was written.
+ff), the record check within 2% of runs/signoff.csv at both. The ECO then ran on that base
+(patch at 17:18, GDS at 20:19): antenna nets after the rounds 88, 22, 4, 2, then 6 and 1, 14 after the split, 1
+after the slew round, 3 after round 6 (which stopped once with DRT-1231 on the same reset pin as E18 and E19 and
+routed the 37 nets around it again) and 0 after round 7; the exceptions check passed. Its sign-off reads SIGNOFF OPEN:
+30 checks pass (setup +0.261 ns, hold +0.0015 ns, drc, lvs, antenna, clocks, frozen, equivalence, IR, record), open
+are electrical (eco_split_54/A at 1.368 ns at ss against 1 ns) and goals (503 cells added against 449, 3,577 nets
+rerouted against 1,388), the figures of E19. The project's scripts on the ECO'd top had not finished when this
+record was written.

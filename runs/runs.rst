@@ -1105,7 +1105,8 @@ area after the stage, utilization as the specification defines it.
      - n/a
      - 0
      - 31,641 top cells placed; 13 of 13 digests equal release 1.1's; partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks;
-       the ECO's build still running when recorded
+       ECO SIGNOFF OPEN, 30 checks pass, open electrical (1.368 ns at ``eco_split_54/A``) and goals (503,
+       3,577), as E19
      - eco1
    * - P release 1.2
      - 6351198
