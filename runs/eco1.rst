@@ -610,5 +610,5 @@ routed the 37 nets around it again) and 0 after round 7; the exceptions check pa
 30 checks pass (setup +0.261 ns, hold +0.0015 ns, drc, lvs, antenna, clocks, frozen, equivalence, IR, record), open
 are electrical (eco_split_54/A at 1.368 ns at ss against 1 ns) and goals (503 cells added against 449, 3,577 nets
 rerouted against 1,388), the figures of E19. The project's scripts on the ECO'd top then passed (``signoff scripts: PASS``: hold
-buffers 1.09% of both levels' cell area, worst rail drop 0.329%, flat insertion 2.056 ns and skew 0.272 ns at ff),
+buffers 1.09% of both levels' cell area, worst rail drop 0.329%, flat insertion 5.533 ns and skew 0.777 ns at ss, 2.056 ns and 0.272 ns at ff),
 and ``make signoff`` ended with ``signoff: FAIL`` naming the ECO's SIGNOFF OPEN line, the one level not signed off.

@@ -99,7 +99,7 @@ estimated wires, and every SRAM path figure rests on the SRAM's typical-only vie
 | ECO clock slew at tt (tracklet_trigger_eco1 clocks) | 150 ps | 134.179 ps, the start's own worst; every check item passes (E17: 178.45 ps on the multiplicity leaf) | E18 diagnostic sign-off (slew round's result without its last antenna rounds), 911be8b; runs/eco1.rst | met on a diagnostic build, not on a finished ECO'd top |
 | ECO sign-off on E19 (tracklet_trigger_eco1) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass (setup +0.261 ns, hold +0.0015 ns, drc, lvs, antenna, clocks at 134.169 ps, frozen, equivalence, IR, 146.95 mW); failed electrical, eco_split_54/A at 1.368 ns at ss against 1 ns (a split net of 98 um detoured to 0.368 pF); open goals, cells added 503 against 449, nets rerouted 3,577 against 1,388 | E19 sign-off, 002d229; runs/eco1.rst | open |
 | ECO'd top E18, the rest | every check | route of the antenna round after the slew round stopped at 105 router violations; on the slew round's result: antenna 4 nets, electrical 2 pins over 1 ns at ss (1.513 ns at eco_split_53/A), goals 503 and 3,444; setup +0.261 ns, hold +0.002 ns, drc, equiv, frozen pass | E18, 911be8b; E19 (3212337): 1 antenna net, 11 router violations | open |
-| `make signoff` from an empty build folder | every level SIGNOFF PASS | digest check passed, partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks); `tracklet_trigger_eco1` SIGNOFF OPEN, 30 checks pass, open electrical (eco_split_54/A 1.368 ns at ss against 1 ns) and goals (503 cells added against 449, 3,577 nets rerouted against 1,388); the project's scripts on the ECO'd top PASS (hold buffers 1.09%, rail drop 0.329%, flat insertion 2.056 ns and skew 0.272 ns at ff); the target exits with its failure, naming the ECO's OPEN line | T41, bebba50 | open |
+| `make signoff` from an empty build folder | every level SIGNOFF PASS | digest check passed, partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks); `tracklet_trigger_eco1` SIGNOFF OPEN, 30 checks pass, open electrical (eco_split_54/A 1.368 ns at ss against 1 ns) and goals (503 cells added against 449, 3,577 nets rerouted against 1,388); the project's scripts on the ECO'd top PASS (hold buffers 1.09%, rail drop 0.329%, flat insertion 5.533 ns and skew 0.777 ns at ss, 2.056 ns and 0.272 ns at ff); the target exits with its failure, naming the ECO's OPEN line | T41, bebba50 | open |
 | ECO'd top E19, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.533 ns, skew 0.777 ns at ss (2.056 ns, 0.272 ns at ff), worst rail drop 0.329% | E19 scripts (make eco1-signoff-scripts), 002d229 | met on E19's build, not at a release |
 | ECO'd top, project scripts | every script passes; insertion at most 6.0 ns, skew at most 0.8 ns | signoff scripts PASS: insertion 5.544 ns, skew 0.789 ns at ss (2.055 ns, 0.271 ns at ff), hold buffers 1.09%, scan shift through 25 top chains, reset simulation 0 unknown, worst rail drop 0.329% | E17 scripts, 17c9167 | met on the dev build, not at a release |
 | top layout | routed, DRC and LVS clean | 0 router violations, sign-off drc, lvs (187,278 instances) and levels pass | T32, 813ff3f | met |
